@@ -197,14 +197,20 @@ unit, each through a synchronizer into each clock domain.
      - both of the above
      - 40 ns
 
-While a domain is in reset, no port of that domain accepts a transfer:
-``D_in_valid`` and ``D_out_credit`` are ignored and ``D_out_valid`` and
-``D_in_credit`` are low during a core reset, and ``ring_in_valid`` is ignored
-and ``ring_out_valid`` is low during a ring reset.
+While a domain is in reset, no port of that domain accepts a transfer.
+During a core reset ``D_in_valid`` and ``D_out_credit`` are ignored, and
+``D_out_valid`` and ``D_in_credit`` are low from the second rising ``clk``
+edge after ``rst_n`` falls. During a ring reset ``ring_in_valid`` is ignored,
+and ``ring_out_valid`` is low from the second rising ``ring_clk`` edge after
+``ring_rst_n`` falls.
 
 Take edge 1 as the first rising edge of ``clk`` at which ``rst_n`` is seen
-high. Cells and credits are taken from edge 3 on. The link partners are reset
-by the same ``rst_n``, so neither side sends earlier.
+high. Cells are taken from edge 3 on, and credits on ``D_out_credit`` from
+edge 4 on, because the partitions register the synchronized reset once more.
+The link partners are reset by the same ``rst_n``, so neither side sends
+earlier. Note that ``NODE_POSITION`` and ``ROUTE_MODE`` are back at their reset
+values after a core reset, so the fabric must hold traffic until the ring has
+written them again.
 
 Take ring edge 1 as the first rising edge of ``ring_clk`` at which
 ``ring_rst_n`` is seen high. ``ring_in_valid`` must be low at ring edge 3, and
@@ -223,7 +229,8 @@ Where requests meet
      - outcome
    * - four inputs on one output
      - cannot occur, because U-turns are discarded by route select. If it
-       did, the partition would grant three in round-robin order.
+       did, the partition would grant up to ``SPEEDUP`` of them in
+       round-robin order.
    * - three inputs on one output
      - all three are granted in one cycle if three banks can be written and
        the output holds a credit, each into a different bank

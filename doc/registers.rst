@@ -5,7 +5,9 @@ The configuration and the counters of the routing unit are reached over a
 word-serial ring on ``ring_clk``. The ring passes through five nodes in a
 fixed order: the top node, then the east, north, west and south partitions,
 then ``ring_out``. Every node is one register stage, so a word sampled at
-``ring_in`` at ring edge k leaves on ``ring_out`` from ring edge k + 5.
+``ring_in`` at ring edge k leaves on ``ring_out`` from ring edge k + 5. The
+hop count reaches the five nodes of one unit, so each unit sits on a ring
+segment of its own from the fabric's configuration controller.
 
 Frame format
 ------------
@@ -58,7 +60,9 @@ Each node handles a frame as follows.
 * The error flag is set, and the data words pass unchanged, when the address
   is not implemented, the reserved bits are not zero, a read-only register is
   written, or a ``clk``-domain register is accessed while the core is in
-  reset or before the first counter copy after the core reset has completed.
+  reset or before the first counter copy after a reset of either domain has
+  completed. That copy is complete for every node when the header is sampled
+  at ``ring_in`` at the sixth ``ring_clk`` edge after the reset ends, or later.
 
 Every word is forwarded, one ``ring_clk`` later, whatever its content. A node
 restarts its word count on every idle cycle. A frame of one or two words is
@@ -127,7 +131,8 @@ Top node (hop count 0)
      - RO
      - clk
      - 0
-     - cells taken at the east, west, north and south inputs
+     - cells sampled at the east, west, north and south inputs, including
+       those discarded for overflow
    * - 0x14 to 0x17
      - ``DROPPED``
      - RO

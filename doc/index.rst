@@ -1,0 +1,11 @@
+Fabric routing unit
+===================
+
+.. toctree::
+   :maxdepth: 2
+
+   spec
+   interface
+   registers
+   integration
+   design_review

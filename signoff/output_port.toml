@@ -1,0 +1,81 @@
+# Output port partition: sign-off configuration
+include = "signoff/output_port.limits.toml"
+design = "designs/output_port.json"
+
+[files]
+synth = "build/output_port/1_synth.v"
+odb = "build/output_port/6_final.odb"
+gds = "build/output_port/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/output_port/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/output_port/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/sram/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched by location after global placement"
+
+# Partition port budgets, derived from the top's in the specification
+# (arbitration cycle 150/350/400 ps, link ports 750 ps, ring hop 2 ns)
+
+[[timing.port]]
+name = ["src_*"]
+modes = ["func"]
+input_ns = [0.0, 0.150]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["link_*"]
+modes = ["func"]
+input_ns = [0.0, 0.750]
+output_ns = [0.0, 0.750]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["credit_level*", "rst_n", "ring_rst_core_n"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*", "ring_rst_n", "core_rst_ring_n"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
