@@ -5,7 +5,8 @@ The configuration and the counters of the routing unit are reached over a
 word-serial ring on ``ring_clk``. The ring passes through five nodes in a
 fixed order: the top node, then the east, north, west and south partitions,
 then ``ring_out``. Every node is one register stage, so a word sampled at
-``ring_in`` at ring edge k leaves on ``ring_out`` from ring edge k + 5. The
+``ring_in`` at ring edge k is on ``ring_out`` from ring edge k + 4, and is
+sampled by the next unit at ring edge k + 5. The
 hop count reaches the five nodes of one unit, so each unit sits on a ring
 segment of its own from the fabric's configuration controller.
 

@@ -45,10 +45,14 @@ module crossbar #(
   // Bank data mux
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      write_data[b] = '0;
+      logic [3:0]           select;
+      logic [CELL_BITS-1:0] data;
+      select = select_q[b];
+      data = '0;
       for (int i = 0; i < 4; i++) begin
-        write_data[b] = write_data[b] | ({CELL_BITS{select_q[b][i]}} & capture[i]);
+        data = data | ({CELL_BITS{select[i]}} & capture[i]);
       end
+      write_data[b] = data;
     end
   end
 

@@ -32,17 +32,21 @@ module output_queue #(
     assign read_hit = read_valid && read_select[b];
 
     // Pointers and count
+    // A bank is never written and read in one cycle, so one branch serves
+    // each and the late write decision only selects a precomputed count.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count_q <= '0;
         write_pointer_q <= '0;
         read_pointer_q <= '0;
       end else begin
-        count_q <= count_q + 7'(bank_write[b]) - 7'(read_hit);
-        if (bank_write[b])
+        if (bank_write[b]) begin
+          count_q <= count_q + 1'b1;
           write_pointer_q <= write_pointer_q + 1'b1;
-        if (read_hit)
+        end else if (read_hit) begin
+          count_q <= count_q - 1'b1;
           read_pointer_q <= read_pointer_q + 1'b1;
+        end
       end
     end
 

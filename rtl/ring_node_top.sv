@@ -147,7 +147,6 @@ module ring_node_top (
     event_counter u_counter (
       .clk(clk),
       .rst_n(rst_n),
-      .scan_en(scan_en),
       .pulse(counter_event[i]),
       .count(counter[i])
     );

@@ -32,7 +32,6 @@ module write_pick #(
   logic [BANK_BITS-1:0]             bank_start_q;
   logic [INPUTS-1:0][7:0]           grant_table_q;
 
-  logic [INPUTS-1:0][2:0]           others;
   logic [INPUTS-1:0][1:0]           position;
   logic [INPUTS-1:0][1:0]           ahead_count;
   logic [BANKS-1:0]                 writable;
@@ -81,10 +80,13 @@ module write_pick #(
   // whether input i wins.
   always_comb begin
     for (int i = 0; i < INPUTS; i++) begin
+      logic [2:0] pattern;
+      logic [7:0] row;
       for (int n = 0; n < 3; n++) begin
-        others[i][n] = request[n < i ? n : n + 1];
+        pattern[n] = request[n < i ? n : n + 1];
       end
-      grant[i] = pick_enable && request[i] && grant_table_q[i][others[i]];
+      row = grant_table_q[i];
+      grant[i] = pick_enable && request[i] && row[pattern];
     end
   end
 
@@ -135,14 +137,16 @@ module write_pick #(
   // Bank writes and data select
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
+      logic [INPUTS-1:0] source;
       bank_write[b] = 1'b0;
       for (int k = 0; k < SPEEDUP; k++) begin
         if (slot_used[k] && slot_bank[k] == BANK_BITS'(b))
           bank_write[b] = 1'b1;
       end
       for (int i = 0; i < INPUTS; i++) begin
-        bank_source[b][i] = grant[i] && slot_bank[ahead_count[i]] == BANK_BITS'(b);
+        source[i] = grant[i] && slot_bank[ahead_count[i]] == BANK_BITS'(b);
       end
+      bank_source[b] = source;
     end
   end
 
@@ -185,24 +189,27 @@ module write_pick #(
   // bank that the read pick takes.
   always_comb begin
     for (int g = 0; g <= SPEEDUP; g++) begin
-      logic [BANKS-1:0] filled;
-      logic [BANKS-1:0] writable_after;
+      logic [BANKS-1:0]  filled;
+      logic [BANKS-1:0]  writable_after;
+      logic [INPUTS-1:0] ready;
       filled = bank_full_kept;
-      for (int k = 0; k < g; k++) begin
+      for (int k = 0; k < SPEEDUP; k++) begin
         for (int b = 0; b < BANKS; b++) begin
-          if (bank_almost_full[b] && slot_bank[k] == BANK_BITS'(b))
+          if (k < g && bank_almost_full[b] && slot_bank[k] == BANK_BITS'(b))
             filled[b] = 1'b1;
         end
       end
       writable_after = ~filled & ~head_select_next;
       for (int k = 0; k < INPUTS; k++) begin
-        slot_ready_after[g][k] = k < SPEEDUP && at_least(8'(writable_after), BANKS, k + 1);
+        ready[k] = k < SPEEDUP && at_least(8'(writable_after), BANKS, k + 1);
       end
+      slot_ready_after[g] = ready;
     end
     slot_ready_next = slot_ready_after[push_count];
     for (int i = 0; i < INPUTS; i++) begin
+      logic [7:0] row;
       for (int pattern = 0; pattern < 8; pattern++) begin
-        grant_table_next[i][pattern] = 1'b0;
+        row[pattern] = 1'b0;
         for (int first = 0; first < INPUTS; first++) begin
           int ahead;
           ahead = 0;
@@ -213,9 +220,10 @@ module write_pick #(
               ahead = ahead + 1;
           end
           if (first_select_next[first] && slot_ready_next[ahead])
-            grant_table_next[i][pattern] = 1'b1;
+            row[pattern] = 1'b1;
         end
       end
+      grant_table_next[i] = row;
     end
   end
 
