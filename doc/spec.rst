@@ -253,37 +253,35 @@ input pin's cycle is stage 1.
      - input pin into the link input register
    * - 2
      - top
-     - FIFO write into the four regfiles
+     - FIFO write into the four regfiles, read issued for the same entry
    * - 3
      - top
-     - regfile read issued
+     - regfile read, route select on the read data, into the head register and
+       request flop (or into a prefetch entry when the head is taken)
    * - 4
-     - top
-     - read data into the prefetch, route select
-   * - 5
-     - top
-     - head register and request flop loaded
-   * - 6
      - both
      - arbitration, partition captures the cell
-   * - 7
+   * - 5
      - partition
      - bank write and order FIFO push
-   * - 8
+   * - 6
      - partition
      - read pick
-   * - 9
+   * - 7
      - partition
      - bank read
-   * - 10
+   * - 8
      - partition
      - read mux into the output link register, on the pin
 
-That is 10 cycles pin to pin against the 12 allowed. A cell taken at edge t
-is loaded into the output link register at edge t + 9 and sampled by the
-neighbour at edge t + 10, which is N = 10 in the terms of :doc:`interface`.
-Any stage added for wire length comes out of the remaining two, and the
-``latency`` run measures the figure.
+The plan had a separate prefetch stage and a head stage, 10 cycles in all. The
+RTL lets the regfile read data load the head register directly when the
+prefetch is empty, which costs two 2:1 muxes on a path that already ends in
+the head register, so a cell taken at edge t is on the output pins from edge
+t + 8. That is N = 8 in the terms of :doc:`interface`, against the 12 allowed,
+and the ``latency`` run measures it. The same direct path is what lets three
+prefetch entries sustain one pop a cycle. Without it an input manages four
+pops in five cycles.
 
 
 Speedup
@@ -297,10 +295,25 @@ FIFO (``BANKS`` x 64 entries, ``SPEEDUP`` pushes a cycle), the read mux, the
 partition area, and the partition's SRAM load on the grid (``BANKS`` x 4 mW).
 The ports, routing and pipeline stay the same.
 
-We plan 3. Only 3 and 4 give the three queue writes a cycle that the unit is
-specified for. Because at most three inputs can request one output, a
-``SPEEDUP`` of 4 grants at most three and only adds a fifth bank. The
-floorplan below is for 3, and another value means a new floorplan.
+We use 3. Only 3 and 4 give the three queue writes a cycle that the unit is
+specified for. The first synthesis (Cell counts at synthesis, in the run
+records) gives about 72,700 cells for the unit at 3 and about 100,000 at 4,
+against some 98,000 estimated, so 4 lands nearer the estimate. We still use
+3, because at most three inputs can request one output (route select discards
+U-turns), so at 4 the fourth write port and its share of the pick, about 6,800
+cells in each partition, could never be used. That would be logic added to
+reach a size. The estimate is therefore not met, and the floorplan below is
+sized from the synthesis, not from the estimate.
+
+In the partition, round-robin priority starts at the east input after a core
+reset. The k-th winner of a cycle takes the k-th writable bank counted from
+the bank after the last one written, which keeps the banks evenly filled. The
+credit compare is registered, so a new ``CREDIT_LIMIT`` takes effect one
+``clk`` cycle after it reaches the partition, well inside the write bound of
+:doc:`registers`. The outstanding count rises at the read pick, two cycles
+before the cell is on the pins, so that no more than ``CREDIT_LIMIT`` cells
+can ever be past the pick. A bank counts as full when its stored cells plus
+those booked in the capture registers reach 64.
 
 
 Register ring
@@ -816,6 +829,38 @@ credit is lost or made up, and that the link cannot deadlock.
 bank rules, the order FIFO and the read pick as this page states them. It
 checks the order per input, that no bank is written and read in one cycle,
 that no bank or FIFO overflows, and that the queue cannot deadlock.
+
+The models run at the smallest sizes at which requests collide. ``credit_link``
+has a neighbour FIFO of 2 cells and a 2-bit limit, so one limit value lies
+above the capacity as 65 to 127 does in the design. ``output_queue`` has
+``SPEEDUP`` 2, three banks of two cells, a limit of 3 and four inputs, so three
+legal requesters already outnumber the write ports. They leave out skew in the
+release of ``rst_n`` between the two ends of a link, the delay of a limit write
+from the ring, ``SPEEDUP`` 3 itself, pointer wrap, resets inside the queue model
+and any check that the RTL matches the model. A depth of 3 did not finish in
+five minutes.
+
+What the models found, and what the design does about it:
+
+* A counter of credits held, clamped at the limit, hangs the output when the
+  limit is lowered to 0 and raised again while credits are in flight. We count
+  outstanding cells instead, and the ``credit`` run lowers the limit to 0 with
+  64 cells outstanding, returns every credit and raises it to 64 again.
+* A limit above 64 lets the neighbour overflow, and the discarded cell never
+  returns its credit, so ``credit_level`` stays one lower until the next core
+  reset. A limit above 64 is therefore a configuration error. The ``credit``
+  run sets a limit above 64 and checks ``OVERFLOW`` at the neighbour.
+* An excess credit is seen only while nothing is outstanding. A credit pulse
+  beyond the cells sent, while others are outstanding, is taken as real and
+  shows up later as an overflow downstream.
+* The core reset must outlast the flight time of a cell on the link, or a cell
+  sent before the reset arrives after it. The 40 ns minimum covers the link.
+* A bank's space must count the cells already booked in the capture registers,
+  and the outstanding count must rise at the read pick. Either rule taken
+  the other way overruns a bank or sends three cells on two credits in the
+  model. Both hold in the RTL, and the ``hotspot`` and ``credit`` runs check
+  that no bank loses a cell at full occupancy and that no more than
+  ``CREDIT_LIMIT`` cells are ever outstanding.
 
 Besides the sign-off command, short scripts of our own cover a scan shift
 simulation through each chain, a four-state simulation in which no control

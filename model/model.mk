@@ -25,7 +25,9 @@ model: $(MODELS:%=$(MODEL_DIR)/%)
 
 .PRECIOUS: $(MODEL_DIR)/%.c
 
+# rumur is Debian's package of the Murphi model checker
 $(MODEL_DIR)/%.c: model/%.m
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	mkdir -p $(MODEL_DIR)
 	rumur --threads $(MODEL_THREADS) --output $@ $<
 

@@ -19,6 +19,11 @@ sdc = ["flow/output_port/shift.sdc"]
 name = "fakeram7_64x256"
 model = ["model/sram/fakeram7_64x256.sv"]
 
+# The top's regfiles, for the bench that tests the partition where it stands
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/sram/fakeregfile_64x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,51 @@
+# Floorplan, placement and the partition's placed views, one target a stage and level
+
+PLATFORM_DIR ?= $(BUILD)/platform
+STAGE := flow/lib/stage
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+PLATFORM_FILES := $(PLATFORM_DIR)/platform.tcl flow/grade/grade.tcl
+
+# openroad with the level's environment, logged beside the database
+run_openroad = env LEVEL=$(1) RESULTS=$(BUILD)/$(1) PLATFORM=$(PLATFORM_DIR) THREADS=$(THREADS) $(3) \
+	openroad -no_init -exit -log $(BUILD)/$(1)/logs/$(2).log
+
+level_files = flow/$(1)/setup.tcl flow/$(1)/func.sdc
+partition_views := $(foreach corner,SS TT FF,$(BUILD)/output_port/views/output_port_$(corner).lib) \
+	$(BUILD)/output_port/views/output_port.lef
+
+.PHONY: place views-output_port test-check-floorplan $(foreach level,$(LEVELS),floorplan-$(level) place-$(level))
+
+place: place-output_port place-routing_unit
+
+floorplan-output_port: synth-output_port platform
+floorplan-routing_unit: synth-routing_unit platform views-output_port
+
+$(foreach level,$(LEVELS),floorplan-$(level)): floorplan-%:
+	mkdir -p $(BUILD)/$*/logs
+	$(STAGE) $(BUILD)/$*/2_floorplan.stamp $(BUILD)/$*/1_synth.v $(PLATFORM_FILES) $(FLOW_LIB) \
+	  $(call level_files,$*) flow/$*/floorplan.tcl flow/$*/power.tcl flow/floorplan.tcl \
+	  $(if $(filter routing_unit,$*),$(partition_views)) -- \
+	  $(call run_openroad,$*,2_floorplan) flow/floorplan.tcl
+
+$(foreach level,$(LEVELS),place-$(level)): place-%: floorplan-%
+	$(STAGE) $(BUILD)/$*/3_place.stamp $(BUILD)/$*/2_floorplan.odb $(PLATFORM_FILES) $(FLOW_LIB) \
+	  $(call level_files,$*) flow/place.tcl \
+	  $(if $(filter routing_unit,$*),$(partition_views) $(BUILD)/output_port/3_place.scan) -- \
+	  $(call run_openroad,$*,3_place) flow/place.tcl
+
+# Each corner in a session of its own, so that no view takes another corner's delays
+views-output_port: place-output_port
+	$(foreach corner,SS TT FF,$(STAGE) $(BUILD)/output_port/views/$(corner).stamp \
+	  $(BUILD)/output_port/3_place.odb $(PLATFORM_FILES) $(FLOW_LIB) $(call level_files,output_port) flow/views.tcl -- \
+	  $(call run_openroad,output_port,4_views_$(corner),CORNER=$(corner)) flow/views.tcl &&) true
+
+# Floorplan and scan targets of a placed level, and the check seen to fail on bad settings
+check-floorplan-%:
+	env LEVEL=$* RESULTS=$(BUILD)/$* openroad -no_init -exit scripts/check_floorplan.tcl
+
+test-check-floorplan:
+	env LEVEL=output_port RESULTS=$(BUILD)/output_port SETUP=tests/cases/floorplan_bad_settings.tcl \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/output_port/check_floorplan_bad.log 2>&1; \
+	  status=$$?; cat $(BUILD)/output_port/check_floorplan_bad.log; \
+	  test $$status -ne 0 && grep -q "FAIL  settings: bank channel" $(BUILD)/output_port/check_floorplan_bad.log && \
+	  grep -q "FAIL  settings: routing layers" $(BUILD)/output_port/check_floorplan_bad.log
