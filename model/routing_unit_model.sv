@@ -14,6 +14,7 @@ package routing_unit_model_pkg;
   localparam int RING_LATENCY = NODES - 1;
 
   localparam int INPUT_CELLS = 64;
+  localparam int QUEUE_CELLS = routing_unit_pkg::BANKS * 64;
   localparam int CREDIT_LIMIT_RESET = 64;
 
   // Ring access bounds, in ring_clk periods
@@ -24,12 +25,11 @@ package routing_unit_model_pkg;
   // The node sees the core reset from its second ring edge after rst_n falls
   localparam int CORE_RESET_SEEN_PERIODS = 3;
 
-  // clk-domain frames may be refused until the first counter copy after a core
-  // reset. We allow that many ring periods after the release, as no figure is given.
-  localparam int CORE_READY_PERIODS = 24;
-
-  // Ring edges after a ring reset from which clk-domain frames are served
+  // Ring edges after the release of either reset from which clk-domain frames are served
   localparam int RING_READY_PERIODS = 6;
+
+  // Runs wait this long after a core reset before their own register accesses
+  localparam int CORE_READY_PERIODS = 24;
 
   // A counter register may lead or lag its pin event by a few clk cycles
   localparam int COUNTER_SLACK_CYCLES = 16;
@@ -866,7 +866,7 @@ package routing_unit_model_pkg;
     function access_t core_access(realtime start, realtime finish);
       access_t result;
       result = ACCESS_SERVED;
-      // The ring-domain copy is renewed after a ring reset too, and a header
+      // The copy is renewed after a reset of either domain, and a header
       // sampled from the sixth ring edge after the release on is served
       for (int i = 0; i < ring_reset_start.size(); i++) begin
         if (finish >= ring_reset_start[i] && start < ring_reset_end[i] + RING_READY_PERIODS * ring_period)
@@ -875,7 +875,7 @@ package routing_unit_model_pkg;
       for (int i = 0; i < core_reset_start.size(); i++) begin
         if (start >= core_reset_start[i] + CORE_RESET_SEEN_PERIODS * ring_period && finish <= core_reset_end[i])
           return ACCESS_REFUSED;
-        if (finish >= core_reset_start[i] && start <= core_reset_end[i] + CORE_READY_PERIODS * ring_period)
+        if (finish >= core_reset_start[i] && start < core_reset_end[i] + RING_READY_PERIODS * ring_period)
           result = ACCESS_EITHER;
       end
       return result;

@@ -793,11 +793,24 @@ module routing_unit_tb;
                 $sformatf("latency %0d cycles is above 12", model.cells.latency_max));
   endtask
 
+  // Cells granted to one output and not yet sent. Every cell held at the
+  // other inputs must be bound for that output.
+  function automatic int queued_cells(int port);
+    int held;
+    held = 0;
+    for (int s = 0; s < DIRECTIONS; s++)
+      if (s != port)
+        held += INPUT_CELLS - model.inputs[s].credits;
+    return model.cells.waiting[port] - held;
+  endfunction
+
   // Hotspot: three inputs into each output in turn
   task automatic test_hotspot();
     int order [4];
     int target;
     int misses;
+    int queued;
+    longint granted [DIRECTIONS];
     order = '{NORTH, SOUTH, EAST, WEST};
     start_up();
     set_position(5, 3);
@@ -822,13 +835,30 @@ module routing_unit_tb;
       expect_true(misses == 0, $sformatf("hotspot %s: %0d missing grants or sends in 48 cycles of three sources",
                                          direction_name(target), misses));
 
-      // Queue full, then the output stalls and the inputs back up
+      // Queue full, one place freed a cycle, which the sources take in turn
       wait_cycles(100);
+      for (int s = 0; s < DIRECTIONS; s++)
+        granted[s] = sources[s].credit_count;
+      wait_cycles(90);
+      for (int s = 0; s < DIRECTIONS; s++)
+        expect_true(s == target || sources[s].credit_count - granted[s] >= 25,
+                    $sformatf("hotspot %s: %s input granted %0d times in 90 cycles of a full queue, expected about 30",
+                              direction_name(target), direction_name(s), sources[s].credit_count - granted[s]));
+
+      // Then the output stalls and the inputs back up
       sinks[target].hold = 1'b1;
       wait_cycles(500);
       for (int s = 0; s < DIRECTIONS; s++)
         expect_true(s == target || model.inputs[s].credits == 0,
                     $sformatf("hotspot %s: %s input did not back up", direction_name(target), direction_name(s)));
+
+      // The pick stops with the last credit, so the slot of the last cell read
+      // and, if its bank was read twice in a row, the one before stay empty
+      queued = queued_cells(target);
+      $display("hotspot %s: %0d cells queued behind the stalled output", direction_name(target), queued);
+      expect_true(queued >= QUEUE_CELLS - 2 && queued <= QUEUE_CELLS,
+                  $sformatf("hotspot %s: %0d cells queued behind the stalled output, expected %0d to %0d",
+                            direction_name(target), queued, QUEUE_CELLS - 2, QUEUE_CELLS));
       sinks[target].hold = 1'b0;
       wait_cycles(200);
       quiesce({"hotspot ", direction_name(target)});
@@ -1184,6 +1214,12 @@ module routing_unit_tb;
   // Core reset alone, in mid-traffic with the ring running
   task automatic test_reset_core();
     ring_frame frame;
+    ring_frame refused [$];
+    ring_frame early [$];
+    ring_header_t header;
+    longint release_edge;
+    logic [7:0] setting;
+    logic [7:0] counter;
     longint release_cycle;
     logic [31:0] value;
 
@@ -1230,8 +1266,41 @@ module routing_unit_tb;
     ring_wait(frame);
     expect_true(frame.error_flag(), "reset_core: CREDIT_LIMIT write during the core reset was served");
     read_scratch();
+
+    // Every node refuses its clk-domain registers, read or written
+    for (int n = 0; n < NODES; n++) begin
+      setting = (n == 0) ? ADDRESS_NODE_POSITION : ADDRESS_CREDIT_LIMIT;
+      counter = (n == 0) ? 8'(ADDRESS_RX_CELLS + random.below(12)) : 8'(ADDRESS_TX_CELLS + random.below(3));
+      refused.push_back(send_access(n, 1'b0, setting, random.word()));
+      refused.push_back(send_access(n, 1'b0, counter, random.word()));
+      refused.push_back(send_access(n, 1'b1, setting, 32'h25));
+    end
+    foreach (refused[i]) begin
+      ring_wait(refused[i]);
+      header = refused[i].request[0];
+      expect_true(refused[i].error_flag(), $sformatf("reset_core: %s %s during the core reset was served",
+                                                     access_name(header.write, 1'b0),
+                                                     register_name(header.hop, header.address)));
+    end
     #(100);
     release_core_reset();
+
+    // The first counter copy is complete for a header sampled at the sixth ring edge
+    release_edge = ring_edges;
+    repeat (5)
+      @(posedge ring_clk);
+    for (int n = 0; n < NODES; n++) begin
+      setting = (n == 0) ? ADDRESS_ROUTE_MODE : ADDRESS_CREDIT_LIMIT;
+      counter = (n == 0) ? 8'(ADDRESS_RX_CELLS + random.below(12)) : 8'(ADDRESS_TX_CELLS + random.below(3));
+      early.push_back(send_access(n, 1'b0, setting, random.word()));
+      early.push_back(send_access(n, 1'b0, counter, random.word()));
+    end
+    foreach (early[i]) begin
+      ring_wait(early[i]);
+      header = early[i].request[0];
+      expect_true(!early[i].error_flag(), $sformatf("reset_core: read %s at ring edge %0d after the core reset was refused",
+                                                    register_name(header.hop, header.address), early[i].header_edge - release_edge));
+    end
     wait_ring(CORE_READY_PERIODS + 2);
     read_registers(1'b0);
 

@@ -24,10 +24,11 @@ proc utilization_figures {} {
             instances [llength [$block getInsts]]]
 }
 
-# Global route with the level's layers, for the overflow only; the routes are dropped again
+# Global route with the level's layers, for the overflow only; the routes are dropped again.
+# Ten rounds of rip-up are enough for an estimate, and a congested top takes 40 minutes for fifty.
 proc congestion_figures {report} {
   utl::teeStringBegin
-  global_route -allow_congestion -verbose -congestion_report_file $report
+  global_route -allow_congestion -verbose -congestion_iterations 10 -congestion_report_file $report
   set output [utl::teeStringEnd]
   set figures {}
   foreach line [split $output \n] {

@@ -121,7 +121,12 @@ proc scan_head_net {end} {
     return [[$block findITerm $name] getNet]
   }
   set net [port_net $name]
-  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
   if {[llength $loads] == 1} {
     set inst [[lindex $loads 0] getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
@@ -170,27 +175,22 @@ proc distance {a b} {
   return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
 }
 
-# Order of one chain. With both ends close together the chain runs out along one half of its
-# sector and back along the other, so both ends lie near the pins. Otherwise it ends near the tail.
-proc order_chain {flops positions head tail} {
+# Order of one chain: out from the tail along one half of its sector and back along the other,
+# so that the chain starts and ends near the tail. The head pin then needs only one wire to
+# the sector's inner end, which at the top runs up an arm instead of across a partition.
+proc order_chain {flops positions tail} {
+  set half [expr {([llength $flops] + 1) / 2}]
   set keyed {}
-  if {[distance $head $tail] < 30.0} {
-    set half [expr {([llength $flops] + 1) / 2}]
-    foreach inst [lrange $flops 0 [expr {$half - 1}]] {
-      lappend keyed [list $inst [distance [dict get $positions $inst] $head]]
-    }
-    set out [lmap pair [lsort -real -index 1 $keyed] {lindex $pair 0}]
-    set keyed {}
-    foreach inst [lrange $flops $half end] {
-      lappend keyed [list $inst [distance [dict get $positions $inst] $tail]]
-    }
-    set back [lmap pair [lsort -real -decreasing -index 1 $keyed] {lindex $pair 0}]
-    return [concat $out $back]
-  }
-  foreach inst $flops {
+  foreach inst [lrange $flops 0 [expr {$half - 1}]] {
     lappend keyed [list $inst [distance [dict get $positions $inst] $tail]]
   }
-  return [lmap pair [lsort -real -decreasing -index 1 $keyed] {lindex $pair 0}]
+  set out [lmap pair [lsort -real -index 1 $keyed] {lindex $pair 0}]
+  set keyed {}
+  foreach inst [lrange $flops $half end] {
+    lappend keyed [list $inst [distance [dict get $positions $inst] $tail]]
+  }
+  set back [lmap pair [lsort -real -decreasing -index 1 $keyed] {lindex $pair 0}]
+  return [concat $out $back]
 }
 
 # Stitch every scan flop into the chains, each chain {index domain head tail limit}. Flops of
@@ -249,8 +249,7 @@ proc stitch_scan_chains {chains centre sweep_from chain_file} {
       lassign [lindex $own $k] index - head tail limit
       set first [expr {$k * $total / $count}]
       set last [expr {($k + 1) * $total / $count - 1}]
-      set order [order_chain [lrange $sorted $first $last] $positions \
-                   [scan_end_position $head] [scan_end_position $tail]]
+      set order [order_chain [lrange $sorted $first $last] $positions [scan_end_position $tail]]
       if {[llength $order] > $limit} {
         error "scan: chain $index would hold [llength $order] flops, over its $limit"
       }

@@ -96,22 +96,24 @@ foreach region [list \
   create_blockage -region $region -soft
 }
 
-# Input links at the mouth of their own arm, with clk and rst_n in the middle of the south one
-set mouth_low [expr {$inner + 2.0}]
-set mouth_high [expr {$outer - 2.0}]
-foreach direction {east west north south} {
-  set pins [port_names ${direction}_in_valid ${direction}_in_credit ${direction}_in_cell*]
-  set side [dict get {east east west west north north south south} $direction]
+# Input links at the mouth of their own arm. The south mouth also takes clk and rst_n in the
+# middle and the scan pins at its sides, so that the scan wires run up the arm to the centre,
+# where every chain starts and ends, instead of across the south-west partition.
+set mouth_low [expr {$inner + 1.0}]
+set mouth_high [expr {$outer - 1.0}]
+foreach direction {east west north} {
   set layers [expr {$direction in {east west} ? $east_west_layers : $north_south_layers}]
-  if {$direction ne "south"} {
-    place_pin_row $pins $side $mouth_low $mouth_high $layers
-    continue
-  }
-  set half [expr {[llength $pins] / 2}]
-  place_pin_row [lrange $pins 0 [expr {$half - 1}]] south $mouth_low [expr {$centre - 1.0}] $layers
-  place_pin_row [port_names clk rst_n] south [expr {$centre - 1.0}] [expr {$centre + 1.0}] {M5}
-  place_pin_row [lrange $pins $half end] south [expr {$centre + 1.0}] $mouth_high $layers
+  place_pin_row [port_names ${direction}_in_valid ${direction}_in_credit ${direction}_in_cell*] \
+    $direction $mouth_low $mouth_high $layers
 }
+set pins [port_names south_in_valid south_in_credit south_in_cell*]
+set half [expr {[llength $pins] / 2}]
+set scan_width 6.0
+place_pin_row [port_names scan_en scan_in*] south $mouth_low [expr {$mouth_low + $scan_width}] $north_south_layers
+place_pin_row [lrange $pins 0 [expr {$half - 1}]] south [expr {$mouth_low + $scan_width}] [expr {$centre - 1.0}] $north_south_layers
+place_pin_row [port_names clk rst_n] south [expr {$centre - 1.0}] [expr {$centre + 1.0}] {M5}
+place_pin_row [lrange $pins $half end] south [expr {$centre + 1.0}] [expr {$mouth_high - $scan_width}] $north_south_layers
+place_pin_row [port_names scan_out*] south [expr {$mouth_high - $scan_width}] $mouth_high $north_south_layers
 
 # Output links on their own edge beside the corner where the partition's link pins come out.
 # North and south pins stand straight across from the partition's pins. East and west pins
@@ -159,8 +161,6 @@ foreach direction {north south east west} {
   place_link_pins $direction
 }
 
-# Ring at the south-west corner, scan on the south edge between the south links and the arm
+# Ring at the south-west corner
 place_pin_row [port_names ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data*] west \
   [expr {$core_low + 0.5}] [expr {$near - 0.5}] $east_west_layers
-place_pin_row [port_names scan_en scan_in* scan_out*] south \
-  [expr {$near + 72.0}] [expr {$inner - 2.0}] $north_south_layers

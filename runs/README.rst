@@ -1,0 +1,190 @@
+Runs
+====
+
+Every run below went through ``make place`` (or its stages) on the synthesized netlist of
+the day, with timing at SS, ideal clocks and the level's functional SDC. Nothing is routed
+yet, so no run has a DRC count. Hold is the SS figure before any hold repair. Overflow is
+from a global route with the level's layers (M2 to M6 in the partition, M2 to M7 at the
+top), after 50 rounds of rip-up up to run P10 and T5 and after 10 rounds from then on.
+Utilization counts cells, taps and macros over the core, so at the top it includes the four
+partitions. The top reads the partition through its placed abstract, so its figures are
+estimates until the partition's routed views exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - change
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - utilization (%)
+     - cell area (um2)
+   * - P1
+     - output_port
+     - first floorplan, core 133.38 x 131.22 um
+     - stitching, stopped by the scan gate
+     -
+     -
+     -
+     -
+     - 47.1 at start
+     - 2,018
+   * - P2
+     - output_port
+     - core 135.0 x 132.84 um
+     - detailed placement
+     - -110.1
+     - -1,385.3
+     - -7.5
+     - 0
+     - 48.4
+     - 2,457
+   * - P3
+     - output_port
+     - next netlist
+     - detailed placement
+     - -58.7
+     - -266.3
+     - -6.5
+     - 0
+     - 48.2
+     - 2,415
+   * - P4
+     - output_port
+     - repair_timing, scan enable buffered, west pins on M4
+     - detailed placement
+     - +16.8
+     - 0
+     - -7.3
+     - 0
+     - 48.4
+     - 2,447
+   * - P5
+     - output_port
+     - link pins from the channel to the east end
+     - detailed placement
+     - +11.3
+     - 0
+     - -6.9
+     - 0
+     - 48.3
+     - 2,441
+   * - P9
+     - output_port
+     - port buffers after global placement
+     - detailed placement
+     - +26.2
+     - 0
+     - -8.4
+     - 0
+     - 48.6
+     - 2,493
+   * - P10
+     - output_port
+     - the placer keeps none of its resizing
+     - detailed placement
+     - +17.0
+     - 0
+     - -7.8
+     - 0 (68 after 10 rounds)
+     - 49.7
+     - 2,680
+   * - P11
+     - output_port
+     - chains looped at their tail
+     - detailed placement
+     - +17.0
+     - 0
+     - -7.8
+     - 74 (10 rounds)
+     - 49.7
+     - 2,680
+   * - T1
+     - routing_unit
+     - first floorplan
+     - floorplan, stopped by MPL-0005
+     -
+     -
+     -
+     -
+     -
+     -
+   * - T2
+     - routing_unit
+     - west partition pins on M4 alone
+     - stitching, stopped on a chain end
+     -
+     -
+     -
+     -
+     - 76.6 at start
+     - 3,542
+   * - T3
+     - routing_unit
+     - synchronizer rule by name
+     - detailed placement
+     - -104.0
+     - -818.1
+     - +12.0
+     - 0
+     - 77.7
+     - 4,763
+   * - T4
+     - routing_unit
+     - views without insertion, link pins reversed at the corner
+     - detailed placement
+     - -118.1
+     - -1,118.4
+     - +12.1
+     - 0
+     - 77.5
+     - 4,577
+   * - T5
+     - routing_unit
+     - port buffers after global placement
+     - detailed placement
+     - -163.4
+     - -14,739.1
+     - +12.2
+     - 0
+     - 77.8
+     - 4,829
+   * - T6
+     - routing_unit
+     - the placer keeps none of its resizing
+     - detailed placement
+     - +14.6
+     - 0
+     - +12.1
+     - 1,999 (10 rounds)
+     - 77.9
+     - 4,931
+   * - T7
+     - routing_unit
+     - scan pins at the south arm mouth, chains looped at their tail
+     - detailed placement
+     - +14.6
+     - 0
+     - +12.2
+     - 1,322 (10 rounds)
+     - 77.8
+     - 4,906
+
+Runs P6 to P8 repeated P5 on later netlists (+15.5, +34.2 and +5.2 ps, no overflow).
+A partition run takes about 6 minutes on 8 threads (floorplan 1.5, placement 3.5, views
+1), and a top run about 7 (floorplan 1, placement 5.5, of which 2.2 are the global route).
+
+The records:
+
+* ``output_port_floorplan.rst``: the partition's size, bank columns and pin sides
+* ``output_port_scan_gate.rst``: the gate on unconstrained endpoints, seen to fire
+* ``output_port_place_timing.rst``: the arbitration loop and the repair sequence
+* ``routing_unit_floorplan.rst``: the die, the chain ends, the partition view and the
+  corner runs
+
+``output_port.png`` and ``routing_unit.png`` show the placed layouts of P11 and T7 (cells
+in black, banks and register files in blue, M7 straps of the top in purple).
