@@ -81,3 +81,11 @@ there is rebuilt from the committed files. `design.json` and
   top must reach no overflow before detailed routing.
 - The top is timed through the partition's placed abstract, so its figures
   are estimates until the partition's routed views exist.
+- Surviving mutants that no short test reaches: at the top, a stuck bit of
+  the input FIFO's committed count (only compared against 3, so it changes
+  nothing), the NODE_POSITION write detector's reset value (the write lands
+  one clk cycle later, inside the bound), and one row of the north
+  partition's grant table, reached only when every bank but the one being
+  read is full with south the lone requester. In the partition, four in the
+  ring crossings' reset and handshake values, each hidden by the 40 ns
+  minimum reset or the read-age bound.
