@@ -96,3 +96,9 @@ so the clock tree, the hold buffers and the repair that placement adds are not
 in them, and the planned figures are for the placed design. The floorplan
 sizes that rest on the planned 21,000 cells should be recomputed from these
 counts.
+
+We keep ``SPEEDUP`` at 3. At 4 the fourth write port and its share of the pick
+(about 6,800 cells in each partition) could never be used, because route select
+discards U-turns and at most three inputs can request one output, so taking it
+would add logic to reach a size. The unit total at 3 therefore stays about 26%
+under the estimate.
