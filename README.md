@@ -77,8 +77,13 @@ there is rebuilt from the committed files. `design.json` and
   but its fourth write port could never be used, so it was not taken
   (doc/spec.rst, Speedup).
 - Hold is not repaired at placement (about -8 ps at SS in the partition).
-- The top's global route overflows (1,999 after 10 rounds in run T6); the
-  top must reach no overflow before detailed routing.
+- The top's global route overflows (1,999 after 10 rounds in run T6, 75
+  after 50 rounds); the top must reach no overflow before detailed routing.
+  Most of it comes from the five ``ring_out`` wires of ``u_port_south``,
+  whose repeaters are legalized on both sides of the south-west partition so
+  that the wires between them cross it.
+- The layout pictures in runs/ were rendered with KLayout from the placed
+  DEF by a script that is not yet in the repository.
 - The top is timed through the partition's placed abstract, so its figures
   are estimates until the partition's routed views exist.
 - Surviving mutants that no short test reaches: at the top, a stuck bit of
