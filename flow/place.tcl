@@ -1,4 +1,4 @@
-# Placement stage of one level: timing-driven global placement, scan stitching, repair and legalization
+# Placement stage of one level
 
 foreach part {session checks scan report} {
   source flow/lib/$part.tcl
@@ -58,7 +58,7 @@ check_supply_pins {VDD VSS}
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 file mkdir $results/reports
-report_timing 3_place
+report_stage_timing 3_place
 set figures [dict merge [utilization_figures] [timing_figures] \
                [congestion_figures $results/reports/3_place.congestion.rpt]]
 puts "place: $figures"

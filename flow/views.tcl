@@ -1,4 +1,4 @@
-# Placed abstract of a partition for the level above: LEF, and Liberty of one corner a session
+# Placed views of a partition for the level above, one corner a session
 
 foreach part {session report} {
   source flow/lib/$part.tcl

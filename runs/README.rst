@@ -160,7 +160,7 @@ estimates until the partition's routed views exist.
      - +14.6
      - 0
      - +12.1
-     - 1,999 (10 rounds)
+     - 1,999 (10 rounds), 75 (50 rounds)
      - 77.9
      - 4,931
    * - T7

@@ -37,3 +37,27 @@ the flow goes on to repair. The flow itself was not changed.
      - ``set_max_delay 1000 -from``
      - 0
      - detailed placement
+
+The other gates
+---------------
+
+The other checks that stop the flow before placement were each tried once, in a scratch
+session on the floorplan database of the partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - message
+   * - an SDC that names ``no_such_port``
+     - ``bad.sdc names objects that do not exist``
+   * - one bank moved onto another
+     - ``illegal macros: 1 found``
+   * - one bank moved outside the core
+     - ``illegal macros: 1 found``
+   * - the VDD pin of one cell disconnected
+     - ``unconnected supply pins: 1 found``
+
+Every one passed on the unchanged database. The off-grid test could not be made to fail,
+because this kit's database unit equals its manufacturing grid (1 nm), so no placement can
+fall between grid points.

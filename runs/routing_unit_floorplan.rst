@@ -107,6 +107,18 @@ ring nets remain, with 1,196 of the 1,322 overflows of T7, and are the first thi
 mend before routing. The rest is spread over the centre and the arms at 5 to 7 a net on
 the source buses.
 
+Ten rounds of rip-up make a pessimistic estimate. The T6 database, routed globally again
+with 50 rounds in a scratch session, ended at 75 overflows after 38 minutes, because the
+router found the detours round the partition:
+
+.. code-block:: text
+
+   Total          4523272       1215303           26.87%             3 /  4 / 75
+   [INFO GRT-0018] Total wirelength: 785996 um
+
+The detours cost 19% more wire than the 663,506 um of the 10-round estimate, so the
+repeaters still belong along the channel.
+
 .. list-table::
    :header-rows: 1
 

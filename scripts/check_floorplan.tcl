@@ -1,6 +1,4 @@
-# Floorplan and scan targets of one level, held against its databases and flow settings.
-# Run as openroad -no_init -exit scripts/check_floorplan.tcl with LEVEL, RESULTS and, to try
-# other settings, SETUP.
+# Floorplan and scan targets of one level (LEVEL, RESULTS, and SETUP for other settings)
 
 set level $::env(LEVEL)
 set results $::env(RESULTS)

@@ -64,7 +64,7 @@ proc write_figures {stage figures} {
   close $handle
 }
 
-proc report_timing {stage} {
+proc report_stage_timing {stage} {
   global results
   utl::teeFileBegin $results/reports/$stage.timing.rpt
   report_tns

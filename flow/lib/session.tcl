@@ -51,9 +51,3 @@ proc read_constraints {sdc mode corner} {
     error "$sdc names objects that do not exist:\n[join $unmatched \n]"
   }
 }
-
-# Placement parasitics on the layers that the level may route
-proc set_parasitics {} {
-  source $platform::kit/setRC.tcl
-  estimate_parasitics -placement
-}
