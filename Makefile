@@ -10,13 +10,15 @@ export THREADS
 BUILD := build
 LEVELS := output_port routing_unit
 
-.PHONY: all ci bench mutants early model signoff clean
+.PHONY: all ci bench mutants early model signoff own-checks clean
 
 all: place
 
 include flow/synth.mk
 include flow/pnr.mk
 -include model/model.mk
+-include scripts/sim.mk
+-include scripts/checks.mk
 
 # Function checks of both levels on the RTL
 bench:
@@ -34,6 +36,20 @@ early: place-output_port views-output_port synth-routing_unit
 
 # The test command of the README, as run by continuous integration
 ci: bench mutants early check-floorplan-output_port test-check-floorplan
+
+# Every level from RTL to GDS, the whole sign-off of the partition and then the top, and our
+# own checks of what sign-off does not measure. Every part runs, and any miss fails the target.
+OWN_CHECKS := $(foreach level,$(LEVELS),scan-shift-$(level) xcheck-$(level) clock-slew-$(level) \
+	clock-trunks-$(level) targets-$(level)) flat-timing
+
+signoff: final-output_port views-output_port final-routing_unit
+	status=0; \
+	signoff run signoff/output_port.toml -j $(THREADS) || status=1; \
+	signoff run signoff/routing_unit.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
 
 clean:
 	rm -rf $(BUILD)/*

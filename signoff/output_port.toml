@@ -24,6 +24,25 @@ model = ["model/sram/fakeram7_64x256.sv"]
 name = "fakeregfile_64x64"
 model = ["model/sram/fakeregfile_64x64.sv"]
 
+# Clock-domain crossings between clk and ring_clk (specification, Register ring)
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_credit_limit.request", "u_ring_node.u_snapshot.acknowledge", "u_ring_node.u_snapshot.request"]
+reason = "request and acknowledge of the ring crossings, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_credit_limit.held_value"]
+to = ["credit_limit"]
+reason = "the ring side holds the value before it raises the request, and the clk register loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_snapshot.snapshot"]
+to = ["u_ring_node.copy_value"]
+reason = "the clk side holds the snapshot from its acknowledge on, and the ring copy loads it only once the synchronized acknowledge equals the request"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
