@@ -30,9 +30,11 @@ mutants:
 	signoff run signoff/routing_unit.toml --only mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/mutants_routing_unit
 
 # Constraints and taps of each level before routing
-early: place-output_port views-output_port synth-routing_unit
+# (the top against the partition's placed views, so that no routing is needed)
+early: place-output_port placed-views-output_port synth-routing_unit
 	signoff run signoff/output_port.toml --early $(BUILD)/output_port/3_place.odb -j $(THREADS)
-	signoff run signoff/routing_unit.toml --early $(BUILD)/routing_unit/1_synth.v -j $(THREADS)
+	signoff run signoff/routing_unit.toml --early $(BUILD)/routing_unit/1_synth.v -j $(THREADS) \
+	  -D partition_views=$(BUILD)/output_port/views_placed
 
 # The test command of the README, as run by continuous integration
 ci: bench mutants early check-floorplan-output_port test-check-floorplan

@@ -755,9 +755,34 @@ Test and scan
 
 The unit has full scan on mux-D flops (``SDFH*``). These have only a QN
 output, so the chains invert. Scan is inserted by our own odb script after the
-floorplan and stitched by location after global placement. The reset
-synchronizers are the only flops without scan. Clock gates are ``ICGx*``
-behind ``clock_gate``, with the test enable on ``scan_en``.
+floorplan and stitched by location after global placement. Clock gates are
+``ICGx*`` behind ``clock_gate``, with the test enable on ``scan_en``. The reset
+synchronizers are the only flops without scan. They need an asynchronous
+reset, which no scan flop of the kit has, and they are all at the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - synchronizer (in ``u_reset_control``)
+     - from
+     - into
+   * - ``u_core_into_core.u_first_stage``, ``u_second_stage``
+     - ``rst_n``
+     - ``clk``
+   * - ``u_core_into_ring.u_first_stage``, ``u_second_stage``
+     - ``rst_n``
+     - ``ring_clk``
+   * - ``u_ring_into_core.u_first_stage``, ``u_second_stage``
+     - ``ring_rst_n``
+     - ``clk``
+   * - ``u_ring_into_ring.u_first_stage``, ``u_second_stage``
+     - ``ring_rst_n``
+     - ``ring_clk``
+
+No chain ends on the first stage of a handshake synchronizer (``sync_cell``),
+because that stage may be metastable and must feed nothing but the second
+stage.
 
 Chains are kept apart per clock domain and hold at most 500 flops each, end
 to end. Each partition has 12 chains on its scan pins (0 to 10 on

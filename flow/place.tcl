@@ -40,6 +40,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # which reaches every flop. It is left free while repairing, as are the shift paths.
 unset_case_analysis [get_ports scan_en]
 
+# Steps of the level's own ahead of repair
+if {[file exists flow/$level/place.tcl]} {
+  source flow/$level/place.tcl
+}
+
 # Repair and legalization
 estimate_parasitics -placement
 repair_design

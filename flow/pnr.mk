@@ -1,8 +1,9 @@
-# Floorplan, placement and the partition's placed views, one target a stage and level
+# Floorplan to final layout and the partition's views, one target a stage and level
 
 PLATFORM_DIR ?= $(BUILD)/platform
 STAGE := flow/lib/stage
-FLOW_LIB := $(wildcard flow/lib/*.tcl)
+BACK_END_LIB := flow/lib/clock.tcl flow/lib/route.tcl
+FLOW_LIB := $(filter-out $(BACK_END_LIB),$(wildcard flow/lib/*.tcl))
 PLATFORM_FILES := $(PLATFORM_DIR)/platform.tcl flow/grade/grade.tcl
 
 # openroad with the level's environment, logged beside the database
@@ -13,7 +14,8 @@ level_files = flow/$(1)/setup.tcl flow/$(1)/func.sdc
 partition_views := $(foreach corner,SS TT FF,$(BUILD)/output_port/views/output_port_$(corner).lib) \
 	$(BUILD)/output_port/views/output_port.lef
 
-.PHONY: place views-output_port test-check-floorplan $(foreach level,$(LEVELS),floorplan-$(level) place-$(level))
+.PHONY: place views-output_port placed-views-output_port test-check-floorplan \
+	$(foreach level,$(LEVELS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) final-$(level))
 
 place: place-output_port place-routing_unit
 
@@ -33,11 +35,37 @@ $(foreach level,$(LEVELS),place-$(level)): place-%: floorplan-%
 	  $(if $(filter routing_unit,$*),$(partition_views) $(BUILD)/output_port/3_place.scan) -- \
 	  $(call run_openroad,$*,3_place) flow/place.tcl
 
+$(foreach level,$(LEVELS),cts-$(level)): cts-%: place-%
+	$(STAGE) $(BUILD)/$*/4_cts.stamp $(BUILD)/$*/3_place.odb $(PLATFORM_FILES) $(FLOW_LIB) $(BACK_END_LIB) \
+	  $(call level_files,$*) flow/$*/clock.tcl flow/cts.tcl \
+	  $(if $(filter routing_unit,$*),$(partition_views)) -- \
+	  $(call run_openroad,$*,4_cts) flow/cts.tcl
+
+$(foreach level,$(LEVELS),route-$(level)): route-%: cts-%
+	$(STAGE) $(BUILD)/$*/5_route.stamp $(BUILD)/$*/4_cts.odb $(PLATFORM_FILES) $(FLOW_LIB) $(BACK_END_LIB) \
+	  $(call level_files,$*) flow/route.tcl \
+	  $(if $(filter routing_unit,$*),$(partition_views)) -- \
+	  $(call run_openroad,$*,5_route) flow/route.tcl
+
+# The GDS is streamed by klayout inside the stage, from the DEF written before extraction
+$(foreach level,$(LEVELS),final-$(level)): final-%: route-%
+	$(STAGE) $(BUILD)/$*/6_final.stamp $(BUILD)/$*/5_route.odb $(PLATFORM_FILES) $(FLOW_LIB) $(BACK_END_LIB) \
+	  $(call level_files,$*) flow/finish.tcl \
+	  $(if $(filter routing_unit,$*),$(partition_views) $(BUILD)/output_port/views/output_port.gds) -- \
+	  $(call run_openroad,$*,6_final,PYTHON_EXE=$(PYTHON_EXE)) flow/finish.tcl
+
 # Each corner in a session of its own, so that no view takes another corner's delays
-views-output_port: place-output_port
+views-output_port: final-output_port
 	$(foreach corner,SS TT FF,$(STAGE) $(BUILD)/output_port/views/$(corner).stamp \
+	  $(BUILD)/output_port/6_final.odb $(BUILD)/output_port/6_final.spef $(PLATFORM_FILES) $(FLOW_LIB) $(BACK_END_LIB) \
+	  $(call level_files,output_port) flow/views.tcl -- \
+	  $(call run_openroad,output_port,7_views_$(corner),CORNER=$(corner)) flow/views.tcl &&) true
+
+# Placed views for the top's constraint checks in continuous integration, before routing
+placed-views-output_port: place-output_port
+	$(foreach corner,SS TT FF,$(STAGE) $(BUILD)/output_port/views_placed/$(corner).stamp \
 	  $(BUILD)/output_port/3_place.odb $(PLATFORM_FILES) $(FLOW_LIB) $(call level_files,output_port) flow/views.tcl -- \
-	  $(call run_openroad,output_port,4_views_$(corner),CORNER=$(corner)) flow/views.tcl &&) true
+	  $(call run_openroad,output_port,4_placed_views_$(corner),CORNER=$(corner) PLACED=1) flow/views.tcl &&) true
 
 # Floorplan and scan targets of a placed level, and the check seen to fail on bad settings
 check-floorplan-%:

@@ -1,4 +1,4 @@
-# Placed views of a partition for the level above, one corner a session
+# Routed views of a partition for the level above, one corner a session
 
 foreach part {session report} {
   source flow/lib/$part.tcl
@@ -11,39 +11,41 @@ source flow/$level/setup.tcl
 set_thread_count $::env(THREADS)
 
 read_platform $corner
-read_db $results/3_place.odb
+
+# The placed views serve only the top's constraint checks before the partition is routed.
+# Their clocks are ideal, so their arcs are estimates.
+set placed [expr {[info exists ::env(PLACED)] && $::env(PLACED)}]
+if {$placed} {
+  read_db $results/3_place.odb
+  set views $results/views_placed
+} else {
+  read_db $results/6_final.odb
+  read_spef $results/6_final.spef
+  set views $results/views
+}
 
 # write_timing_model counts the driving cell of the clock port into every arc (about 25 ps),
 # which makes hold at the top look better than it is, so the SDC is read without drivers
+set ::clock_tree_built 1
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 read_constraints [dict get $constraints func] func $corner
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
-
-source $platform::kit/setRC.tcl
-estimate_parasitics -placement
-
-file mkdir $results/views
-set library $results/views/${level}_$corner.lib
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${level}_$corner -cell_name $level $library
-
-# Before the tree is built our clocks are ideal, yet the model takes the delay through the
-# unbuffered clock gates (about 400 ps at SS) as max_clock_tree_path, and the top's ideal
-# timing subtracts it from every output arc. A placed view therefore carries no insertion.
-set handle [open $library]
-set text [read $handle]
-close $handle
-set count [regsub -all {(timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*} \
-             $text {\10.00000\20.00000} text]
-if {$count == 0} {
-  error "no clock tree path found in $library"
+if {!$placed} {
+  set_propagated_clock [all_clocks]
 }
-set handle [open $library w]
-puts -nonewline $handle $text
-close $handle
 
+file mkdir $views
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+
+# Layout, netlist and parasitics go with the slow view
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $results/views/$level.lef
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  if {!$placed} {
+    foreach kind {v spef gds} {
+      file copy -force $results/6_final.$kind $views/$level.$kind
+    }
+  }
 }

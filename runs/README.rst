@@ -2,13 +2,21 @@ Runs
 ====
 
 Every run below went through ``make place`` (or its stages) on the synthesized netlist of
-the day, with timing at SS, ideal clocks and the level's functional SDC. Nothing is routed
-yet, so no run has a DRC count. Hold is the SS figure before any hold repair. Overflow is
+the day, with timing at SS, ideal clocks and the level's functional SDC, up to run P11 and
+T7. Hold is then the SS figure before any hold repair. From P12 on, runs went on through
+``make cts-output_port`` and the later stages, with propagated clocks, setup at SS and hold
+at FF, and the figures are those of the last stage reached. Overflow is
 from a global route with the level's layers (M2 to M6 in the partition, M2 to M7 at the
 top), after 50 rounds of rip-up up to run P10 and T5 and after 10 rounds from then on.
 Utilization counts cells, taps and macros over the core, so at the top it includes the four
 partitions. The top reads the partition through its placed abstract, so its figures are
 estimates until the partition's routed views exist.
+
+From T9 on the top runs past placement. Its timing is then taken with the built tree, after
+the repair of the stage reached: setup at SS, hold at FF. Overflow is the sum of the three
+global-route passes, and router violations are those left by the detailed router. These
+runs read interim partition views, written from the partition's tree database with
+placement parasitics, because its routed views did not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -21,12 +29,14 @@ estimates until the partition's routed views exist.
      - TNS (ps)
      - hold (ps)
      - overflow
+     - router violations
      - utilization (%)
      - cell area (um2)
    * - P1
      - output_port
      - first floorplan, core 133.38 x 131.22 um
      - stitching, stopped by the scan gate
+     -
      -
      -
      -
@@ -41,6 +51,7 @@ estimates until the partition's routed views exist.
      - -1,385.3
      - -7.5
      - 0
+     -
      - 48.4
      - 2,457
    * - P3
@@ -51,6 +62,7 @@ estimates until the partition's routed views exist.
      - -266.3
      - -6.5
      - 0
+     -
      - 48.2
      - 2,415
    * - P4
@@ -61,6 +73,7 @@ estimates until the partition's routed views exist.
      - 0
      - -7.3
      - 0
+     -
      - 48.4
      - 2,447
    * - P5
@@ -71,6 +84,7 @@ estimates until the partition's routed views exist.
      - 0
      - -6.9
      - 0
+     -
      - 48.3
      - 2,441
    * - P9
@@ -81,6 +95,7 @@ estimates until the partition's routed views exist.
      - 0
      - -8.4
      - 0
+     -
      - 48.6
      - 2,493
    * - P10
@@ -91,6 +106,7 @@ estimates until the partition's routed views exist.
      - 0
      - -7.8
      - 0 (68 after 10 rounds)
+     -
      - 49.7
      - 2,680
    * - P11
@@ -101,12 +117,58 @@ estimates until the partition's routed views exist.
      - 0
      - -7.8
      - 74 (10 rounds)
+     -
      - 49.7
      - 2,680
+   * - P12
+     - output_port
+     - first designed tree, three branches, banks on the south branch
+     - clock tree (route stopped for P13)
+     - +6.2
+     - 0
+     - +11.9 (FF)
+     -
+     -
+     - 51.7
+     - 3,044
+   * - P13
+     - output_port
+     - bank branch, gates sized, one more buffer on the north and west branches
+     - global route, stopped on overflow
+     - +13.2
+     - 0
+     - +11.8 (FF)
+     - 6,325 (30 rounds)
+     -
+     - 51.5
+     - 3,009
+   * - P14
+     - output_port
+     - delay cells for hold repair, hold margin 8 ps
+     - global route, stopped on overflow
+     - +13.2
+     - 0
+     - +8.0 (FF)
+     - 20 (50 rounds)
+     -
+     - 50.7
+     - 2,867
+   * - P15
+     - output_port
+     - clock passes in global route, signal derate 0.20, repair at global route
+     - final, extracted (trunk nets without parasitics, see the route record)
+     - -4.7
+     - -4.7
+     - -5.0 (FF)
+     - 0
+     - 0
+     - 51.0 before fill
+     - 2,928 before fill
    * - T1
      - routing_unit
      - first floorplan
      - floorplan, stopped by MPL-0005
+     -
      -
      -
      -
@@ -121,6 +183,7 @@ estimates until the partition's routed views exist.
      -
      -
      -
+     -
      - 76.6 at start
      - 3,542
    * - T3
@@ -131,6 +194,7 @@ estimates until the partition's routed views exist.
      - -818.1
      - +12.0
      - 0
+     -
      - 77.7
      - 4,763
    * - T4
@@ -141,6 +205,7 @@ estimates until the partition's routed views exist.
      - -1,118.4
      - +12.1
      - 0
+     -
      - 77.5
      - 4,577
    * - T5
@@ -151,6 +216,7 @@ estimates until the partition's routed views exist.
      - -14,739.1
      - +12.2
      - 0
+     -
      - 77.8
      - 4,829
    * - T6
@@ -161,6 +227,7 @@ estimates until the partition's routed views exist.
      - 0
      - +12.1
      - 1,999 (10 rounds), 75 (50 rounds)
+     -
      - 77.9
      - 4,931
    * - T7
@@ -171,8 +238,42 @@ estimates until the partition's routed views exist.
      - 0
      - +12.2
      - 1,322 (10 rounds)
+     -
      - 77.8
      - 4,906
+   * - T8
+     - routing_unit
+     - ring nets bent into the channels, routing derate 15%
+     - detailed placement
+     - +14.6
+     - 0
+     - +12.2
+     - 0 (10 rounds)
+     -
+     - 77.8
+     - 4,887
+   * - T9
+     - routing_unit
+     - designed clock trees, three-pass global route, interim partition views
+     - global route, stopped by a removed router option (DRT-0509)
+     - +5.0
+     - 0
+     - +1.1 (FF)
+     - 1 (trunk pass)
+     -
+     - 78.6
+     - 5,756
+   * - T10
+     - routing_unit
+     - tree on M3 resistance, leaf pass clock range to M5, interim partition views
+     - final database and SPEF, GDS stopped on the missing partition GDS
+     - -60.1
+     - -20,545.7
+     - -8.7 (FF)
+     - 1 (trunk pass)
+     - 0
+     - 93.5 with fill
+     - 5,826 before fill
 
 Runs P6 to P8 repeated P5 on later netlists (+15.5, +34.2 and +5.2 ps, no overflow).
 A partition run takes about 6 minutes on 8 threads (floorplan 1.5, placement 3.5, views
@@ -183,8 +284,13 @@ The records:
 * ``output_port_floorplan.rst``: the partition's size, bank columns and pin sides
 * ``output_port_scan_gate.rst``: the gate on unconstrained endpoints, seen to fire
 * ``output_port_place_timing.rst``: the arbitration loop and the repair sequence
-* ``routing_unit_floorplan.rst``: the die, the chain ends, the partition view and the
-  corner runs
+* ``output_port_clock_tree.rst``: the partition's clock trunk, the bank branch and the
+  delay cells for hold repair
+* ``output_port_route.rst``: the clock layers in global routing, congestion and the
+  routed results
+* ``routing_unit_floorplan.rst``: the die, the chain ends, the partition view, the
+  corner runs and the ring bends
+* ``routing_unit_route.rst``: the top's clock trees, the routing passes and the routed runs
 
 ``output_port.png`` and ``routing_unit.png`` show the placed layouts of P11 and T7 (cells
 in black, banks and register files in blue, M7 straps of the top in purple).

@@ -119,6 +119,78 @@ router found the detours round the partition:
 The detours cost 19% more wire than the 663,506 um of the 10-round estimate, so the
 repeaters still belong along the channel.
 
+Ring bends and the corner gcells
+--------------------------------
+
+T7 left the five ring nets across the south-west partition. The ring pins sit on the west
+edge at the south-west corner and the far ends near the centre: the ``ring_out`` pins of
+``u_port_south`` on its east edge at y = 138 um, the loads of ``ring_in`` in the south arm
+and those of ``ring_rst_n`` at the west side of the centre. The straight line between the
+ends of each net runs across the partition, and ``repair_design`` spaces its repeaters on
+it. Traced from the partition pin, one ``ring_out_valid`` chain in T7 went from the west
+arm to the south arm, back to the west arm and then down through the partition:
+
+.. code-block:: text
+
+   net41709: wire43249(BUFx6f_ASAP7_75t_L)@79.002 149.445
+   net43249: wire43248(BUFx6f_ASAP7_75t_L)@73.17 7.425
+
+The top's own placement step (``flow/routing_unit/place.tcl``, sourced by the placement
+stage ahead of repair) now buffers every ring net at the bends of its channel route before
+``repair_design`` sees it. The bends are at the foot of the south arm in the south channel
+(160.0, 5.0) and at the top of the south arm (160.0, 150.2), just east of the register file
+stack. A net gets a bend only while a straight run from its driver to a load would pass
+inside a partition, and it takes the reachable bend nearest its loads, so ``ring_out`` and
+``ring_in`` get one and ``ring_rst_n`` two:
+
+.. code-block:: text
+
+   ring: 36 bend buffers at (160.02, 5.00) (160.02, 150.16)
+
+``repair_design`` then spaces its repeaters along the channel, and the five long overflows
+went away (T8). What was left, 112 after 10 rounds and 98 after 30, sat at two places: the
+inner corners of ``u_port_east`` and ``u_port_north`` at x = 183.4 um, where the source buses
+of the north and south input ports turn into the east arm along the partition edges. The
+partition edge cuts the gcells beside it, and with the 25% derate those gcells kept one or
+no track:
+
+.. code-block:: text
+
+   comment: capacity:1 usage:11 overflow:10
+   bbox = (182.9700, 146.4900) - (183.5400, 147.0600) on Layer -
+
+A shifted gcell grid (``-grid_origin``) changed nothing. A derate of 15% on every layer routed
+the same placement with no overflow after 10 rounds, and with 4.5% less wire, since the
+router no longer detours round the corners. Total usage is 19%, so the lighter derate still
+leaves the detailed router room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - overflow (10 rounds)
+     - wire length (um)
+     - WNS (ps)
+   * - T7
+     - scan pins at the south arm mouth
+     - 1,322
+     - 652,160
+     - +14.6
+   * - T8a
+     - ring nets bent into the channels
+     - 112 (98 after 30 rounds)
+     - 647,553
+     - +14.6
+   * - T8
+     - derate 15% instead of 25%
+     - 0
+     - 618,556
+     - +14.6
+
+Before and after
+----------------
+
 .. list-table::
    :header-rows: 1
 
@@ -152,3 +224,8 @@ repeaters still belong along the channel.
      - +14.6
      - 0
      - 1,322 (10 rounds)
+   * - T8
+     - ring nets bent into the channels, derate 15%
+     - +14.6
+     - 0
+     - 0 (10 rounds)

@@ -2,6 +2,9 @@
 include = "signoff/routing_unit.limits.toml"
 design = "design.json"
 
+[vars]
+partition_views = "build/output_port/views"
+
 [files]
 synth = "build/routing_unit/1_synth.v"
 odb = "build/routing_unit/6_final.odb"
@@ -26,9 +29,9 @@ model = ["model/sram/fakeram7_64x256.sv"]
 # Hardened partition, placed four times
 [[macro]]
 name = "output_port"
-lef = "build/output_port/views/output_port.lef"
+lef = "$partition_views/output_port.lef"
 gds = "build/output_port/6_final.gds"
-lib = { slow = "build/output_port/views/output_port_SS.lib", typical = "build/output_port/views/output_port_TT.lib", fast = "build/output_port/views/output_port_FF.lib" }
+lib = { slow = "$partition_views/output_port_SS.lib", typical = "$partition_views/output_port_TT.lib", fast = "$partition_views/output_port_FF.lib" }
 
 # Clock-domain crossings between clk and ring_clk (specification, Register ring)
 

@@ -49,3 +49,32 @@ for {set chain 0} {$chain < 12} {incr chain} {
 }
 set scan_centre [list 0 [lindex $die_area 3]]
 set scan_sweep_from 90
+
+# Clock tree
+set clock_trunk_layers [dict get $grade::clock_trunk_layers output_port]
+set clock_wire_layer M5
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set sink_cluster_size 16
+set sink_cluster_diameter 40
+
+# Repair after the tree. The hold margin covers the 4 to 6 ps that flat timing loses at the top.
+# Every source cell input needs about 25 ps of hold delay at FF, because its minimum input
+# delay of 0 counts from the mean clock arrival. Plain buffers took 3,700 cells for that and
+# choked the north-west corner, so hold repair alone may use the delay cells, which the
+# grade's *xp* rule bars elsewhere (one HB4xp67 for each endpoint).
+set setup_margin 10
+set hold_margin 8
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Routing, stopped at global route when either slack is below the floor (ps). The signal pass
+# ended with 20 overflow in the west logic at the placement's 0.25 and gets a little more room.
+set route_iterations 50
+set route_layer_adjustment 0.20
+set route_slack_floor 50
+set route_end_iteration 64
+
+# Finish. The banks have no layout in the kit, so their cells stay empty in the GDS.
+set gds_allow_empty {fakeram.*}
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+                DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

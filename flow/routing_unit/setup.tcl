@@ -3,10 +3,16 @@
 set netlist $results/1_synth.v
 set constraints [dict create func flow/routing_unit/func.sdc shift flow/routing_unit/shift.sdc]
 set partition_dir build/output_port
-set block_lefs [list $partition_dir/views/output_port.lef]
+
+# The partition's routed views, or others named by PARTITION_VIEWS for an early run
+set partition_views $partition_dir/views
+if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) ne ""} {
+  set partition_views $::env(PARTITION_VIEWS)
+}
+set block_lefs [list $partition_views/output_port.lef]
 set block_libs {}
 foreach corner {SS TT FF} {
-  dict set block_libs $corner [list $partition_dir/views/output_port_$corner.lib]
+  dict set block_libs $corner [list $partition_views/output_port_$corner.lib]
 }
 
 # Floorplan
@@ -41,7 +47,9 @@ set mesh_pitch 50.0
 # Placement
 set routing_layers [dict get $grade::signal_layers routing_unit]
 set place_density 0.55
-set layer_adjustment 0.25
+# The partition edges cut the gcells beside them, so at the inner corners, where the source
+# buses turn into the arms, a 25% derate leaves a track or two there and the router overflows
+set layer_adjustment 0.15
 
 # Scan: chain 12p + i runs through our own flops into chain i of partition p, so its share
 # of the 500 flops is what partition chain i leaves
@@ -64,3 +72,49 @@ foreach partition {east west north south} p {0 1 2 3} {
 }
 set scan_centre [list [expr {$die_size / 2}] [expr {$die_size / 2}]]
 set scan_sweep_from -90
+
+# Clock tree
+set clock_trunk_layers [dict get $grade::clock_trunk_layers routing_unit]
+# Most clock wire is leaf wire on M2 to M4, so the tree builder is given M3's resistance. With
+# M6's, the leaves came out at 72 ps of slew after global route.
+set clock_wire_layer M3
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set sink_cluster_size 16
+set sink_cluster_diameter 25
+set clock_trunk_cell BUFx12f_ASAP7_75t_SL
+set clock_pad_cell BUFx6f_ASAP7_75t_SL
+set clock_hang_cell BUFx12f_ASAP7_75t_SL
+
+# Trunk stops about 50 um apart: clk up the south arm, ring_clk along the south channel first
+set clock_trunk_heights {62.0 112.0}
+set ring_trunk_points {{60.0 5.0} {112.0 5.0} {162.0 5.0} {162.0 60.0} {162.0 112.0}}
+
+# Inner and outer level buffers of each arm, in um from the centre square, and the fewest
+# registers on a tap that still get a tree below it
+set clock_arm_levels {15.0 122.0}
+set clock_tree_min_sinks 8
+
+# Latency from the trunk end to our registers, less that to a partition pin, for each clock,
+# and the delay of one pad stage, all at SS. The clk depth is from the extracted T10 layout
+# (159 ps to the mean register with two pads, 17 ps to a partition pin); placement
+# parasitics had given 152.
+set clock_register_depth_ps {clk 102.0 ring_clk 115.0}
+set clock_pad_stage_ps 15.0
+
+# Repair after the tree. Hold repair alone may use the delay cells, which the grade's *xp*
+# rule bars elsewhere.
+set setup_margin 10
+set hold_margin 8
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Routing, stopped at global route when either slack is below the floor (ps)
+set route_iterations 30
+set route_slack_floor 50
+set route_end_iteration 64
+
+# Finish. Neither the register files nor the partition's banks have a layout in the kit.
+set gds_allow_empty {fake.*}
+set block_gds [list $partition_views/output_port.gds]
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+                DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

@@ -1,0 +1,267 @@
+# ECO stage of one level: repair on extracted parasitics, then route the changes
+
+foreach part {session checks report clock route} {
+  source flow/lib/$part.tcl
+}
+set level $::env(LEVEL)
+set results $::env(RESULTS)
+set platform_dir $::env(PLATFORM)
+source flow/$level/setup.tcl
+set_thread_count $::env(THREADS)
+
+# Defaults, for a level whose setup names none
+set eco_defaults [dict create eco_rounds 3 eco_slew_margin 10 eco_setup_margin $setup_margin \
+                    eco_hold_margin $hold_margin eco_route_retries 2]
+dict for {name value} $eco_defaults {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+if {![info exists route_layer_adjustment]} {
+  set route_layer_adjustment $layer_adjustment
+}
+
+read_platform_corners {SS FF}
+read_db $results/5_route.odb
+set ::clock_tree_built 1
+read_constraints [dict get $constraints func] func SS
+set_propagated_clock [all_clocks]
+set_dont_use $grade::dont_use
+source $platform::kit/setRC.tcl
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_trunk_layers -]
+file mkdir $results/reports
+
+# Clock nets and every cell on them stay as routed. The incremental global route has only the
+# signal range for a leaf clock net, which would lift it off M2 to M4.
+set clock_nets {}
+set clock_cells {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lappend clock_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    lappend clock_cells [[$iterm getInst] getName]
+  }
+}
+set clock_cells [lsort -unique $clock_cells]
+set clock_net_names [dict create {*}[concat {*}[lmap name $clock_nets {list $name 1}]]]
+set_dont_touch [get_nets $clock_nets]
+set_dont_touch [get_cells $clock_cells]
+
+# Extraction with the kit's rules, read at both corners
+define_process_corner -ext_model_index 0 X
+proc extract_corners {} {
+  global results
+  extract_parasitics -ext_model_file $platform::kit/rcx_patterns.rules
+  write_spef $results/5_eco.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $results/5_eco.spef
+  }
+}
+
+# Slew, setup and hold misses, with the SDC's case analysis in place
+proc eco_figures {} {
+  set figures [corner_timing_figures]
+  dict set figures slew_misses [sta::max_slew_violation_count]
+  dict set figures capacitance_misses [sta::max_capacitance_violation_count]
+  dict set figures setup_misses [sta::endpoint_violation_count max]
+  dict set figures hold_misses [sta::endpoint_violation_count min]
+  dict set figures misses [expr {[dict get $figures slew_misses] + [dict get $figures capacitance_misses] +
+                                 [dict get $figures setup_misses] + [dict get $figures hold_misses]}]
+  return $figures
+}
+
+# Cells by name with master and place, and the pins of every net, to find what repair changed
+proc cell_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  return $cells
+}
+
+proc net_snapshot {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+proc changed_cells {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# Nets that are new, whose pins differ, or that reach a new, resized or moved cell
+proc changed_nets {before_nets before_cells} {
+  set block [ord::get_db_block]
+  set changed {}
+  dict for {name pins} [net_snapshot] {
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins} {
+      dict set changed $name 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set moved [expr {![dict exists $before_cells $name] ||
+                     [lrange [dict get $before_cells $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
+    if {!$moved} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $changed]
+}
+
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# The router can stop with DRT-1231 on a pin beside the change, on a net that was not
+# touched. That net's wires are destroyed too and the route is run again.
+proc route_changes {report} {
+  global route_end_iteration eco_route_retries
+  for {set attempt 0} {$attempt <= $eco_route_retries} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $report -droute_end_iter $route_end_iteration -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set nets {}
+    foreach {found inst_pin} [regexp -all -inline {No access point for (\S+?/[^/\s]+) } $output] {
+      set iterm [[ord::get_db_block] findITerm $inst_pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    if {[llength $nets] == 0} {
+      error "detailed route: $message"
+    }
+    puts "eco: DRT-1231 on [llength $nets] nets, their wires destroyed: [lrange $nets 0 9]"
+    destroy_wires [lsort -unique $nets]
+  }
+  error "detailed route stopped on pin access $eco_route_retries times"
+}
+
+extract_corners
+set figures [eco_figures]
+puts "eco: routed database $figures"
+set history [list [list 0 $figures]]
+
+for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {incr round} {
+  set before_cells [cell_snapshot]
+  set before_nets [net_snapshot]
+
+  # Repair with the enable free, as in the earlier stages. New nets take the placement
+  # estimate, so the slew target keeps a margin below the limit.
+  unset_case_analysis [get_ports scan_en]
+  global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,sizeup,swap,buffer"
+  unset_dont_use [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set_dont_use [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
+
+  # Only new and resized cells are legalized, every other cell is locked meanwhile
+  set changed [changed_cells $before_cells]
+  set changed_names [dict create {*}[concat {*}[lmap name $changed {list $name 1}]]]
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $changed_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  set nets [changed_nets $before_nets $before_cells]
+  set touched_clocks {}
+  foreach name $nets {
+    if {[dict exists $clock_net_names $name]} {
+      lappend touched_clocks $name
+    }
+  }
+  fail_on "clock nets changed by repair" $touched_clocks
+  set destroyed [destroy_wires $nets]
+  puts "eco: round $round, [llength $changed] cells new or resized, [llength $nets] nets changed,\
+        $destroyed wires destroyed"
+
+  set_global_routing_layer_adjustment [join $routing_layers -] $route_layer_adjustment
+  utl::teeStringBegin
+  global_route -end_incremental -congestion_iterations $route_iterations -verbose \
+    -congestion_report_file $results/reports/5_eco.congestion_$round.rpt
+  set route_figures [overflow_figures [utl::teeStringEnd]]
+  set_case_analysis 0 [get_ports scan_en]
+
+  route_changes $results/reports/5_eco.drc_$round.rpt
+  set markers [marker_count $results/reports/5_eco.drc_$round.rpt]
+  if {$markers > 0} {
+    write_db $results/5_eco.failed.odb
+    error "eco round $round: detailed route left $markers violations"
+  }
+
+  set previous [dict get $figures misses]
+  extract_corners
+  set figures [dict merge [eco_figures] [dict create cells_changed [llength $changed] \
+                 nets_changed [llength $nets] overflow [dict get $route_figures overflow] router_violations $markers]]
+  puts "eco: round $round $figures"
+  lappend history [list $round $figures]
+  if {[dict get $figures misses] >= $previous} {
+    puts "eco: misses went from $previous to [dict get $figures misses], no further round"
+    break
+  }
+}
+
+report_stage_timing 5_eco
+set handle [open $results/reports/5_eco.rounds w]
+foreach entry $history {
+  lassign $entry round round_figures
+  puts $handle "round $round $round_figures"
+}
+close $handle
+set figures [dict merge $figures [utilization_figures] [clock_latency_figures] [clock_slew_figures] \
+               [dict create eco_rounds [expr {[llength $history] - 1}]]]
+puts "eco: $figures"
+write_figures 5_eco $figures
+write_db $results/5_eco.odb

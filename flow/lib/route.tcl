@@ -1,0 +1,118 @@
+# Sessions and figures of the stages from the clock tree to the final database
+
+# SS and FF in one session, for setup and hold repair. The SDC is then read once, at the slow
+# role. Its derates for hold (early data, late capture clock) are the same at both roles.
+proc read_platform_corners {corners} {
+  global platform_dir block_lefs block_libs
+  namespace eval ::platform {}
+  source $platform_dir/platform.tcl
+  suppress_message STA 1212
+
+  define_corners {*}$corners
+  read_lef $platform::tech_lef
+  foreach lef [concat $platform::cell_lefs $platform::macro_lefs $block_lefs] {
+    read_lef $lef
+  }
+  foreach corner $corners {
+    foreach lib [concat [dict get $platform::libs $corner] $platform::macro_libs [dict get $block_libs $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Setup at SS and hold at FF, in ps
+proc corner_timing_figures {} {
+  set ss [sta::find_scene SS]
+  set ff [sta::find_scene FF]
+  return [dict create \
+            setup_wns_ps [sta::format_time [sta::worst_slack_scene $ss max] 1] \
+            setup_tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1] \
+            hold_wns_ps [sta::format_time [sta::worst_slack_scene $ff min] 1] \
+            hold_ss_wns_ps [sta::format_time [sta::worst_slack_scene $ss min] 1] \
+            hold_tns_ps [sta::format_time [sta::total_negative_slack_cmd min] 1]]
+}
+
+# Routing figures of the global router's report and the detailed router's markers
+proc overflow_figures {output} {
+  set figures {}
+  foreach line [split $output \n] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+(\S+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> usage overflow]} {
+      dict set figures route_usage_pct $usage
+      dict set figures overflow $overflow
+    }
+    if {[regexp {Total wirelength: (\d+) um} $line -> length]} {
+      dict set figures global_wire_length_um $length
+    }
+  }
+  if {![dict exists $figures overflow]} {
+    error "global route printed no congestion table"
+  }
+  return $figures
+}
+
+proc marker_count {report} {
+  set handle [open $report]
+  set count 0
+  foreach line [split [read $handle] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $handle
+  return $count
+}
+
+# Clock nets above the registers: every load a buffer, an inverter, a clock gate or a
+# partition, whose clock pin starts a tree of its own
+proc trunk_clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[info exists ::partition_master] && [$master getName] eq $::partition_master} {
+      continue
+    }
+    if {![regexp {^(BUF|INV|HB|ICG)} [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Clock route guides by layer, trunk and leaf apart (um of guide length)
+proc clock_guide_figures {} {
+  set lengths {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set kind [expr {[trunk_clock_net $net] ? "trunk" : "leaf"}]
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set key clock_${kind}_[[$guide getLayer] getName]_um
+      set length [ord::dbu_to_microns [expr {max([$box dx], [$box dy])}]]
+      dict set lengths $key [expr {[dict exists $lengths $key] ? [dict get $lengths $key] + $length : $length}]
+    }
+  }
+  return [dict map {key value} $lengths {format %.0f $value}]
+}
+
+# Cells without signal pins (taps, fill, decaps), which the netlist leaves out
+proc physical_only_masters {} {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signal 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          set signal 1
+        }
+      }
+      if {!$signal && ![$master isBlock]} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
+}
