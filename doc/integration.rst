@@ -2,15 +2,16 @@ Integration notes
 =================
 
 The routing unit reaches the fabric array as one hardened block, placed 48
-times in the mesh. Its outline is square, about 340 x 340 um in the first
-floorplan, and it is placed at R0 only. Mirroring would move the east pins to
+times in the mesh. Its outline is a 330.48 um square, and it is placed at R0
+only. Mirroring would move the east pins to
 the west edge and break the direction names of the links. The pins and their
 protocol are in :doc:`interface` and the register ring in :doc:`registers`.
 
 Hand-off
 --------
 
-The Makefile builds these views from a clean checkout.
+``make handoff`` builds these views from a clean checkout into
+``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -19,22 +20,27 @@ The Makefile builds these views from a clean checkout.
    * - item
      - contents
    * - GDS
-     - the routed ``routing_unit`` with the four ``output_port`` copies merged
+     - ``routing_unit.gds``, the routed top with the four ``output_port``
+       copies merged
    * - LEF
-     - abstract of ``routing_unit``: outline, signal pins, obstructions and
-       the VDD and VSS pins on M9
+     - ``routing_unit.lef``, abstract of the top: outline, signal pins,
+       obstructions and the supply pins
    * - Liberty
-     - ``routing_unit`` at SS, TT and FF, each written in its own session
+     - ``routing_unit_SS.lib``, ``_TT`` and ``_FF``, each written in its own
+       session, and the partition's three views
    * - netlist
      - final Verilog of both levels
    * - SPEF
-     - both levels, one file per corner
+     - both levels, one file each, since the kit has one set of extraction
+       rules
    * - SDC
-     - ``func`` and ``shift``
+     - ``routing_unit_func.sdc`` and ``routing_unit_shift.sdc`` with
+       ``grade.tcl``, which they read
    * - trunk-layer report
-     - clock trunk wire length by layer at both levels
+     - clock wire length by layer for every clock net at both levels, from
+       ``make clock-trunks-LEVEL``
    * - register map
-     - :doc:`registers`
+     - ``registers.rst``
 
 The kit supplies its SRAMs as abstract views only, so the GDS contains no
 layout for the 32 SRAM instances (16 ``fakeregfile_64x64`` at the top and

@@ -887,9 +887,59 @@ What the models found, and what the design does about it:
   that no bank loses a cell at full occupancy and that no more than
   ``CREDIT_LIMIT`` cells are ever outstanding.
 
-Besides the sign-off command, short scripts of our own cover a scan shift
-simulation through each chain, a four-state simulation in which no control
-output is unknown after reset, flat timing across the hierarchy, the clock
-slew at every tree pin at each corner and mode, the trunk layers, and the
-floorplan targets (utilization, keep-outs, pin sides, macro orientation,
-chains and routing layers).
+Own checks
+~~~~~~~~~~
+
+Besides the sign-off command, short scripts of our own cover what it does
+not measure. Each exits non-zero on a miss, and each has a ``test-*`` target
+that shows it failing on a bad input from ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - target
+     - what it checks
+   * - ``scan-shift-LEVEL``
+     - Icarus on the final netlist (the top with the partition's netlist in
+       all four places), ``scan_en`` high, resets inactive, both clocks at
+       10 ns. Every chain shifts 0011 repeated, a lone 1 and 0011 again. The
+       delay and polarity at which ``scan_out`` follows give the chain's
+       length and inversion, which must equal the chain list and the SDFH
+       stages and inverters found by tracing the netlist. An X after the
+       flush fails.
+   * - ``xcheck-LEVEL``
+     - Icarus on the final netlist with every flop and memory starting at X,
+       the resets held low for 40 ns with the clocks running and then
+       released with idle inputs. For 400 ``clk`` cycles every control output
+       (all outputs except cell data, ring data and ``scan_out``) must be 0
+       or 1.
+   * - ``flat-timing``
+     - OpenSTA on both final netlists, the top's SPEF and the partition's
+       SPEF read once for each copy, every mode and corner. Setup and hold
+       slack, and per clock the insertion delay from the top's pin to every
+       register clock pin of both levels (at most 595 ps) and the spread of
+       those arrivals (at most 100 ps).
+   * - ``clock-slew-LEVEL``
+     - the slew at every pin of the clock network (buffers, gates, macro and
+       register clock pins) on the extracted layout, every mode and corner,
+       at most 60 ps
+   * - ``clock-trunks-LEVEL``
+     - clock wire length by layer. A clock net that drives a register or
+       macro clock pin is a leaf and must stay on M2 to M4, and any other is
+       a trunk and must lie on M5 and M6 (partition) or M6 and M7 (top).
+       Segments of 1 um or less off those layers are pin access and are
+       listed apart.
+   * - ``targets-LEVEL``
+     - SLVT share of the cells (at most 35%), the partition's starting
+       utilization (46%), the aging derates at each corner (SS late cells
+       1.11, FF late clock cells 1.11), the top's plain channels (at most
+       12 um wide, where a plain channel holds no register file) and the
+       testbench's latency figure (at most 12 cycles)
+
+The simulations use the kit's cell models, with LVT and SLVT cells simulated
+as their RVT twins, and give every flop 20 ps of output delay so that a flop
+on a deeper branch of the zero-delay clock tree cannot take its neighbour's
+new value. ``check_floorplan.tcl`` holds the placed design and the flow's
+settings to the floorplan and scan targets (utilization, keep-outs, pin
+sides, macro orientation, chains and routing layers).

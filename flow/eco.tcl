@@ -1,4 +1,4 @@
-# ECO stage of one level: repair on extracted parasitics, then route the changes
+# ECO stage of one level: repair on extracted parasitics, then route again
 
 foreach part {session checks report clock route} {
   source flow/lib/$part.tcl
@@ -10,8 +10,8 @@ source flow/$level/setup.tcl
 set_thread_count $::env(THREADS)
 
 # Defaults, for a level whose setup names none
-set eco_defaults [dict create eco_rounds 3 eco_slew_margin 10 eco_setup_margin $setup_margin \
-                    eco_hold_margin $hold_margin eco_route_retries 2]
+set eco_defaults [dict create eco_rounds 1 eco_slew_margin 10 eco_setup_margin $setup_margin \
+                    eco_hold_margin $hold_margin eco_hold_cell HB1xp67_ASAP7_75t_R eco_hold_setup_room 50]
 dict for {name value} $eco_defaults {
   if {![info exists $name]} {
     set $name $value
@@ -31,23 +31,40 @@ source $platform::kit/setRC.tcl
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_trunk_layers -]
 file mkdir $results/reports
 
-# Clock nets and every cell on them stay as routed. The incremental global route has only the
-# signal range for a leaf clock net, which would lift it off M2 to M4.
+# Clock nets and the tree's own buffers stay as routed. The incremental global route has only
+# the signal range for a leaf clock net, which would lift it off M2 to M4. Registers and clock
+# gates stay free, because a dont_touch load pin stops buffer insertion on its data net.
 set clock_nets {}
-set clock_cells {}
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  lappend clock_nets [$net getName]
-  foreach iterm [$net getITerms] {
-    lappend clock_cells [[$iterm getInst] getName]
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net
   }
 }
-set clock_cells [lsort -unique $clock_cells]
-set clock_net_names [dict create {*}[concat {*}[lmap name $clock_nets {list $name 1}]]]
-set_dont_touch [get_nets $clock_nets]
-set_dont_touch [get_cells $clock_cells]
+set tree_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set signal_pins 0
+  set clock_pins 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr signal_pins
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_pins
+    }
+  }
+  if {$signal_pins > 0 && $clock_pins == $signal_pins} {
+    lappend tree_cells $inst
+  }
+}
+foreach object [concat $clock_nets $tree_cells] {
+  $object setDoNotTouch 1
+}
+set clock_net_names {}
+foreach net $clock_nets {
+  dict set clock_net_names [$net getName] 1
+}
 
 # Extraction with the kit's rules, read at both corners
 define_process_corner -ext_model_index 0 X
@@ -150,35 +167,6 @@ proc destroy_wires {names} {
   return $count
 }
 
-# The router can stop with DRT-1231 on a pin beside the change, on a net that was not
-# touched. That net's wires are destroyed too and the route is run again.
-proc route_changes {report} {
-  global route_end_iteration eco_route_retries
-  for {set attempt 0} {$attempt <= $eco_route_retries} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $report -droute_end_iter $route_end_iteration -verbose 1
-    } message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set nets {}
-    foreach {found inst_pin} [regexp -all -inline {No access point for (\S+?/[^/\s]+) } $output] {
-      set iterm [[ord::get_db_block] findITerm $inst_pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend nets [[$iterm getNet] getName]
-      }
-    }
-    if {[llength $nets] == 0} {
-      error "detailed route: $message"
-    }
-    puts "eco: DRT-1231 on [llength $nets] nets, their wires destroyed: [lrange $nets 0 9]"
-    destroy_wires [lsort -unique $nets]
-  }
-  error "detailed route stopped on pin access $eco_route_retries times"
-}
-
 extract_corners
 set figures [eco_figures]
 puts "eco: routed database $figures"
@@ -188,15 +176,51 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
   set before_cells [cell_snapshot]
   set before_nets [net_snapshot]
 
-  # Repair with the enable free, as in the earlier stages. New nets take the placement
-  # estimate, so the slew target keeps a margin below the limit.
+  # Repair with the enable free, as in the earlier stages. New nets have no parasitics until
+  # the next extraction (EST-0027), so the slew target keeps a margin below the limit.
   unset_case_analysis [get_ports scan_en]
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,sizeup,swap,buffer"
   unset_dont_use [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
   repair_timing -hold -hold_margin $eco_hold_margin
+
+  # Hold repair can give up on an endpoint (RSZ-0064), as it did on an input port's path into a
+  # late register. Such a pin gets one delay cell of its own when setup leaves room for it.
+  set patched 0
+  foreach pin [get_pins -of_objects [all_registers -cells] -filter "direction == input"] {
+    set hold_slack [get_property $pin slack_min]
+    if {$hold_slack eq "INF" || $hold_slack >= 0 || [get_property $pin slack_max] < $eco_hold_setup_room} {
+      continue
+    }
+    incr patched
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$eco_hold_cell] 0] -load_pins $pin \
+      -buffer_name eco_hold_${round}_$patched -net_name eco_hold_net_${round}_$patched
+  }
+  if {$patched > 0} {
+    puts "eco: $patched hold misses left by repair, each given a $eco_hold_cell"
+  }
   set_dont_use [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
+
+  # A resized register or clock gate would move a pin of a routed clock net, so it takes its
+  # old master back
+  set restored {}
+  foreach name [changed_cells $before_cells] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {![dict exists $before_cells $name]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $before_cells $name] 0]]
+        lappend restored $name
+        break
+      }
+    }
+  }
+  if {[llength $restored] > 0} {
+    puts "eco: [llength $restored] clocked cells keep their master: [lrange $restored 0 9]"
+  }
 
   # Only new and resized cells are legalized, every other cell is locked meanwhile
   set changed [changed_cells $before_cells]
@@ -223,9 +247,7 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
     }
   }
   fail_on "clock nets changed by repair" $touched_clocks
-  set destroyed [destroy_wires $nets]
-  puts "eco: round $round, [llength $changed] cells new or resized, [llength $nets] nets changed,\
-        $destroyed wires destroyed"
+  puts "eco: round $round, [llength $changed] cells new or resized, [llength $nets] nets changed"
 
   set_global_routing_layer_adjustment [join $routing_layers -] $route_layer_adjustment
   utl::teeStringBegin
@@ -234,7 +256,14 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
   set route_figures [overflow_figures [utl::teeStringEnd]]
   set_case_analysis 0 [get_ports scan_en]
 
-  route_changes $results/reports/5_eco.drc_$round.rpt
+  # The detailed router, given the old wires of the unchanged nets, routed every net again on
+  # top of them (801,210 violations by 90% of the first pass) and then crashed. Every wire is
+  # therefore destroyed and the whole block routed again on its guides, which keep each clock
+  # net on its trunk or leaf layers.
+  set destroyed [destroy_wires [lmap net [[ord::get_db_block] getNets] {$net getName}]]
+  puts "eco: round $round, $destroyed wires destroyed"
+  detailed_route -output_drc $results/reports/5_eco.drc_$round.rpt \
+    -droute_end_iter $route_end_iteration -verbose 1
   set markers [marker_count $results/reports/5_eco.drc_$round.rpt]
   if {$markers > 0} {
     write_db $results/5_eco.failed.odb
@@ -253,6 +282,9 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
   }
 }
 
+foreach object [concat $clock_nets $tree_cells] {
+  $object setDoNotTouch 0
+}
 report_stage_timing 5_eco
 set handle [open $results/reports/5_eco.rounds w]
 foreach entry $history {

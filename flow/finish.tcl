@@ -10,7 +10,7 @@ source flow/$level/setup.tcl
 set_thread_count $::env(THREADS)
 
 read_platform_corners {SS FF}
-read_db $results/5_route.odb
+read_db $results/5_eco.odb
 
 # The filler needs cells of each threshold flavour, since each row segment keeps its implant
 set fillers {}
@@ -66,13 +66,4 @@ exec klayout -zz -rd design_name=$level -rd in_def=$results/6_final.def \
   -r $scripts/def2stream.py >@ stdout 2>@ stderr
 
 # Picture of the routed layout, from the GDS
-exec $python -c {
-import sys
-import klayout.lay as lay
-view = lay.LayoutView()
-view.load_layout(sys.argv[1])
-view.load_layer_props(sys.argv[3])
-view.max_hier()
-view.zoom_fit()
-view.save_image(sys.argv[2], 640, 640)
-} $results/6_final.gds $results/reports/6_final.png $platform::kit/KLayout/asap7.lyp
+exec $python scripts/layout_picture.py $results/6_final.gds $results/reports/6_final.png 500

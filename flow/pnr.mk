@@ -15,7 +15,7 @@ partition_views := $(foreach corner,SS TT FF,$(BUILD)/output_port/views/output_p
 	$(BUILD)/output_port/views/output_port.lef
 
 .PHONY: place views-output_port placed-views-output_port test-check-floorplan \
-	$(foreach level,$(LEVELS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) final-$(level))
+	$(foreach level,$(LEVELS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) eco-$(level) final-$(level))
 
 place: place-output_port place-routing_unit
 
@@ -31,7 +31,7 @@ $(foreach level,$(LEVELS),floorplan-$(level)): floorplan-%:
 
 $(foreach level,$(LEVELS),place-$(level)): place-%: floorplan-%
 	$(STAGE) $(BUILD)/$*/3_place.stamp $(BUILD)/$*/2_floorplan.odb $(PLATFORM_FILES) $(FLOW_LIB) \
-	  $(call level_files,$*) flow/place.tcl \
+	  $(call level_files,$*) flow/place.tcl $(wildcard flow/$*/place.tcl) \
 	  $(if $(filter routing_unit,$*),$(partition_views) $(BUILD)/output_port/3_place.scan) -- \
 	  $(call run_openroad,$*,3_place) flow/place.tcl
 
@@ -47,10 +47,16 @@ $(foreach level,$(LEVELS),route-$(level)): route-%: cts-%
 	  $(if $(filter routing_unit,$*),$(partition_views)) -- \
 	  $(call run_openroad,$*,5_route) flow/route.tcl
 
+$(foreach level,$(LEVELS),eco-$(level)): eco-%: route-%
+	$(STAGE) $(BUILD)/$*/5_eco.stamp $(BUILD)/$*/5_route.odb $(PLATFORM_FILES) $(FLOW_LIB) $(BACK_END_LIB) \
+	  $(call level_files,$*) flow/eco.tcl \
+	  $(if $(filter routing_unit,$*),$(partition_views)) -- \
+	  $(call run_openroad,$*,5_eco) flow/eco.tcl
+
 # The GDS is streamed by klayout inside the stage, from the DEF written before extraction
-$(foreach level,$(LEVELS),final-$(level)): final-%: route-%
-	$(STAGE) $(BUILD)/$*/6_final.stamp $(BUILD)/$*/5_route.odb $(PLATFORM_FILES) $(FLOW_LIB) $(BACK_END_LIB) \
-	  $(call level_files,$*) flow/finish.tcl \
+$(foreach level,$(LEVELS),final-$(level)): final-%: eco-%
+	$(STAGE) $(BUILD)/$*/6_final.stamp $(BUILD)/$*/5_eco.odb $(PLATFORM_FILES) $(FLOW_LIB) $(BACK_END_LIB) \
+	  $(call level_files,$*) flow/finish.tcl scripts/layout_picture.py \
 	  $(if $(filter routing_unit,$*),$(partition_views) $(BUILD)/output_port/views/output_port.gds) -- \
 	  $(call run_openroad,$*,6_final,PYTHON_EXE=$(PYTHON_EXE)) flow/finish.tcl
 

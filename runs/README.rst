@@ -164,6 +164,17 @@ placement parasitics, because its routed views did not exist yet.
      - 0
      - 51.0 before fill
      - 2,928 before fill
+   * - P16
+     - output_port
+     - ECO on P15's routed database, repair on extracted parasitics, whole block routed again
+     - detailed route of the ECO, still running when recorded
+     -
+     -
+     -
+     - 0 (incremental)
+     -
+     -
+     -
    * - T1
      - routing_unit
      - first floorplan
@@ -288,6 +299,7 @@ The records:
   delay cells for hold repair
 * ``output_port_route.rst``: the clock layers in global routing, congestion and the
   routed results
+* ``output_port_eco.rst``: repair on extracted parasitics after detailed routing
 * ``routing_unit_floorplan.rst``: the die, the chain ends, the partition view, the
   corner runs and the ring bends
 * ``routing_unit_route.rst``: the top's clock trees, the routing passes and the routed runs

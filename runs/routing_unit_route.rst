@@ -122,6 +122,34 @@ cluster diameter of 25 um, and runs the router on ``set_routing_layers`` alone:
 The route took 45 minutes on 6 threads (global route 12, detailed route 30), the tree stage
 3 minutes.
 
+Sign-off timing of T10
+----------------------
+
+``signoff run signoff/routing_unit.toml --only timing`` took 10 minutes on 6 threads. It
+reads the partition's placed views, which were still in place, so its partition arcs carry
+no insertion:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed
+         fail SS: 141 of 43759 loaded nets have no or partial parasitics (unrouted or open?): ring_bend33250, ...
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 1743 pins over; worst u_reset_control.u_core_into_ring.u_second_stage/RESETN 19.6 ns
+   FAIL  slack        39 of 42 items passed
+         fail setup/func/SS: -0.054674 ns, request[8]$_SDFFE_PN0P_/QN to head_cell[455]$_DFFE_PP_/D; 231 of 18764 endpoints miss
+         fail hold/func/FF: -0.00866 ns ... 21 of 18371 endpoints miss
+   PASS  corners, clocks, constrained, exceptions, sdc
+
+Figures: clock latency 236 ps, clock skew 46 ps and port skew 21 ps (our registers only),
+clock slew 36.6 ps.
+
+The 141 nets are the ring bend nets and the trunk nets of ``clock.tcl``. Each had the name
+of the instance that drives it, and SPEF reads an internal node ``NAME:14`` as pin 14 of
+instance ``NAME``, so those nodes were dropped and the nets kept only part of their
+resistance. That also gave the 19.6 ns slews on the reset synchronizers, whose
+``ring_rst_n`` path runs through two bends. The nets are now named ``..._net`` (in
+``add_clock_buffer``, the register file drivers and the bends); this has not been run yet.
+
 Open points
 -----------
 

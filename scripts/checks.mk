@@ -8,7 +8,7 @@ CHECK_SESSIONS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS
 $(foreach level,$(LEVELS),$(eval FINAL_DIR_$(level) ?= $(BUILD)/$(level)))
 $(foreach level,$(LEVELS),$(eval REPORT_DIR_$(level) ?= $(BUILD)/$(level)/reports))
 PARTITION_VIEWS ?= $(BUILD)/output_port/views
-BENCH_REPORT ?= $(BUILD)/signoff/bench_routing_unit/report.json
+BENCH_REPORT ?= $(BUILD)/signoff/routing_unit/report.json
 
 sta_check = env CHECK=$(1) PLATFORM=$(PLATFORM_DIR) $(2) sta -no_init -exit scripts/run_check.tcl
 openroad_check = env CHECK=$(1) PLATFORM=$(PLATFORM_DIR) $(2) openroad -no_init -exit -threads 1 scripts/run_check.tcl

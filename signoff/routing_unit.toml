@@ -2,6 +2,9 @@
 include = "signoff/routing_unit.limits.toml"
 design = "design.json"
 
+# The top holds about 130,000 instances with fill, so every tool gets three times its time
+patience = 3
+
 [vars]
 partition_views = "build/output_port/views"
 

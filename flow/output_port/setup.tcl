@@ -74,6 +74,17 @@ set route_layer_adjustment 0.20
 set route_slack_floor 50
 set route_end_iteration 64
 
+# ECO on the routed database, with extracted parasitics. New nets are timed without wires
+# until the next extraction, so slew repair aims 10% under the limit. One delay cell goes on
+# a hold miss that repair leaves, where setup keeps 50 ps. Each round routes the whole block
+# again in detail, so one round is run.
+set eco_rounds 1
+set eco_slew_margin 10
+set eco_setup_margin 10
+set eco_hold_margin 8
+set eco_hold_cell HB1xp67_ASAP7_75t_R
+set eco_hold_setup_room 50
+
 # Finish. The banks have no layout in the kit, so their cells stay empty in the GDS.
 set gds_allow_empty {fakeram.*}
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R

@@ -108,9 +108,11 @@ set setup_margin 10
 set hold_margin 8
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
-# Routing, stopped at global route when either slack is below the floor (ps)
+# Routing, stopped at global route when either slack is below the floor (ps). The grant to
+# pop paths of the arbitration loop miss by about 51 ps there (run T11) and are left to the
+# ECO, so the top's floor sits above that.
 set route_iterations 30
-set route_slack_floor 50
+set route_slack_floor 60
 set route_end_iteration 64
 
 # Finish. Neither the register files nor the partition's banks have a layout in the kit.
