@@ -166,13 +166,26 @@ placement parasitics, because its routed views did not exist yet.
      - 2,928 before fill
    * - P16
      - output_port
-     - ECO on P15's routed database, repair on extracted parasitics, whole block routed again
-     - detailed route of the ECO, still running when recorded
+     - P15's routed database with its 17 trunk nets renamed apart from their buffers, final
+       stage and views without the ECO
+     - final, whole sign-off (FAIL: ir, slack, electrical, record)
+     - -3.2
+     - -3.2
+     - -15.1 (FF)
+     - 0
+     - 0
+     - 51.0 before fill
+     - 2,928 before fill
+   * - P17
+     - output_port
+     - ECO on a copy of P15's routed database, repair on extracted parasitics, whole block
+       routed again
+     - detailed route of the ECO, stopped at 788 violations in its ninth pass
      -
      -
      -
      - 0 (incremental)
-     -
+     - 788 when stopped
      -
      -
    * - T1
@@ -285,6 +298,19 @@ placement parasitics, because its routed views did not exist yet.
      - 0
      - 93.5 with fill
      - 5,826 before fill
+   * - T11
+     - routing_unit
+     - tree and routing again from the T10 placement against P15's views, clock nets named
+       apart, slack floor at global route 60 ps, 36 ring bend nets renamed before the final
+       stage, no ECO
+     - final, whole sign-off (FAIL, see first_full_pass.rst)
+     - -55.7
+     - -16,715.1
+     - -22.3 (FF)
+     - 1 (trunk pass)
+     - 0
+     - 93.5 with fill
+     - 21,759 with fill
 
 Runs P6 to P8 repeated P5 on later netlists (+15.5, +34.2 and +5.2 ps, no overflow).
 A partition run takes about 6 minutes on 8 threads (floorplan 1.5, placement 3.5, views
@@ -303,6 +329,9 @@ The records:
 * ``routing_unit_floorplan.rst``: the die, the chain ends, the partition view, the
   corner runs and the ring bends
 * ``routing_unit_route.rst``: the top's clock trees, the routing passes and the routed runs
+* ``output_port_eco.rst``: the ECO stage on extracted parasitics and its trial (P17)
+* ``first_full_pass.rst``: the whole sign-off of both levels on P16 and T11
 
-``output_port.png`` and ``routing_unit.png`` show the placed layouts of P11 and T7 (cells
-in black, banks and register files in blue, M7 straps of the top in purple).
+``output_port.png`` and ``routing_unit.png`` show the routed layouts of P16 and T11, M3 to M7
+only (M3 green, M4 orange, M5 purple, M6 blue, M7 yellow), drawn from the GDS by
+``scripts/layout_picture.py``.

@@ -109,9 +109,9 @@ each round, so one round is run.
 Results
 -------
 
-Run P16 is the stage on a copy of P15's routed database, on four threads. Extraction and
+Run P17 is the stage on a copy of P15's routed database, on four threads. Extraction and
 repair took 4 minutes, legalization and the incremental global route under one. The detailed
-route was still running when this record was written, at its ninth pass after 50 minutes:
+route was stopped in its ninth pass after 50 minutes, with 788 violations left:
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +159,7 @@ Timing after the ECO is not known yet:
      - 1,306
      - -4.7
      - -5.0
-   * - P16, after the ECO
+   * - P17, after the ECO
      - not measured
      - not measured
      - not measured
@@ -167,14 +167,15 @@ Timing after the ECO is not known yet:
 What is open
 ------------
 
-The stage ran on a copy of P15's database only. The rebuilt partition's routed database was
-not ready in time, so ``make eco-output_port``, the final stage, the views and sign-off's
-timing group have not run on it, and P16 has no sign-off figures. The figures above are the
+The stage ran on a copy of P15's database only, and its detailed route was stopped before
+the end. The rebuilt partition's routed database was not ready in time either (its router
+stayed at 3 violations from pass 27 on), so the first full pass (run P16) went to sign-off
+without the ECO, and the ECO's figures are not known. The figures above are the
 stage's own extraction, which matched sign-off's on P15.
 
 P15's trunk nets carry the names of their buffers, so the SPEF reader drops their parasitics
 (``STA-1652``) in every extraction of this run, as it did at sign-off. The clock figures of
-P16 are therefore not to be trusted.
+P17 are therefore not to be trusted.
 
 Nothing checks the stage's gates on a bad input yet: the error on router violations and the
 error on a clock net changed by repair have not been seen to fire. A second round was not
