@@ -137,4 +137,9 @@ The slew misses and the hold endpoint go to the ECO stage, which repairs on extr
 parasitics. The IR drop needs closer M5 straps over the partition's logic. The trunk buffer
 slews need the bank branch buffers moved towards their loads or a stronger driver ahead of
 them. The grant-to-pop path of the top needs the pop logic placed beside the grant pins or
-restructured.
+restructured. At the top, each constant pin needs a tie cell of its own (``repair_tie_fanout``), and
+the grid needs its real feed points or more M9 pin shapes.
+
+With ``signoff/pending`` in place, the failing checks of both levels were run again with
+``--only`` and read OPEN at every item (``build/signoff/dev_pending_port`` and
+``dev_pending_top``).

@@ -23,7 +23,11 @@ The design is **not signed off**. Both levels are routed to GDS at full size
 (run P16 for the partition, T11 for the top), and a whole `signoff run` has
 been made at each level in both modes. Every failing item stands in
 [signoff/pending](signoff/pending) with its figure. The partition passes 24
-checks and fails `ir`, `slack`, `electrical` and `record`. TOP_VERDICT
+checks and fails `ir`, `slack`, `electrical` and `record`. The top passes 22
+and fails `equiv` and `rtl` (both `tool:` rows), `ir`, `slack`, `clocks`,
+`electrical`, `levels` and `record`. The failing checks of both levels, run
+again with the pending list (`--only`), read OPEN at every item, so every
+miss is listed.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -42,7 +46,9 @@ checks and fails `ir`, `slack`, `electrical` and `record`. TOP_VERDICT
 | scan shift, every chain | all pass | partition 12 of 12 | `make scan-shift-output_port`, P16 |
 | control outputs after reset | never X | partition 7 of 7 known | `make xcheck-output_port`, P16 |
 | clock trunk layers | trunks on M5/M6 (partition), M6/M7 (top), leaves on M2 to M4 | partition: 17 trunk nets with 213.5 um off, 9 leaf nets with 54.9 um off | `make clock-trunks-output_port`, P16 |
-| SLVT share | at most 35% | partition 8.7% | `make targets-output_port`, P16 |
+| SLVT share | at most 35% | partition 8.7%, top 5.3% | `make targets-LEVEL`, P16 and T11 |
+| plain channels | at most 12 um | 9.96 to 10.03 um (edge channels; the 36.17 um arms hold register files) | `make targets-routing_unit`, T11 |
+| power on the workload | (no limit) | partition 35.6 mW, top 312.6 mW with the partitions' own runs, estimates | sign-off `power` |
 | partition start utilization | 46% | 46.3% (137.16 um square) | `make targets-output_port` |
 | skew through the hierarchy | at most 100 ps | 131.9 ps at SS, 102.1 ps at FF | `make flat-timing`, T11 |
 | insertion through the hierarchy | at most 595 ps | 391.1 ps at SS | `make flat-timing`, T11 |
@@ -53,7 +59,7 @@ checks and fails `ir`, `slack`, `electrical` and `record`. TOP_VERDICT
 | clock slew at every tree pin, top | at most 60 ps | 38 clk pins over, worst 241 ps at a trunk buffer input | `make clock-slew-routing_unit`, T11 |
 | port skew, top | within 50 ps of the mean | 51.6 ps at SS | sign-off `clocks`, T11 |
 | static IR drop, top | 2.5% (its share of 3%) | VDD 9.9%, VSS 8.0% | sign-off, T11 |
-| DRC, LVS, routing, top | clean | DRC_TOP, LVS and routing clean | sign-off, T11 |
+| DRC, LVS, routing, top | clean | clean (DRC 0 beyond the stock block's classes) | sign-off, T11 |
 | scan shift, top | all pass | 48 of 48 chains | `make scan-shift-routing_unit`, T11 |
 | control outputs after reset, top | never X | 9 of 9 known | `make xcheck-routing_unit`, T11 |
 | clock trunk layers, top | trunks on M6/M7, leaves on M2 to M4 | 72 trunk nets with 1,566.5 um off, 69 leaf nets with 618.9 um off | `make clock-trunks-routing_unit`, T11 |
