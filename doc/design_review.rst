@@ -1,10 +1,10 @@
 Design review
 =============
 
-Before any design work the plan was reviewed by engineers who had no part in
-it and saw only the requirements and the plan. They made independent passes
-over both, each looking for one kind of fault, and reported a fault only when
-they could show it with a failing case. Rows R1 to R13 come from that review
+Before any design work the plan was reviewed independently of its writing,
+against the requirements and the plan alone. Each pass looked for one kind of
+fault, and a fault was reported only with a failing case that shows it. Rows
+R1 to R13 come from that review
 and rows S1 to S3 from a second pass over the revised plan. Later changes to
 the architecture get the same review and are added here.
 
