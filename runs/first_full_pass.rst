@@ -68,7 +68,7 @@ the four-state run leaves none of the 7 control outputs unknown, SLVT is 8.7% of
 and the derates are right at every corner. The trunk-layer check fails (17 trunk nets with
 213.5 um off M5 and M6, 9 leaf nets with 54.9 um off M2 to M4), and the clock slew check
 fails at 38 pins, all of them buffer inputs in the tree, worst 149.8 ps at ``clk_bank_2/A``.
-Sign-off's own clock slew, taken at register clock pins only, is 34 ps.
+Sign-off's own clock slew, taken at register clock pins at TT, is 30.8 ps.
 
 Top (T11)
 ---------

@@ -40,7 +40,7 @@ miss is listed.
 | hold at FF, partition | no negative slack | -15.1 ps, 1 endpoint | sign-off, P16 |
 | data slew, partition | at most 100 ps | 1,309 pins over at SS (worst 242 ps), 20 at TT, 9 at FF | sign-off, P16 |
 | clock slew at every tree pin, partition | at most 60 ps | 38 pins over, worst 149.8 ps at a bank branch buffer input | `make clock-slew-output_port`, P16 |
-| clock slew at register clock pins, partition | at most 60 ps | 34.2 ps | sign-off `clocks`, P16 |
+| clock slew at register clock pins | at most 60 ps (at TT) | partition 30.8 ps, top 32.7 ps | sign-off `clocks`, P16 and T11 |
 | static IR drop, partition | 0.5% (its share of 3%) | 0.66% | sign-off, P16 |
 | DRC, LVS, routing, placement, grid | clean | clean | sign-off, P16 |
 | scan shift, every chain | all pass | partition 12 of 12 | `make scan-shift-output_port`, P16 |
@@ -130,7 +130,7 @@ there is rebuilt from the committed files. `design.json` and
 - Partition IR drop 0.66% against its 0.5% share: the logic area's straps
   need a closer pitch.
 - Clock slew at trunk buffer inputs up to 149.8 ps in the partition's bank
-  branch. Sign-off judges register clock pins only, where the worst is 34 ps.
+  branch. Sign-off judges register clock pins only, where the worst is 30.8 ps at TT.
 - Clock wire off the trunk and leaf layers (both levels), mostly pin access
   and reroutes after repair.
 - Top timing (T11): the output ports miss by 56 ps on the partitions' link
