@@ -52,7 +52,7 @@ Partition (P16)
      - 0.66% (4.65 mV) against the partition's 0.5%
    * - corners, parasitics, clocks, sdc, constrained, exceptions
      - pass
-     - clock latency 187 ps, skew 40 ps, port skew 30 ps, clock slew 30.8 ps at SS
+     - clock latency 187 ps and skew 40 ps at SS, port skew 30 ps, clock slew 30.8 ps at TT
    * - slack
      - fail
      - setup -3.2 ps at SS (1 endpoint), hold -15.1 ps at FF (``link_credit``)
