@@ -804,6 +804,60 @@ module routing_unit_tb;
     return model.cells.waiting[port] - held;
   endfunction
 
+  // One pick cycle of the north output, held at a limit of one. The inputs of the
+  // step hold a cell for north, and then one credit comes back. Bit 0 of the step
+  // is east, bit 1 west and bit 2 south, and an input still waiting keeps its cell.
+  task automatic paced_pick(int step);
+    int inputs [3];
+    inputs = '{EAST, WEST, SOUTH};
+    foreach (inputs[i])
+      if (step[i] && model.inputs[inputs[i]].credits == INPUT_CELLS)
+        send_script(inputs[i], NORTH, HEADER_XY, 1, -1);
+    wait_cycles(4);
+    if (model.outputs[NORTH].outstanding > 0)
+      sinks[NORTH].released = 1;
+    wait_cycles(7);
+  endtask
+
+  // Every bank but the one being read full, south the lone requester. The pick
+  // rules of the specification reach that state only through a bank read twice in
+  // a row, and the plan below makes one. It was found by a search over those rules
+  // from an empty queue and is printed by tb/grant_table_plan.py. South then runs
+  // alone until the pair is read, and its request must be refused there.
+  task automatic grant_table_case();
+    string plan;
+    bit refused;
+    int step;
+    longint credits;
+    longint sent;
+
+    plan = {"47172177677277677777777777777774677777777775702277777777777777727771777727757777",
+            "767772775371777775777743077777426777727277177742757327477577577577754277777725776777727720"};
+    ring_write(node_of_port(NORTH), ADDRESS_CREDIT_LIMIT, 1);
+    wait_ring(10);
+    sinks[NORTH].hold = 1'b1;
+    foreach (plan[i])
+      paced_pick(plan[i] - "0");
+
+    refused = 1'b0;
+    step = 0;
+    while (!refused && step < 300) begin
+      credits = sources[SOUTH].credit_count;
+      sent = sinks[NORTH].received;
+      paced_pick(4);
+      refused = sources[SOUTH].credit_count == credits && sinks[NORTH].received > sent;
+      step++;
+    end
+    expect_true(refused, "grant table: no lone south request was refused with every bank but the one being read full");
+    if (refused)
+      $display("hotspot: lone south request refused after %0d steps alone", step);
+
+    sinks[NORTH].hold = 1'b0;
+    ring_write(node_of_port(NORTH), ADDRESS_CREDIT_LIMIT, 64);
+    wait_ring(10);
+    quiesce("grant table");
+  endtask
+
   // Hotspot: three inputs into each output in turn
   task automatic test_hotspot();
     int order [4];
@@ -814,6 +868,8 @@ module routing_unit_tb;
     order = '{NORTH, SOUTH, EAST, WEST};
     start_up();
     set_position(5, 3);
+    sinks_delay(1, 2);
+    grant_table_case();
     sinks_delay(1, 3);
     foreach (order[i]) begin
       target = order[i];
@@ -1115,6 +1171,66 @@ module routing_unit_tb;
     check_counters();
   endtask
 
+  // Round k of six sets bit b to bit k/2 of b, inverted in odd rounds, so every bit
+  // is set and cleared and any two bits of one byte differ at least once
+  function automatic logic [31:0] bit_pattern(int round);
+    logic [31:0] value;
+    for (int b = 0; b < 32; b++)
+      value[b] = b[round / 2] ^ round[0];
+    return value;
+  endfunction
+
+  // Every writable register of the five nodes, each node on its own pattern
+  task automatic write_patterns(int round);
+    ring_frame frames [$];
+    frames.push_back(send_access(0, 1'b1, ADDRESS_ROUTE_MODE, bit_pattern(round)));
+    frames.push_back(send_access(0, 1'b1, ADDRESS_NODE_POSITION, bit_pattern(round)));
+    for (int n = 1; n < NODES; n++)
+      frames.push_back(send_access(n, 1'b1, ADDRESS_CREDIT_LIMIT, bit_pattern((round + n) % 6)));
+    for (int n = 0; n < NODES; n++)
+      frames.push_back(send_access(n, 1'b1, ADDRESS_SCRATCH, bit_pattern((round + n) % 6)));
+    foreach (frames[i])
+      ring_wait(frames[i]);
+
+    // The clk-domain reads go last, so that their writes have settled
+    frames.delete();
+    for (int n = 0; n < NODES; n++)
+      frames.push_back(send_access(n, 1'b0, ADDRESS_SCRATCH, random.word()));
+    frames.push_back(send_access(0, 1'b0, ADDRESS_ROUTE_MODE, random.word()));
+    frames.push_back(send_access(0, 1'b0, ADDRESS_NODE_POSITION, random.word()));
+    for (int n = 1; n < NODES; n++)
+      frames.push_back(send_access(n, 1'b0, ADDRESS_CREDIT_LIMIT, random.word()));
+    foreach (frames[i])
+      ring_wait(frames[i]);
+  endtask
+
+  // The model leaves frames of one or two words to the run that sends them
+  function automatic void expect_short_reply(ring_frame frame, logic [31:0] value);
+    ring_header_t sent;
+    ring_header_t expected;
+    ring_word_t data;
+    sent = frame.request[0];
+    expected = sent;
+    expected.hop = 0;
+    expected.reply = 1'b1;
+    if (frame.reply.size() != frame.request.size() || frame.reply[0] !== expected) begin
+      report_error($sformatf("ring: frame 0x%04h of %0d words came back with header 0x%04h, expected 0x%04h",
+                             frame.request[0], frame.request.size(), frame.reply[0], expected));
+      return;
+    end
+    data = sent.write ? frame.request[1] : value[15:0];
+    if (frame.request.size() == 2 && frame.reply[1] !== data)
+      report_error($sformatf("ring: frame 0x%04h of two words came back with data 0x%04h, expected 0x%04h",
+                             frame.request[0], frame.reply[1], data));
+  endfunction
+
+  function automatic bit inputs_full();
+    for (int d = 0; d < DIRECTIONS; d++)
+      if (model.inputs[d].credits != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   // Ring: every register, the error cases and frame lengths
   task automatic test_ring();
     ring_frame frame;
@@ -1124,6 +1240,7 @@ module routing_unit_tb;
     logic [7:0] top_read_only [$];
     logic [7:0] port_read_only [$];
     int limits [4];
+    int waited;
 
     start_up();
 
@@ -1140,6 +1257,10 @@ module routing_unit_tb;
       ring_write(n, ADDRESS_CREDIT_LIMIT, 32'hFFFF_FF80 | limits[n-1]);
     wait_ring(20);
     read_registers(1'b0);
+
+    // Every bit of every field
+    for (int round = 0; round < 6; round++)
+      write_patterns(round);
     ring_write(0, ADDRESS_ROUTE_MODE, 32'hFFFF_FFFF);
     ring_write(0, ADDRESS_NODE_POSITION, 32'h1234_5635);
     for (int n = 1; n < NODES; n++)
@@ -1150,7 +1271,9 @@ module routing_unit_tb;
     // Unknown addresses and writes to read-only registers come back with the error flag
     top_unknown = '{8'h04, 8'h0F, 8'h1C, 8'h1F, 8'h20, 8'h81, 8'hFF};
     port_unknown = '{8'h03, 8'h04, 8'h0F, 8'h13, 8'h1B, 8'hFF};
-    top_read_only = '{8'h00, 8'h10, 8'h15, 8'h1B};
+    top_read_only = '{8'h00};
+    for (int a = 8'h10; a <= 8'h1B; a++)
+      top_read_only.push_back(8'(a));
     port_read_only = '{8'h00, 8'h10, 8'h11, 8'h12};
     foreach (top_unknown[i]) begin
       ring_read(0, top_unknown[i], value);
@@ -1185,12 +1308,16 @@ module routing_unit_tb;
     ring_frame_words('{header_word(2, 1'b0, ADDRESS_SCRATCH, 0, 1'b1), 16'h0123, 16'h4567}, frame);
     read_scratch();
 
-    // Short frames are not served, long ones are served and their extra words pass
+    // Short frames get their node's reply and make no write, and long ones are
+    // served with their extra words passed
     ring_frame_words('{header_word(2, 1'b1, ADDRESS_SCRATCH)}, frame);
+    expect_short_reply(frame, 0);
     read_scratch();
     ring_frame_words('{header_word(2, 1'b1, ADDRESS_SCRATCH), 16'(random.word())}, frame);
+    expect_short_reply(frame, 0);
     read_scratch();
     ring_frame_words('{header_word(4, 1'b0, ADDRESS_NODE_ID), 16'(random.word())}, frame);
+    expect_short_reply(frame, PORT_NODE_ID);
     ring_frame_words('{header_word(3, 1'b1, ADDRESS_SCRATCH), 16'(random.word()), 16'(random.word()), 16'(random.word())}, frame);
     read_scratch();
     ring_frame_words('{header_word(1, 1'b0, ADDRESS_SCRATCH), 16'(random.word()), 16'(random.word()), 16'(random.word()),
@@ -1208,6 +1335,36 @@ module routing_unit_tb;
     wait_cycles(300);
     read_registers(1'b1);
     quiesce("ring");
+    check_counters();
+
+    // Every output stalled until each input is full, then a different number of
+    // cells beyond the credits on each input
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      model.stall_episode_begin(d);
+      sinks[d].hold = 1'b1;
+    end
+    all_traffic(100, 0);
+    waited = 0;
+    while (!inputs_full() && waited < 3000) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+    expect_true(inputs_full(), "ring: the inputs did not fill behind the stalled outputs");
+    wait_cycles(20);
+    for (int d = 0; d < DIRECTIONS; d++)
+      sources[d].overflow_cells = d + 1;
+    wait_cycles(20);
+    quiesce("ring stall");
+    for (int d = 0; d < DIRECTIONS; d++)
+      model.stall_episode_end(d, $realtime);
+
+    // Excess credits, a different share on each output
+    sinks_delay(1, 2);
+    for (int d = 0; d < DIRECTIONS; d++)
+      sinks[d].excess_percent = 10 + 10 * d;
+    all_traffic(30, 0);
+    wait_cycles(400);
+    quiesce("ring excess");
     check_counters();
   endtask
 
@@ -1418,6 +1575,8 @@ module routing_unit_tb;
     int nodes [2];
     logic [7:0] addresses [2];
     realtime target;
+    real phase;
+    int offset;
     int iteration;
 
     nodes[0] = 0;
@@ -1436,7 +1595,11 @@ module routing_unit_tb;
     for (int core = 0; core < 2; core++) begin
       for (int r = 0; r < 2; r++) begin
         reset_value = (r == 0) ? 0 : CREDIT_LIMIT_RESET;
-        for (int offset = -2; offset <= 9; offset++) begin
+        // Offset -2 comes twice, first early in its ring cycle. A core reset there
+        // still lets a partition node take the header, and that node's clk side
+        // leaves reset while the write's request could be up.
+        for (int placement = -3; placement <= 9; placement++) begin
+          offset = (placement < -2) ? -2 : placement;
           ring_read(nodes[r], addresses[r], old_value);
           new_value = (old_value == values[r][0]) ? values[r][1] : values[r][0];
           frame = send_access(nodes[r], 1'b1, addresses[r], new_value);
@@ -1444,7 +1607,8 @@ module routing_unit_tb;
             @(negedge ring_clk);
 
           // Offset in ring cycles from the third word
-          target = frame.header_time + (2 + offset + 0.2 + 0.6 * random.below(1000) / 1000.0) * ring_period;
+          phase = (placement < -2) ? 0.1 + 0.2 * random.below(1000) / 1000.0 : 0.2 + 0.6 * random.below(1000) / 1000.0;
+          target = frame.header_time + (2 + offset + phase) * ring_period;
           if (target < $realtime + 0.05)
             target = $realtime + 0.05;
           target = clear_of_clk(target);

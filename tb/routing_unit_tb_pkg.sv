@@ -117,6 +117,7 @@ package routing_unit_tb_pkg;
     int delay_min;
     int delay_max;
     bit hold;
+    int released;
     int excess_percent;
     longint due [$];
     bit credit_driven;
@@ -133,6 +134,7 @@ package routing_unit_tb_pkg;
       delay_min = 1;
       delay_max = 4;
       hold = 1'b0;
+      released = 0;
       excess_percent = 0;
       credit_driven = 1'b0;
       excess_injected = 0;
@@ -148,6 +150,7 @@ package routing_unit_tb_pkg;
 
     function void reset_partner();
       due.delete();
+      released = 0;
       credit_driven = 1'b0;
     endfunction
 
@@ -172,10 +175,13 @@ package routing_unit_tb_pkg;
 
     // Credit pulse for the coming edge. A credit is never returned in the
     // cycle right after its cell, as a registered neighbour could not do that.
+    // While held, the sink lets through only the credits released one by one.
     function bit next(longint cycle);
       credit_driven = 1'b0;
-      if (!hold && due.size() > 0 && due[0] <= cycle) begin
+      if ((!hold || released > 0) && due.size() > 0 && due[0] <= cycle) begin
         void'(due.pop_front());
+        if (hold)
+          released--;
         credit_driven = 1'b1;
       end else if (excess_percent > 0 && model.outputs[direction].outstanding == 0 && random.chance(excess_percent)) begin
         credit_driven = 1'b1;

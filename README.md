@@ -156,14 +156,18 @@ there is rebuilt from the committed files. `design.json` and
 - The planned total of about 98,000 cells is not met at `SPEEDUP` 3 (78,438
   at synthesis). `SPEEDUP` 4 would come to about 108,800, but its fourth write
   port could never be used, so it was not taken (doc/spec.rst, Speedup).
-- Surviving mutants that no short test reaches: at the top, a stuck bit of
-  the input FIFO's committed count (only compared against 3, so it changes
-  nothing), the NODE_POSITION write detector's reset value (the write lands
-  one clk cycle later, inside the bound), and one row of the north
-  partition's grant table, reached only when every bank but the one being
-  read is full with south the lone requester. In the partition, four in the
-  ring crossings' reset and handshake values, each hidden by the 40 ns
-  minimum reset or the read-age bound.
+- Surviving mutants (run record *Mutant survivors and the ring run*, run M2,
+  27 of 30 caught in the partition and 28 of 30 at the top). At the top, bit 0
+  of an input FIFO's committed count stuck at 1 changes nothing, because the
+  count is only compared against 3. The NODE_POSITION crossing with its
+  synchronized request inverted into the edge detector loads one clk cycle
+  later, inside the 8-period write bound. In the partition, the reset value
+  of the CREDIT_LIMIT crossing's edge detector changes nothing, because the
+  synchronizer in front of it is cleared by the same reset, and neither does
+  the reset value of the credit compare, because the limit is back at 64 from
+  the first reset edge. The counter copy with its acknowledge synchronizer
+  inverted is renewed more often and valid one ring cycle sooner after a
+  reset, inside the read-age and first-copy bounds.
 - The flow's own stage gates (global-route overflow and slack floor, router
   violations, clock nets changed by the ECO) have not been seen to fail on a
   bad input.
