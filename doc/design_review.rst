@@ -152,3 +152,19 @@ the architecture get the same review and are added here.
        run, banks at 4 mW each included, through its M6 supply pins (the
        sign-off tool's default for a hardened block, so no second entry).
      - sign-off ``ir`` at the top
+   * - scan ports
+     - Found after RTL freeze. The top's chains run through its own flops into
+       the partitions' ``scan_in`` pins, so the stitched layout differs from the
+       synthesized netlist and the RTL at those 48 pins, and sign-off's
+       ``equiv`` and ``rtl`` of the top fail on them. Stitched by angle before
+       the tree, the chains also hop between the gated clock trees, and 3,738
+       of the 6,617 hold buffers of the top's tree stage in run T11 feed scan
+       inputs.
+     - medium
+     - The partitions' scan pins keep their own top ports in the RTL, and
+       the top's flops get 16 chains on the new ports ``scan_in_top`` and
+       ``scan_out_top``, the outputs tied low in the RTL and the ports listed
+       as inserted. Both levels stitch their chains again by clock leaf after
+       the tree.
+     - sign-off ``equiv`` and ``rtl`` at the top, ``scan-shift-LEVEL``, and
+       the run record "Scan chains re-stitched by clock leaf"

@@ -66,9 +66,14 @@ In the table, D stands for each of ``east``, ``west``, ``north`` and
      - scan shift enable; held low in functional operation
    * - ``scan_in[47:0]``, ``scan_out[47:0]``
      - in, out
-     - scan chains; chain 12p+i runs through the top's own flops and then
-       through chain i of partition p (p = 0 east, 1 west, 2 north,
-       3 south)
+     - the partitions' scan chains. Bit 12p+i is wired straight to chain i
+       of partition p (p = 0 east, 1 west, 2 north, 3 south), so bits
+       12p+11 are on ``ring_clk`` and the rest on ``clk``.
+   * - ``scan_in_top[15:0]``, ``scan_out_top[15:0]``
+     - in, out
+     - scan chains of the top's own flops, 0 to 13 on ``clk`` and 14 and 15
+       on ``ring_clk``. ``scan_out_top`` is tied low in the RTL and driven
+       by the chains in the layout.
 
 Cell format
 -----------

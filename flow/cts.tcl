@@ -36,6 +36,10 @@ report_clock_latency
 set tree_figures [dict merge [clock_latency_figures] [clock_slew_figures]]
 puts "cts: tree as built $tree_figures"
 
+# Scan chains again, leaf after leaf of the built tree, then parasitics for the new scan nets
+restitch_by_clock_leaf $scan_chains $scan_centre $scan_sweep_from $scan_leaf_weight $results/4_cts.scan
+estimate_parasitics -placement
+
 # Repair with the enable free, so that its net is buffered and shift paths get hold repair
 unset_case_analysis [get_ports scan_en]
 repair_clock_nets

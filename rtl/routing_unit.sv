@@ -36,7 +36,9 @@ module routing_unit
   output logic [RING_BITS-1:0] ring_out_data,
   input  logic scan_en,
   input  logic [TOP_SCAN_CHAINS-1:0] scan_in,
-  output logic [TOP_SCAN_CHAINS-1:0] scan_out
+  output logic [TOP_SCAN_CHAINS-1:0] scan_out,
+  input  logic [15:0] scan_in_top,
+  output logic [15:0] scan_out_top
 );
 
   // Resets
@@ -316,5 +318,8 @@ module routing_unit
     .scan_in(scan_in[47:36]),
     .scan_out(scan_out[47:36])
   );
+
+  // Chains of our own flops are stitched in the layout, which drives scan_out_top
+  assign scan_out_top = '0;
 
 endmodule

@@ -47,7 +47,7 @@ reason = "the clk side holds the snapshot from its acknowledge on, and the ring 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after floorplan, stitched by location after global placement and again by clock leaf after the tree"
 
 # Partition port budgets, derived from the top's in the specification
 # (arbitration cycle 150/350/400 ps, link ports 750 ps, ring hop 2 ns)

@@ -77,8 +77,11 @@ to = ["u_reset_control.u_ring_into_core.u_first_stage", "u_reset_control.u_ring_
 modes = ["func"]
 reason = "ring reset pin, released into clk and ring_clk by two-flop reset synchronizers"
 
+# Our own chains run from scan_in_top to scan_out_top, which the RTL leaves unread and tied low.
+# The partitions' chains pass straight through on scan_in and scan_out, wired alike in the RTL
+# and in the layout.
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in_top*", "scan_out_top*"]
 stage = "layout"
-reason = "scan flops are swapped in after floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after floorplan, stitched by location after global placement and again by clock leaf after the tree"

@@ -49,7 +49,8 @@ set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 5000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
-# Scan chains, 12p+11 on ring_clk and the rest on clk
+# Scan chains: the partitions' on scan_in and scan_out, 12p+11 on ring_clk, and our own on
+# scan_in_top and scan_out_top, 14 and 15 on ring_clk. The rest are on clk.
 set core_scan_in {}
 set core_scan_out {}
 set ring_scan_in {}
@@ -63,6 +64,15 @@ for {set chain 0} {$chain < 48} {incr chain} {
     lappend core_scan_out scan_out\[$chain\]
   }
 }
+for {set chain 0} {$chain < 16} {incr chain} {
+  if {$chain >= 14} {
+    lappend ring_scan_in scan_in_top\[$chain\]
+    lappend ring_scan_out scan_out_top\[$chain\]
+  } else {
+    lappend core_scan_in scan_in_top\[$chain\]
+    lappend core_scan_out scan_out_top\[$chain\]
+  }
+}
 set_input_delay {*}$core_clock 0 [get_ports $core_scan_in]
 set_input_delay {*}$ring_clock 0 [get_ports $ring_scan_in]
 set_output_delay {*}$core_clock 0 [get_ports $core_scan_out]
@@ -71,8 +81,8 @@ set_output_delay {*}$ring_clock 0 [get_ports $ring_scan_out]
 # In functional operation the tester holds scan_in and ignores scan_out, and scan_en keeps every
 # flop on its D input. The chain ends are bounded rather than cut, so that the first and last
 # flop of each chain keep a timed path.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {scan_in[*]}]
-set_max_delay -ignore_clock_latency 1000 -to [get_ports {scan_out[*]}]
+set_max_delay -ignore_clock_latency 1000 -from [get_ports {scan_in[*] scan_in_top[*]}]
+set_max_delay -ignore_clock_latency 1000 -to [get_ports {scan_out[*] scan_out_top[*]}]
 
 # Resets
 # rst_n and ring_rst_n are asserted asynchronously and reach only the set and clear pins of

@@ -22,7 +22,8 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
-# Scan chains, 12p+11 on ring_clk and the rest on clk
+# Scan chains: the partitions' on scan_in and scan_out, 12p+11 on ring_clk, and our own on
+# scan_in_top and scan_out_top, 14 and 15 on ring_clk. The rest are on clk.
 set core_scan_in {}
 set core_scan_out {}
 set ring_scan_in {}
@@ -34,6 +35,15 @@ for {set chain 0} {$chain < 48} {incr chain} {
   } else {
     lappend core_scan_in scan_in\[$chain\]
     lappend core_scan_out scan_out\[$chain\]
+  }
+}
+for {set chain 0} {$chain < 16} {incr chain} {
+  if {$chain >= 14} {
+    lappend ring_scan_in scan_in_top\[$chain\]
+    lappend ring_scan_out scan_out_top\[$chain\]
+  } else {
+    lappend core_scan_in scan_in_top\[$chain\]
+    lappend core_scan_out scan_out_top\[$chain\]
   }
 }
 set_input_delay {*}$core_clock -max 4000 [get_ports $core_scan_in]

@@ -1,4 +1,4 @@
-"""Scan chains as a structural netlist stitches them, from each scan_in port to a scan_out port."""
+"""Scan chains as a structural netlist stitches them, from a scan input port to a scan output port."""
 
 import re
 
@@ -152,12 +152,13 @@ class Tracer:
     """Follows a chain through buffers, inverters, assigns and hierarchy, into flops by SI only.
 
     Each SDFH stage inverts (the flop has only QN), as does each inverter. A net from which
-    no SI pin or scan_out port can be reached, or more than one, stops the trace.
+    no SI pin or scan output port can be reached, or more than one, stops the trace.
     """
 
-    def __init__(self, modules, top):
+    def __init__(self, modules, top, outputs=("scan_out",)):
         self.modules = modules
         self.top = top
+        self.outputs = set(outputs)
         self.pins = {}
         for module in modules.values():
             for master, name, pins in module.instances:
@@ -175,7 +176,7 @@ class Tracer:
             for outer, pin_bit in zip(outer_bits, module.bits(port)):
                 if pin_bit == net and outer is not None:
                     found += self.endpoints(path[:-1], outer, parity)
-        elif module.name == self.top and port == "scan_out":
+        elif module.name == self.top and port in self.outputs:
             found.append(("port", net, parity))
         for instance, pin, master in module.loads.get(net, []):
             if master == "assign":

@@ -15,9 +15,9 @@ RESET_NS = 40
 CHECK_CYCLES = 400
 
 
-# Cell and ring data and scan_out are reported but not judged
+# Cell and ring data and the scan outputs are reported but not judged
 def is_data(port):
-    return port.endswith("_cell") or port in ("ring_out_data", "scan_out")
+    return port.endswith("_cell") or port in ("ring_out_data", "scan_out", "scan_out_top")
 
 
 def bench_text(module, control, data):
