@@ -37,7 +37,7 @@ early: place-output_port placed-views-output_port synth-routing_unit
 	  -D partition_views=$(BUILD)/output_port/views_placed
 
 # The test command of the README, as run by continuous integration
-ci: bench mutants early check-floorplan-output_port test-check-floorplan
+ci: bench mutants early check-floorplan-output_port test-check-floorplan test-gates
 
 # The top's views, each corner in a session of its own as for the partition
 views-routing_unit: final-routing_unit
@@ -46,22 +46,44 @@ views-routing_unit: final-routing_unit
 	  $(call level_files,routing_unit) flow/views.tcl -- \
 	  $(call run_openroad,routing_unit,7_views_$(corner),CORNER=$(corner)) flow/views.tcl &&) true
 
-# What goes to the fabric array: the top's views, both netlists and parasitics, the SDC of
-# each mode, the trunk-layer reports and the register map
+# What goes to the fabric array: the views of both levels with Liberty and SPEF per corner,
+# the SDC of each mode, the trunk-layer reports and the register map, listed in a manifest.
+# A trunk-layer miss is judged under own-checks and goes out in the report, so only a check
+# that wrote no verdict stops the hand-off. HANDOFF_RUNS names the run behind each level's
+# views, as LEVEL=RUN or LEVEL=RUN@COMMIT.
 HANDOFF := $(BUILD)/handoff
-handoff: views-output_port views-routing_unit clock-trunks-output_port clock-trunks-routing_unit
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/routing_unit/views/routing_unit.{gds,lef,v,spef} $(BUILD)/routing_unit/views/routing_unit_*.lib $(HANDOFF)/
-	cp $(BUILD)/output_port/views/output_port.{v,spef,lef} $(BUILD)/output_port/views/output_port_*.lib $(HANDOFF)/
-	for mode in func shift; do cp flow/routing_unit/$$mode.sdc $(HANDOFF)/routing_unit_$$mode.sdc; done
-	cp flow/grade/grade.tcl $(HANDOFF)/
-	for level in $(LEVELS); do cp $(BUILD)/$$level/reports/clock_trunks.rpt $(HANDOFF)/$${level}_clock_trunks.rpt; done
-	cp doc/registers.rst $(HANDOFF)/
+HANDOFF_RUNS ?= $(LEVELS)
+HANDOFF_FILES = grade.tcl=flow/grade/grade.tcl registers.rst=doc/registers.rst \
+	$(foreach level,$(LEVELS),$(foreach kind,gds lef v,$(level).$(kind)=$(BUILD)/$(level)/views/$(level).$(kind)) \
+	  $(foreach corner,SS TT FF,$(foreach kind,lib spef,$(level)_$(corner).$(kind)=$(BUILD)/$(level)/views/$(level)_$(corner).$(kind))) \
+	  $(foreach mode,func shift,$(level)_$(mode).sdc=flow/$(level)/$(mode).sdc) \
+	  $(foreach kind,rpt log,$(level)_clock_trunks.$(kind)=$(BUILD)/$(level)/reports/clock_trunks.$(kind)))
+
+handoff: views-output_port views-routing_unit
+	rm -f $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/clock_trunks.rpt $(BUILD)/$(level)/reports/clock_trunks.log)
+	-$(MAKE) -k $(foreach level,$(LEVELS),clock-trunks-$(level))
+	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) $(addprefix --level ,$(HANDOFF_RUNS)) $(HANDOFF_FILES)
+
+# An empty LEF, a missing Liberty view and a Liberty view of the wrong corner must each stop
+# the hand-off and leave no folder behind, while the good SDC beside them passes
+HANDOFF_TEST := $(BUILD)/test_handoff
+.PHONY: test-handoff
+test-handoff:
+	rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)
+	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_TEST)/out --level output_port \
+	  output_port.lef=tests/cases/handoff_empty.lef output_port_TT.lib=$(HANDOFF_TEST)/missing.lib \
+	  output_port_SS.lib=tests/cases/handoff_wrong_corner.lib output_port_func.sdc=flow/output_port/func.sdc \
+	  > $(HANDOFF_TEST)/handoff.log 2>&1; \
+	  status=$$?; cat $(HANDOFF_TEST)/handoff.log; test $$status -eq 1 && test ! -e $(HANDOFF_TEST)/out && \
+	  grep -q '^FAIL  output_port.lef: empty' $(HANDOFF_TEST)/handoff.log && \
+	  grep -q '^FAIL  output_port_TT.lib: missing' $(HANDOFF_TEST)/handoff.log && \
+	  grep -q '^FAIL  output_port_SS.lib: nominal voltage 0.77' $(HANDOFF_TEST)/handoff.log && \
+	  ! grep -q '^FAIL  output_port_func.sdc' $(HANDOFF_TEST)/handoff.log
 
 # Every level from RTL to GDS, the whole sign-off of the partition and then the top, and our
 # own checks of what sign-off does not measure. Every part runs, and any miss fails the target.
 OWN_CHECKS := $(foreach level,$(LEVELS),scan-shift-$(level) xcheck-$(level) clock-slew-$(level) \
-	clock-trunks-$(level) targets-$(level)) flat-timing
+	clock-trunks-$(level) targets-$(level) check-scan-$(level)) flat-timing
 
 signoff: handoff
 	status=0; \

@@ -1,231 +1,633 @@
 Integration notes
 =================
 
-The routing unit reaches the fabric array as one hardened block, placed 48
-times in the mesh. Its outline is a 330.48 um square, and it is placed at R0
-only. Mirroring would move the east pins to
-the west edge and break the direction names of the links. The pins and their
-protocol are in :doc:`interface` and the register ring in :doc:`registers`.
+The routing unit goes to the fabric array as one hardened block, and the array
+places it 48 times to form the mesh. Each unit talks to its four neighbours
+over cell links on its four edges, takes one ``clk`` and one ``ring_clk``, and
+is configured over a register ring of its own. This page is for whoever
+places the units, wires the links between them, and builds the clock, reset,
+power and test networks above them. The protocol at the pins is in
+:doc:`interface`, and the registers in :doc:`registers`.
 
-Hand-off
---------
+The unit is **not signed off yet**. The figures on this page come from the
+first full pass (partition run P16, top run T11) unless a table says
+otherwise, and each table names its run so that it can be brought up to date
+in one place. The open items are listed at the end.
 
-``make handoff`` builds these views from a clean checkout into
-``build/handoff``.
+Outline and placement
+---------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
+The die is a 330.48 um square. Inside it the four ``output_port`` partitions,
+each a 137.16 um square, sit in the quadrants, with a 36.16 um cross between
+them and a 10 um channel round the edge (2 x 10 + 2 x 137.16 + 36.16 =
+330.48 um). The input ports and their register files lie in the arms of the
+cross, so the link inputs come in at the middle of each edge, while each
+partition brings its output link out near one corner.
 
-   * - item
-     - contents
-   * - GDS
-     - ``routing_unit.gds``, the routed top with the four ``output_port``
-       copies merged
-   * - LEF
-     - ``routing_unit.lef``, abstract of the top: outline, signal pins,
-       obstructions and the supply pins
-   * - Liberty
-     - ``routing_unit_SS.lib``, ``_TT`` and ``_FF``, each written in its own
-       session, and the partition's three views
-   * - netlist
-     - final Verilog of both levels
-   * - SPEF
-     - both levels, one file each, since the kit has one set of extraction
-       rules
-   * - SDC
-     - ``routing_unit_func.sdc`` and ``routing_unit_shift.sdc`` with
-       ``grade.tcl``, which they read
-   * - trunk-layer report
-     - clock wire length by layer for every clock net at both levels, from
-       ``make clock-trunks-LEVEL``
-   * - register map
-     - ``registers.rst``
+The unit must be placed at R0. A mirrored or turned copy would move the east
+pins to another edge and break the direction names that routing relies on.
 
-The kit supplies its SRAMs as abstract views only, so the GDS contains no
-layout for the 32 SRAM instances (16 ``fakeregfile_64x64`` at the top and
-4 ``fakeram7_64x256`` in each partition).
+The abstract blocks every layer from M1 to M9 over the whole outline, so no
+signal of the array may cross a unit. The links between neighbours run in the
+gaps between units, which must be wide enough for them (see Links between
+units).
 
 Pins
 ----
 
-Each direction's links use its own edge. The input link sits in the middle of
-its edge and the output link near the clockwise end of that edge.
+Positions are in um along the edge, measured from the die's south-west corner
+(x on the north and south edges, y on the east and west edges). Each output
+link's span follows the partition's link pins, which are being packed towards
+the partition's outer corner, so the output spans will move towards the die
+corners in a later run.
 
-.. list-table::
+.. list-table:: Pin positions (run T11)
    :header-rows: 1
-   :widths: 34 14 34 18
+   :widths: 40 10 18 14
 
    * - pins
      - edge
-     - place
+     - span (um)
      - layers
-   * - ``east_in_*``
+   * - ``east_in_valid``, ``east_in_credit``, ``east_in_cell[255:0]``
      - east
-     - middle
+     - 148.2 to 182.2
      - M4, M6
-   * - ``east_out_*``
+   * - ``east_out_valid``, ``east_out_credit``, ``east_out_cell[255:0]``
      - east
-     - near the south-east corner
+     - 12.0 to 68.1
      - M4, M6
-   * - ``west_in_*``
+   * - ``west_in_valid``, ``west_in_credit``, ``west_in_cell[255:0]``
      - west
-     - middle
+     - 148.2 to 182.2
      - M4, M6
-   * - ``west_out_*``
+   * - ``west_out_valid``, ``west_out_credit``, ``west_out_cell[255:0]``
      - west
-     - near the north-west corner
+     - 262.4 to 318.5
      - M4, M6
-   * - ``north_in_*``
+   * - ``north_in_valid``, ``north_in_credit``, ``north_in_cell[255:0]``
      - north
-     - middle
+     - 148.2 to 182.2
      - M5, M7
-   * - ``north_out_*``
+   * - ``north_out_valid``, ``north_out_credit``, ``north_out_cell[255:0]``
      - north
-     - near the north-east corner
+     - 262.3 to 318.4
      - M5, M7
-   * - ``south_in_*``
+   * - ``south_in_valid``, ``south_in_credit``, ``south_in_cell[255:0]``
      - south
-     - middle
+     - 154.2 to 176.3
      - M5, M7
-   * - ``south_out_*``
+   * - ``south_out_valid``, ``south_out_credit``, ``south_out_cell[255:0]``
      - south
-     - near the south-west corner
+     - 12.2 to 68.3
      - M5, M7
-   * - ``ring_*``
-     - south-west corner
-     - at the corner
-     - by edge, as above
-   * - ``clk``, ``rst_n``
+   * - ``scan_en``, ``scan_in[47:0]``
      - south
-     - middle
+     - 148.2 to 152.7
      - M5, M7
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_in_top[15:0]``
      - south
-     -
+     - 152.7 to 154.1
      - M5, M7
+   * - ``clk``
+     - south
+     - 164.7
+     - M5
+   * - ``rst_n``
+     - south
+     - 165.8
+     - M5
+   * - ``scan_out[47:0]``
+     - south
+     - 176.4 to 180.8
+     - M5, M7
+   * - ``scan_out_top[15:0]``
+     - south
+     - 180.9 to 182.3
+     - M5, M7
+   * - ``ring_clk``, ``ring_rst_n``
+     - west
+     - 1.7 and 1.9
+     - M4, M6
+   * - ``ring_in_valid``, ``ring_in_data[15:0]``
+     - west
+     - 2.1 to 5.6
+     - M4, M6
+   * - ``ring_out_valid``, ``ring_out_data[15:0]``
+     - west
+     - 5.8 to 9.4
+     - M4, M6
+   * - ``VDD``
+     - over the die
+     - x = 50.28 to 300.28, every 50 um
+     - M9
+   * - ``VSS``
+     - over the die
+     - x = 25.28 to 325.28, every 50 um
+     - M9
 
 ``D_in_credit`` sits with the input link of D and ``D_out_credit`` with its
-output link. Between two neighbours the two ends of a link are therefore not
-opposite each other. A unit's ``east_out`` pins are near its south-east corner
-and the east neighbour's ``west_in`` pins are in the middle of its west edge,
-so the run between them moves about 100 to 180 um along the edge. The same
-holds for the other three directions.
+output link, so each credit runs beside the cells it pays for. The supply
+pins are the 1.6 um wide M9 straps of the unit's mesh, which run the full
+height of the die (y = 1.07 to 329.41 um).
 
-Timing at the boundary
-----------------------
+The scan rows are from run T13, the first with ``scan_in_top`` and
+``scan_out_top``. The 32 new pins take the upper end of the spans that T11
+gave the old scan pins.
 
-The budgets are the specification's. Each port is driven by a
-``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
+Links between units
+-------------------
 
-.. list-table::
+A link runs from one unit's output pins to the facing input pins of its
+neighbour, and the two ends are not opposite each other. For example, a unit's
+``east_out`` pins are near its south-east corner, while the east neighbour's
+``west_in`` pins are in the middle of its west edge, so the run moves along
+the edge as well as crossing the gap. The same holds for the other three
+directions and for the credits, which run the other way.
+
+.. list-table:: Runs between neighbours along the edge, not counting the gap (run T11)
    :header-rows: 1
-   :widths: 46 14 20 20
+   :widths: 30 30 20
+
+   * - from
+     - to
+     - offset along the edge (um)
+   * - ``east_out_cell``, ``east_out_valid``
+     - ``west_in_cell``, ``west_in_valid`` of the east neighbour
+     - 114 to 136
+   * - ``west_out_cell``, ``west_out_valid``
+     - ``east_in_cell``, ``east_in_valid`` of the west neighbour
+     - 80 to 170
+   * - ``north_out_cell``, ``north_out_valid``
+     - ``south_in_cell``, ``south_in_valid`` of the north neighbour
+     - 108 to 142
+   * - ``south_out_cell``, ``south_out_valid``
+     - ``north_in_cell``, ``north_in_valid`` of the south neighbour
+     - 80 to 170
+   * - ``west_in_credit``, ``east_in_credit``
+     - ``east_out_credit``, ``west_out_credit`` of the neighbour
+     - 136 and 170
+   * - ``south_in_credit``, ``north_in_credit``
+     - ``north_out_credit``, ``south_out_credit`` of the neighbour
+     - 108 and 80
+
+Two neighbours exchange 516 wires (two buses of 256 cell bits and a valid, and
+two credits). Along the east and west edges they need vertical tracks in the
+gap, and along the north and south edges horizontal ones. The edge channel
+inside the unit carries 364 tracks on M5 and M7 in 10 um (and as many on M4
+and M6), so the 516 wires need at least 14.2 um of gap at full use. A gap of
+about 20 um leaves a quarter of the tracks free.
+
+The link budgets are the specification's. Every port is timed from the mean
+clock arrival at the unit's registers, driven by a ``BUFx4_ASAP7_75t_R`` and
+loaded with 10 fF.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 40 12 24 24
 
    * - ports
      - mode
-     - input delay
-     - output delay
-   * - input links and their credits (``D_in_*``)
+     - input delay (max, min)
+     - output delay (max, min)
+   * - input links and outgoing credits (``D_in_*``)
      - ``func``
-     - 450 ps
-     - 450 ps
-   * - output links and their credits (``D_out_*``)
+     - 450 ps, 0
+     - 450 ps, 0
+   * - output links and incoming credits (``D_out_*``)
      - ``func``
-     - 650 ps
-     - 650 ps
+     - 650 ps, 0
+     - 650 ps, 0
    * - ring (``ring_in_*``, ``ring_out_*``)
      - ``func``
-     - 5 ns
-     - 5 ns
-   * - scan (``scan_in``, ``scan_out``)
+     - 5 ns, 0
+     - 5 ns, 0
+   * - scan (``scan_in``, ``scan_out``, ``scan_in_top``, ``scan_out_top``)
      - ``shift``
-     - 4 ns
-     - 4 ns
+     - 4 ns, 0
+     - 4 ns, 0
 
-A link runs from one unit's output pins to its neighbour's input pins. The
-650 ps output delay covers the run and the neighbour's input path, and the
-450 ps input delay covers the sender's output path and the run. Together they
-claim 1,100 ps of a 1,000 ps cycle, so with both units at their budgets the
-run between the pins has 100 ps, and the clock skew between the two units
-comes out of it. The units' real output and input paths are given in the
-timing reports.
+The 650 ps on the output side is what the unit leaves outside for the run and
+the neighbour's input path, so the unit itself takes at most 350 ps from its
+clock to the output pins. The 450 ps on the input side is what it allows for
+the neighbour's output path and the run, which leaves 550 ps from the input
+pins to its registers. With both units at their budgets, the run between the
+pins and the clock skew between the two units must fit in 100 ps at SS. The
+minimum of 0 means the unit's hold closure assumes nothing arrives before its
+mean clock arrival, so a receiving unit that is clocked later than its sender
+needs that skew covered by the run's minimum delay.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``clk`` (1.0 GHz) enters in the middle of the south edge and ``ring_clk``
-(100 MHz, asynchronous to ``clk``) at the south-west corner. All units run on
-one ``clk``. The insertion from the ``clk`` pin to the unit's registers is at
-most 595 ps with a skew within 100 ps, and the measured figure is in the
-clock report for balancing the array's tree. In ``shift`` mode both clocks run
-at 10 ns.
+``clk`` enters in the middle of the south edge and ``ring_clk`` near the
+south-west corner. Inside the unit both trees are built and balanced to the
+unit's own registers, and the Liberty views carry the insertion in their arcs
+(propagated clocks, no source latency). All units run from one ``clk``, and
+because the units are the same layout, the array's tree should deliver
+``clk`` to every unit's pin at the same time. The link budgets above count
+from the mean arrival in the table, and the spread of the port registers
+around that mean is part of the skew that a link sees.
 
-``rst_n`` and ``ring_rst_n`` are asserted asynchronously and must be held low
-for at least 40 ns, alone or together. Each unit synchronizes them into both
-of its clock domains. ``rst_n`` is the fabric's core reset and must reach both
-ends of every link in the same cycles. No cell can cross a link between two
-units until it has passed a unit's pipeline, so a difference of one cycle in
-the release between units does no harm. A line card on the mesh edge can
-send from the first cycle allowed, so the chip must release ``rst_n`` from a
-flop on ``clk`` and deliver it in time for the synchronizers of all units and
-line-card ports to see it at the same edge.
+.. list-table:: Clock insertion (run T11, mode func)
+   :header-rows: 1
+   :widths: 12 9 20 20 19 20
 
-After each core reset ``NODE_POSITION`` is 0, ``ROUTE_MODE`` is 0x1 and
-``CREDIT_LIMIT`` is 64. A unit routes as if it stood at node (0, 0) until its
-position is written, so the chip's controller must write ``NODE_POSITION`` in
-each unit before the line cards send cells. A ``clk``-domain register can be
-written only after the first counter copy that follows the core reset, and
-earlier frames come back with the error flag. A write takes effect within
-8 ``ring_clk`` periods, and a read whose header follows the write's last word
-by 20 periods or more returns the new value.
+   * - clock
+     - corner
+     - mean arrival at the top's registers (ps)
+     - port registers, largest distance from the mean (ps)
+     - largest insertion, both levels (ps)
+     - spread over both levels (ps)
+   * - ``clk``
+     - SS
+     - 304.7
+     - 51.6 (limit 50)
+     - 391.1
+     - 131.9 (limit 100)
+   * - ``clk``
+     - TT
+     - 233.9
+     - 48.9
+     - 304.6
+     - 112.6
+   * - ``clk``
+     - FF
+     - 203.1
+     - 46.6
+     - 272.5
+     - 102.1
+   * - ``ring_clk``
+     - SS
+     - 294.4
+     - 4.4
+     - 404.6
+     - 87.8
+   * - ``ring_clk``
+     - TT
+     - 222.7
+     - 7.3
+     - 304.4
+     - 71.1
+   * - ``ring_clk``
+     - FF
+     - 193.2
+     - 9.9
+     - 271.9
+     - 67.1
 
-Register ring
--------------
+The mean arrival and the port registers' distance from it come from the
+sign-off ``clocks`` check (1,032 ``clk`` and 85 ``ring_clk`` port registers).
+The insertion and spread over both levels come from ``make flat-timing``, which
+times both levels together. The insertion limit through the hierarchy
+is 595 ps.
 
-The ring passes five nodes inside the unit, in the order top, east, north,
-west, south, selected by hop counts 0 to 4. A frame with a larger hop count
-passes all five and returns at ``ring_out`` with the reply flag clear. In a
-chain of units it would reach only the first three nodes of the next unit, so
-each unit needs a separate ring segment from the chip's ring controller. The 5
-ns budgets at ``ring_in`` and ``ring_out`` add up to one ring period, and the
-controller must meet them at both pins.
+The ring enters at ``ring_in`` on the west edge next to ``ring_clk`` and
+leaves at ``ring_out`` just above it, so the ring segment of a unit starts and
+ends at its south-west corner. ``ring_clk`` runs at 100 MHz, asynchronous to
+``clk``, and both clocks run at 10 ns in ``shift`` mode.
+
+Resets
+------
+
+``rst_n`` enters beside ``clk`` in the middle of the south edge and
+``ring_rst_n`` beside ``ring_clk`` at the south-west corner. Both are active
+low, asserted asynchronously and released inside the unit through a
+synchronizer into each clock domain. The path from each reset pin to its
+synchronizers is bounded to 1 ns and has no removal check.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 14 12 44 30
+
+   * - reset
+     - minimum
+     - what it does alone
+     - release
+   * - ``rst_n``
+     - 40 ns
+     - discards every cell held, clears every outstanding count and counter,
+       and returns ``ROUTE_MODE``, ``NODE_POSITION`` and ``CREDIT_LIMIT`` to
+       their reset values. The ring keeps running, and ``clk``-domain
+       registers answer with the error flag until the first counter copy after
+       the release.
+     - with edge 1 the first rising ``clk`` edge at which ``rst_n`` is seen
+       high, cells are taken from edge 3 and credits on ``D_out_credit`` from
+       edge 4
+   * - ``ring_rst_n``
+     - 40 ns
+     - loses any frame in flight and clears ``SCRATCH``. Cells, configuration
+       and counters are kept, and no configuration write is made.
+     - with ring edge 1 the first rising ``ring_clk`` edge at which
+       ``ring_rst_n`` is seen high, ``ring_in_valid`` must be low at ring edge
+       3, and the first frame may start at ring edge 4
+   * - both
+     - 40 ns
+     - both of the above
+     - as for each reset
+
+During a core reset ``D_out_valid`` and ``D_in_credit`` are low from the second
+rising ``clk`` edge after ``rst_n`` falls, and ``D_in_valid`` and
+``D_out_credit`` are ignored. During a ring reset ``ring_out_valid`` is low
+from the second ``ring_clk`` edge after ``ring_rst_n`` falls.
+
+``rst_n`` is the fabric's core reset and must reach both ends of every link in
+the same cycles, so that a link partner is never reset apart from the unit it
+talks to. A unit sends nothing before a cell has passed its pipeline, but a
+line card on the mesh edge may send from the first cycle allowed. The array
+should therefore release ``rst_n`` from a flop on ``clk`` and deliver it so
+that every unit and line-card port sees it at the same edge.
+
+Credits and configuration
+-------------------------
+
+Each input holds 64 cells, and each output sends only while its count of
+outstanding cells is below ``CREDIT_LIMIT`` (64 after reset). When the
+neighbour forwards a cell at once, the cell stays outstanding for 10 cycles,
+counted over the registers of the RTL:
+
+* 2 cycles from the read pick, where the count rises, to the output pins,
+* 1 cycle to the neighbour's link input register,
+* 5 cycles through the neighbour's FIFO, head register and arbitration and
+  its two credit registers to its ``D_in_credit`` pin,
+* 2 cycles for our credit capture and the count.
+
+The compare against the limit is registered, so one cell a cycle needs a limit
+of at least 11, and a lower limit sends that many cells in every 11 cycles.
+The default of 64 leaves the rest of the buffer for a neighbour whose input is
+held up. Limits above 64 let the neighbour overflow and are a configuration
+error.
+
+The limit of each output is ``CREDIT_LIMIT`` at address 0x02 of its partition
+node (hop count 1 east, 2 north, 3 west, 4 south). A write takes effect within
+8 ``ring_clk`` periods, and a read 20 periods after the write returns the new
+value. After every core reset ``NODE_POSITION`` is 0, ``ROUTE_MODE`` is 0x1 and
+``CREDIT_LIMIT`` is 64, and a unit routes as if it stood at node (0, 0) until
+its position is written. The array's controller must therefore write
+``NODE_POSITION`` in each unit, once the first counter copy after the reset is
+complete, before the line cards send cells. The frame format and the full map
+are in :doc:`registers`.
+
+The hop count of a frame reaches the five nodes of one unit only, so every unit
+needs a ring segment of its own from the controller. The 5 ns budgets at
+``ring_in`` and ``ring_out`` add up to one ring period, and the controller must
+meet them at both pins.
 
 Power
 -----
 
-VDD and VSS are on M9. The drop is analysed with the chip's bump array as the
-feed, and the chip must provide bumps at least as dense. The VDD and the VSS
-bumps each sit on a 50 um grid, the two grids offset by 25 um, and each bump is
-a 16 um pad fed through source points along the M9 straps under it. The static
-drop inside the unit, from the bump pads to any cell, is within 3% of the
-supply (2.5% at the top and 0.5% in the partitions). The drop in the package
-and bumps is the chip's.
+The unit's M8 and M9 mesh is fed from the chip's bumps. The VDD and the VSS
+bumps each sit on a 50 um grid, the two grids offset by 25 um, and each bump
+is a 16 um pad on the M9 strap under it. The straps of each rail are 50 um
+apart and 25 um from those of the other rail, as the pin table gives, and the
+M8 straps below them follow the same positions in y (VDD at y = 50.28 to
+300.28 um, VSS at 25.28 to 325.28 um), so the natural bump sites are where an
+M9 strap crosses an M8 strap of its own rail (36 for VDD and 49 for VSS).
 
-The SRAMs are taken at 4 mW each, 128 mW for the 32 of them. The logic power
-is the sign-off power figure, measured on the testbench's workload at 1.0 GHz.
+The straps sit at the same place in every unit, measured from its origin, so
+the chip's bump grid lands on them in every unit only when the units are
+placed at a pitch that is a multiple of 50 um. A pitch of 350 um does this and
+also gives the 19.52 um gap that the links need. At any other pitch the bump
+positions drift from unit to unit and the drop has to be checked for each
+position.
+
+The static drop from the bump pads to any cell must stay within 3% of the
+supply per rail, shared as 2.5% at the top and 0.5% in the partitions,
+because the drops of the two levels add. The drop in the package and the bumps
+is the chip's.
+
+.. list-table:: Power and drop on the workload (TT, 0.70 V)
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - figure
+     - value
+     - run
+   * - power of the unit, estimate
+     - 312.6 mW
+     - sign-off ``power``, T11
+   * - power of one partition, estimate
+     - 35.6 mW
+     - sign-off ``power``, P16
+   * - current per rail, estimate
+     - 447 mA (312.6 mW at 0.70 V)
+     - T11
+   * - static drop, top
+     - VDD 9.9% (69.5 mV), VSS 8.0% (55.8 mV), limit 2.5%
+     - sign-off ``ir``, T11
+   * - static drop, partition
+     - 0.66% (4.65 mV), limit 0.5%
+     - sign-off ``ir``, P16
+
+The sign-off drop analysis feeds the mesh over the whole length of the 6 VDD
+and 7 VSS M9 straps as ideal sources. Bumps at discrete sites add drop along
+the straps, so the top's figure is optimistic as well as over its limit. The
+worst drop is at the register files of the south input, which are the densest
+load on the die.
+
+Scan
+----
+
+The unit has full scan on mux-D flops, shifted with ``scan_en`` high and both
+clocks at 10 ns (100 MHz). Both resets are held high while shifting, as in
+the scan-shift simulation.
+
+The array sees 64 chains. The top's own flops are on 16 of them, each from
+``scan_in_top[k]`` to ``scan_out_top[k]``, with chains 14 and 15 on
+``ring_clk`` and the others on ``clk``. The other 48 pass straight through the
+top. ``scan_in[12p + i]`` is wired to chain i of partition p (p = 0 east,
+1 west, 2 north, 3 south), which comes back out on ``scan_out[12p + i]`` with
+no flop of the top in between. Chains 12p + 11 are on ``ring_clk`` and the
+others on ``clk``. The scan flops have only a QN output, so some chains
+invert, and the table lists them.
+
+The eight flops of the four reset synchronizers in ``u_reset_control`` are the
+only flops without scan, because they need an asynchronous reset that no scan
+flop of the kit has.
+
+The figures below come from the tree stage of T13, with P19 in all four
+partitions, because neither run has been routed. The final netlist keeps the
+chain order of the tree stage.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - figure
+     - value
+     - run
+   * - chains
+     - 16 on ``scan_in_top`` (14 on ``clk``, 2 on ``ring_clk``) and 48 on
+       ``scan_in`` (44 on ``clk``, 4 on ``ring_clk``)
+     - T13
+   * - flops per top chain
+     - 426 to 452 on ``clk``, 235 and 247 on ``ring_clk``, limit 500
+     - T13
+   * - flops per pass-through chain
+     - 192 to 208 on ``clk``, 189 on ``ring_clk``, limit 500
+     - P19
+   * - inverting chains
+     - ``scan_in_top`` 3, 6, 8 and 10 to 15, and ``scan_in`` 12p + 3,
+       12p + 6, 12p + 9 and 12p + 11
+     - ``make scan-shift-routing_unit``, T13 with P19
+   * - chains that shift correctly in simulation
+     - 64 of 64
+     - T13 with P19
+
+Hand-off
+--------
+
+``make handoff`` writes the views into ``build/handoff``, checks each one and
+lists them in ``MANIFEST`` with the run and commit that made them, their size
+in bytes and their SHA-256, so that the receiving side can check what arrived.
+The target stops, and writes no folder, when a view is missing, empty or not
+of its kind (for example a Liberty view whose nominal voltage is not its
+corner's). ``make test-handoff`` shows it stopping on such inputs.
+``HANDOFF_RUNS`` names the run behind each level's views, for example
+``HANDOFF_RUNS="output_port=P16@bc337aa routing_unit=T11@bc337aa"``.
+
+.. list-table:: Hand-off contents
+   :header-rows: 1
+   :widths: 26 74
+
+   * - files
+     - contents
+   * - ``routing_unit.gds``, ``output_port.gds``
+     - routed layout. The top's GDS has the four partition copies merged in.
+       The SRAMs have no layout in the kit, so their 32 instances
+       (16 ``fakeregfile_64x64`` at the top and 4 ``fakeram7_64x256`` in each
+       partition) are empty cells.
+   * - ``routing_unit.lef``, ``output_port.lef``
+     - abstract with the outline, signal pins, supply pins and obstructions
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing models of each level, each written in its own session from the
+       functional SDC without driving cells and with the built clock trees
+   * - ``routing_unit.v``, ``output_port.v``
+     - final netlists
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - parasitics of each level. The kit's extraction rules hold a single
+       process corner, so the three files of a level are the same extraction.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``grade.tcl``
+     - constraints of each mode at both levels, with the grade script they
+       read. They also read the sign-off installation's ``sdc.tcl`` for
+       ``at_mean_arrival``.
+   * - ``LEVEL_clock_trunks.rpt``, ``LEVEL_clock_trunks.log``
+     - clock wire length by layer for every clock net, and the check's
+       verdict
+   * - ``registers.rst``
+     - the register map
 
 Estimates
 ---------
 
-The following figures rest on estimates and are marked so in the reports.
-
-.. list-table::
+.. list-table:: Figures that rest on estimates
    :header-rows: 1
    :widths: 34 66
 
    * - figure
      - rests on
-   * - timing through the SRAMs
+   * - timing through the SRAMs, at both levels
      - the kit's typical-only SRAM views, with a 10% derate
-   * - SRAM power
-     - 4 mW per SRAM, assumed, not taken from the views
-   * - SRAM layout in DRC and LVS
-     - abstract views, since the kit has no SRAM layout
-   * - outline and pin positions
-     - the first floorplan, until the floorplan from the first synthesis
-       replaces it and the outline is fixed at RTL freeze
-   * - partition link and arbitration budgets
-     - first figures, until placed figures of the top replace them
-   * - logic power
-     - the testbench's workload activity, not traffic on the chip
+   * - SRAM power, and the power, current and drop figures above
+     - 4 mW per SRAM, assumed, not taken from the views, and the testbench's
+       workload activity without glitches
+   * - DRC and LVS of the SRAMs
+     - their abstract views only, since the kit has no SRAM layout
+
+Open items
+----------
+
+The following items fail their check in the first full pass. Each stands in
+the pending list with its cause.
+
+.. list-table:: Items not signed off
+   :header-rows: 1
+   :widths: 36 22 28 14
+
+   * - item
+     - limit
+     - figure
+     - run
+   * - setup at SS, top output ports
+     - no negative slack
+     - -56.1 ps, 512 of 1,097 endpoints (``u_port_west/link_cell`` to
+       ``west_out_cell``)
+     - T11
+   * - setup at SS, top inside
+     - no negative slack
+     - -33.1 ps, 35 endpoints (``credit_level`` to ``request``)
+     - T11
+   * - hold at FF and TT, top
+     - no negative slack
+     - -22.0 ps at FF, -4.6 ps at TT (``south_out_credit`` to
+       ``u_port_south/link_credit``)
+     - T11
+   * - setup and hold across both levels
+     - no negative slack
+     - setup -14.6 ps at SS, hold -26.3 ps at FF
+     - ``make flat-timing``, T11
+   * - clock spread across both levels
+     - 100 ps
+     - 131.9 ps at SS
+     - ``make flat-timing``, T11
+   * - port skew, top
+     - 50 ps from the mean
+     - 51.6 ps at SS
+     - T11
+   * - data slew, top
+     - 100 ps
+     - 1,085 pins over at SS, worst 17 ns on the tie net of the reset
+       synchronizers
+     - T11
+   * - clock slew at tree pins, top
+     - 60 ps
+     - 38 ``clk`` pins over, worst 241 ps at a trunk buffer input
+     - ``make clock-slew-routing_unit``, T11
+   * - clock trunk layers, top
+     - trunks on M6 and M7, leaves on M2 to M4
+     - 72 trunk nets with 1,566.5 um off, 69 leaf nets with 618.9 um off
+     - ``make clock-trunks-routing_unit``, T11
+   * - static drop, top
+     - 2.5%
+     - VDD 9.9%, VSS 8.0%
+     - T11
+   * - setup at SS, partition
+     - no negative slack
+     - -3.2 ps, 1 of 5,895 endpoints
+     - P16
+   * - hold at FF, partition
+     - no negative slack
+     - -15.1 ps (``link_credit`` to ``u_arbiter.credit_q``)
+     - P16
+   * - data slew, partition
+     - 100 ps
+     - 1,309 pins over at SS (worst 242 ps), 20 at TT, 9 at FF
+     - P16
+   * - clock slew at tree pins, partition
+     - 60 ps
+     - 38 pins over, worst 149.8 ps at a bank branch buffer input
+     - ``make clock-slew-output_port``, P16
+   * - clock trunk layers, partition
+     - trunks on M5 and M6, leaves on M2 to M4
+     - 17 trunk nets with 213.5 um off, 9 leaf nets with 54.9 um off
+     - ``make clock-trunks-output_port``, P16
+   * - static drop, partition
+     - 0.5%
+     - 0.66%
+     - P16
+   * - sign-off record
+     - recorded
+     - ``runs/signoff.csv`` not recorded while the figures move
+     - P16, T11
+
+The output port miss and the hold miss on ``south_out_credit`` bear directly
+on the links. Until they are closed, a link has 56 ps less than the 100 ps
+above for its run and skew, and ``south_out_credit`` must arrive at least
+22 ps after the unit's mean clock arrival at FF.
+
+In T11 the top also failed its equivalence with its netlist and RTL on the 48
+partition ``scan_in`` pins, which the stitching of that run fed from the top's
+own chains. Those pins now keep their top ports, and the top's chains have
+ports of their own. On T13's tree database the sign-off checks ``equiv`` and
+``rtl`` pass, compared with ``scan_en`` = 0. The routed top has not been
+checked yet.

@@ -1,4 +1,4 @@
-# Routed views of a partition for the level above, one corner a session
+# Routed views of one level for the level above, one corner a session
 
 foreach part {session report} {
   source flow/lib/$part.tcl
@@ -6,9 +6,11 @@ foreach part {session report} {
 set level $::env(LEVEL)
 set results $::env(RESULTS)
 set platform_dir $::env(PLATFORM)
-set corner $::env(CORNER)
 source flow/$level/setup.tcl
 set_thread_count $::env(THREADS)
+
+# The top's setup loops over the corners with this name, so it is set afterwards
+set corner $::env(CORNER)
 
 read_platform $corner
 
@@ -40,11 +42,17 @@ file mkdir $views
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
-# Layout, netlist and parasitics go with the slow view
+# The kit's extraction rules hold one process corner, so the final stage extracts once and
+# each corner's SPEF is that extraction under the corner's name
+if {!$placed} {
+  file copy -force $results/6_final.spef $views/${level}_$corner.spef
+}
+
+# Layout and netlist go with the slow view
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   if {!$placed} {
-    foreach kind {v spef gds} {
+    foreach kind {v gds} {
       file copy -force $results/6_final.$kind $views/$level.$kind
     }
   }

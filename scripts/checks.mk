@@ -24,7 +24,7 @@ FLAT_TIMING_COLUMNS := setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps clk_ins
 	ring_clk_insertion_ps ring_clk_skew_ps
 CLOCK_SLEW_COLUMNS := clk_pins clk_worst_ps clk_over ring_clk_pins ring_clk_worst_ps ring_clk_over
 
-.PHONY: flat-timing test-flat-timing test-clock-slew test-clock-trunks test-targets test-checks \
+.PHONY: flat-timing test-gates test-flat-timing test-clock-slew test-clock-trunks test-targets test-checks \
 	$(foreach level,$(LEVELS),clock-slew-$(level) clock-trunks-$(level) targets-$(level))
 
 # Setup, hold, skew and insertion delay across both levels, every mode and corner
@@ -51,6 +51,15 @@ $(foreach level,$(LEVELS),targets-$(level)): targets-%:
 	  BENCH_REPORT=$(BENCH_REPORT) OUT_FILE=$(REPORT_DIR_$*)/targets.rpt) > $(REPORT_DIR_$*)/targets.log 2>&1; \
 	  status=$$?; cat $(REPORT_DIR_$*)/targets.rpt 2>/dev/null; grep '^FAIL' $(REPORT_DIR_$*)/targets.log; exit $$status
 
+# Chains after the tree, which stitches them again. The floorplan check runs on the tree
+# stage's database and chain list and holds the chains alone.
+.PHONY: $(foreach level,$(LEVELS),check-scan-$(level)) test-check-scan test-check-scan-routing_unit
+$(foreach level,$(LEVELS),check-scan-$(level)): check-scan-%:
+	mkdir -p $(REPORT_DIR_$*)
+	env LEVEL=$* RESULTS=$(FINAL_DIR_$*) SCAN_STAGE=4_cts openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl \
+	  > $(REPORT_DIR_$*)/check_scan.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|info|Error)' $(REPORT_DIR_$*)/check_scan.log; exit $$status
+
 # Each check is seen to fail on its bad input in tests/cases. A test passes when the check
 # exits non-zero and names the expected misses.
 CHECK_CASES := tests/cases
@@ -62,7 +71,11 @@ SLOW_CLOCK := $(CHECK_TEST_DIR)/slow_clock_branch
 expect_misses = status=$$?; grep -E '^(pass|FAIL)' $(1); test $$status -eq 1 \
 	$(foreach miss,$(2),&& grep -q '^FAIL  $(subst %, ,$(miss))' $(1))
 
-test-checks: test-flat-timing test-clock-slew test-clock-trunks test-targets
+test-checks: test-flat-timing test-clock-slew test-clock-trunks test-targets test-gates test-check-scan test-check-scan-routing_unit
+
+# The flow's stage gates (overflow, slack floor, router markers, clock nets changed by an ECO)
+test-gates:
+	tclsh scripts/test_gates.tcl
 
 $(SLOW_CLOCK)/output_port.v: $(CHECK_CASES)/slow_clock_branch/write_design.tcl
 	tclsh $< $(SLOW_CLOCK)
@@ -97,3 +110,34 @@ test-targets:
 	  DERATE_DIR=$(CHECK_TEST_DIR)/derates BENCH_REPORT=$(CHECK_CASES)/bench_latency_over.json OUT_FILE=$(CHECK_TEST_DIR)/targets.rpt) \
 	  > $(CHECK_TEST_DIR)/targets.log 2>&1; \
 	  $(call expect_misses,$(CHECK_TEST_DIR)/targets.log,derates%func%SS derates%func%FF bench%latency)
+
+# The partition's tree database with an inverter put into chain 2 and chain 5 cut, which must
+# fail on chain 5 alone, and the top's with two pass-through chains cut, which must fail on
+# those two alone
+SCAN_TEST := $(CHECK_TEST_DIR)/check_scan
+scan_check = env LEVEL=$(1) RESULTS=$(SCAN_TEST)/$(1) SCAN_STAGE=4_cts openroad -no_init -exit -threads 1 \
+	scripts/check_floorplan.tcl > $(SCAN_TEST)/$(1)/check.log 2>&1
+
+test-check-scan:
+	rm -rf $(SCAN_TEST)/output_port && mkdir -p $(SCAN_TEST)/output_port
+	env SOURCE_DB=$(FINAL_DIR_output_port)/4_cts.odb CHAIN_LIST=$(FINAL_DIR_output_port)/4_cts.scan \
+	  TARGET_DB=$(SCAN_TEST)/output_port/4_cts.odb openroad -no_init -exit -threads 1 \
+	  $(CHECK_CASES)/scan_tree_faults.tcl > $(SCAN_TEST)/output_port/case.log 2>&1
+	cp $(FINAL_DIR_output_port)/4_cts.scan $(SCAN_TEST)/output_port/
+	$(call scan_check,output_port); \
+	  $(call expect_misses,$(SCAN_TEST)/output_port/check.log,scan:%chains%connected%in%order:%{5:) && \
+	  test $$(grep -c '^FAIL' $(SCAN_TEST)/output_port/check.log) -eq 1 && \
+	  ! grep -q '^FAIL  .*{2:' $(SCAN_TEST)/output_port/check.log && \
+	  grep -q 'inverters on the chains: 1$$' $(SCAN_TEST)/output_port/check.log
+
+test-check-scan-routing_unit:
+	rm -rf $(SCAN_TEST)/routing_unit && mkdir -p $(SCAN_TEST)/routing_unit
+	env SOURCE_DB=$(FINAL_DIR_routing_unit)/4_cts.odb TARGET_DB=$(SCAN_TEST)/routing_unit/4_cts.odb \
+	  openroad -no_init -exit -threads 1 $(CHECK_CASES)/scan_pass_through_cut.tcl > $(SCAN_TEST)/routing_unit/case.log 2>&1
+	cp $(FINAL_DIR_routing_unit)/4_cts.scan $(SCAN_TEST)/routing_unit/
+	$(call scan_check,routing_unit); \
+	  $(call expect_misses,$(SCAN_TEST)/routing_unit/check.log,scan:%chains%connected%in%order) && \
+	  test $$(grep -c '^FAIL' $(SCAN_TEST)/routing_unit/check.log) -eq 1 && \
+	  ! grep -q '^FAIL  .*{[0-9]*: ' $(SCAN_TEST)/routing_unit/check.log && \
+	  grep -qF '{u_port_east/scan_in[3] is not fed from scan_in[3]}' $(SCAN_TEST)/routing_unit/check.log && \
+	  grep -qF '{u_port_west does not reach scan_out[20]}' $(SCAN_TEST)/routing_unit/check.log

@@ -64,6 +64,18 @@ proc write_figures {stage figures} {
   close $handle
 }
 
+proc read_figures {stage} {
+  global results
+  set handle [open $results/reports/$stage.figures]
+  set figures {}
+  while {[gets $handle line] >= 0} {
+    set split [string first " " $line]
+    dict set figures [string range $line 0 [expr {$split - 1}]] [string range $line [expr {$split + 1}] end]
+  }
+  close $handle
+  return $figures
+}
+
 proc report_stage_timing {stage} {
   global results
   utl::teeFileBegin $results/reports/$stage.timing.rpt

@@ -116,3 +116,90 @@ proc physical_only_masters {} {
   }
   return $names
 }
+
+# Stage gates. Each stops the stage with an error that names what failed.
+
+# No overflow left in the given passes of the global router
+proc gate_overflow {figures passes} {
+  set faults {}
+  foreach pass $passes {
+    if {![dict exists $figures overflow_$pass]} {
+      lappend faults "$pass: no overflow figure"
+    } elseif {[dict get $figures overflow_$pass] > 0} {
+      lappend faults "$pass: [dict get $figures overflow_$pass] overflow"
+    }
+  }
+  fail_on "global route overflow" $faults
+}
+
+# Setup and hold after global route no further below zero than the floor (ps)
+proc gate_slack_floor {figures floor} {
+  set faults {}
+  foreach key {setup_wns_ps hold_wns_ps} {
+    if {![dict exists $figures $key] || ![string is double -strict [dict get $figures $key]]} {
+      lappend faults "$key: no figure"
+    } elseif {[dict get $figures $key] < -$floor} {
+      lappend faults "$key: [dict get $figures $key] below -$floor"
+    }
+  }
+  fail_on "timing after global route is far off" $faults
+}
+
+# No marker in the detailed router's report
+proc gate_router_violations {report} {
+  if {![file exists $report]} {
+    error "detailed route wrote no report $report"
+  }
+  set markers [marker_count $report]
+  if {$markers > 0} {
+    error "detailed route left $markers violations ($report)"
+  }
+  return $markers
+}
+
+# No routed clock net among the nets that repair changed
+proc gate_clock_nets {changed clock_names} {
+  set touched {}
+  foreach name $changed {
+    if {[dict exists $clock_names $name]} {
+      lappend touched $name
+    }
+  }
+  fail_on "clock nets changed by repair" $touched
+}
+
+# Signal nets named by the markers of a detailed router report
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set names {}
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set names $name 1
+      }
+    }
+  }
+  close $handle
+  return [dict keys $names]
+}
+
+# Route the named nets again in detail and keep every other wire. The router routes each net
+# that has guides, so the nets that keep their wires lose their guides first.
+proc reroute_nets {names report end_iteration} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    }
+  }
+  detailed_route -output_drc $report -droute_end_iter $end_iteration -verbose 1
+  return [marker_count $report]
+}
