@@ -240,13 +240,7 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
   global_connect
 
   set nets [changed_nets $before_nets $before_cells]
-  set touched_clocks {}
-  foreach name $nets {
-    if {[dict exists $clock_net_names $name]} {
-      lappend touched_clocks $name
-    }
-  }
-  fail_on "clock nets changed by repair" $touched_clocks
+  gate_clock_nets $nets $clock_net_names
   puts "eco: round $round, [llength $changed] cells new or resized, [llength $nets] nets changed"
 
   set_global_routing_layer_adjustment [join $routing_layers -] $route_layer_adjustment
@@ -256,19 +250,28 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
   set route_figures [overflow_figures [utl::teeStringEnd]]
   set_case_analysis 0 [get_ports scan_en]
 
-  # The detailed router, given the old wires of the unchanged nets, routed every net again on
-  # top of them (801,210 violations by 90% of the first pass) and then crashed. Every wire is
-  # therefore destroyed and the whole block routed again on its guides, which keep each clock
-  # net on its trunk or leaf layers.
-  set destroyed [destroy_wires [lmap net [[ord::get_db_block] getNets] {$net getName}]]
-  puts "eco: round $round, $destroyed wires destroyed"
+  # The detailed router routes every net that has guides. The incremental global route, in a
+  # session of its own, gives guides to every net, and the router then routed all of them again
+  # on top of their old wires (801,210 violations by 90% of the first pass in the first trial,
+  # 613,870 by 30% in run E1). The changed nets lose their wires, and every net that keeps its
+  # wire loses its guides, so that only the changed nets are routed. In run E2, 40 nets rerouted
+  # so went through the first pass in 3 minutes with the other wires kept.
+  set destroyed [destroy_wires $nets]
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+      incr kept
+    }
+  }
+  puts "eco: round $round, $destroyed wires destroyed, $kept nets keep their wires"
   detailed_route -output_drc $results/reports/5_eco.drc_$round.rpt \
     -droute_end_iter $route_end_iteration -verbose 1
   set markers [marker_count $results/reports/5_eco.drc_$round.rpt]
   if {$markers > 0} {
     write_db $results/5_eco.failed.odb
-    error "eco round $round: detailed route left $markers violations"
   }
+  gate_router_violations $results/reports/5_eco.drc_$round.rpt
 
   set previous [dict get $figures misses]
   extract_corners

@@ -15,7 +15,7 @@ partition_views := $(foreach corner,SS TT FF,$(BUILD)/output_port/views/output_p
 	$(BUILD)/output_port/views/output_port.lef
 
 .PHONY: place views-output_port placed-views-output_port test-check-floorplan \
-	$(foreach level,$(LEVELS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) eco-$(level) final-$(level))
+	$(foreach level,$(LEVELS),floorplan-$(level) place-$(level) cts-$(level) repair-$(level) route-$(level) eco-$(level) final-$(level))
 
 place: place-output_port place-routing_unit
 
@@ -32,7 +32,7 @@ $(foreach level,$(LEVELS),floorplan-$(level)): floorplan-%:
 $(foreach level,$(LEVELS),place-$(level)): place-%: floorplan-%
 	$(STAGE) $(BUILD)/$*/3_place.stamp $(BUILD)/$*/2_floorplan.odb $(PLATFORM_FILES) $(FLOW_LIB) \
 	  $(call level_files,$*) flow/place.tcl $(wildcard flow/$*/place.tcl) \
-	  $(if $(filter routing_unit,$*),$(partition_views) $(BUILD)/output_port/3_place.scan) -- \
+	  $(if $(filter routing_unit,$*),$(partition_views)) -- \
 	  $(call run_openroad,$*,3_place) flow/place.tcl
 
 $(foreach level,$(LEVELS),cts-$(level)): cts-%: place-%
@@ -41,11 +41,18 @@ $(foreach level,$(LEVELS),cts-$(level)): cts-%: place-%
 	  $(if $(filter routing_unit,$*),$(partition_views)) -- \
 	  $(call run_openroad,$*,4_cts) flow/cts.tcl
 
-$(foreach level,$(LEVELS),route-$(level)): route-%: cts-%
-	$(STAGE) $(BUILD)/$*/5_route.stamp $(BUILD)/$*/4_cts.odb $(PLATFORM_FILES) $(FLOW_LIB) $(BACK_END_LIB) \
+# Repair on global-route parasitics, then global and detailed routing, each a session
+$(foreach level,$(LEVELS),repair-$(level)): repair-%: cts-%
+	$(STAGE) $(BUILD)/$*/5_1_repair.stamp $(BUILD)/$*/4_cts.odb $(PLATFORM_FILES) $(FLOW_LIB) $(BACK_END_LIB) \
 	  $(call level_files,$*) flow/route.tcl \
 	  $(if $(filter routing_unit,$*),$(partition_views)) -- \
-	  $(call run_openroad,$*,5_route) flow/route.tcl
+	  $(call run_openroad,$*,5_1_repair,ROUTE_STEP=repair) flow/route.tcl
+
+$(foreach level,$(LEVELS),route-$(level)): route-%: repair-%
+	$(STAGE) $(BUILD)/$*/5_route.stamp $(BUILD)/$*/5_1_repair.odb $(PLATFORM_FILES) $(FLOW_LIB) $(BACK_END_LIB) \
+	  $(call level_files,$*) flow/route.tcl \
+	  $(if $(filter routing_unit,$*),$(partition_views)) -- \
+	  $(call run_openroad,$*,5_route,ROUTE_STEP=route) flow/route.tcl
 
 $(foreach level,$(LEVELS),eco-$(level)): eco-%: route-%
 	$(STAGE) $(BUILD)/$*/5_eco.stamp $(BUILD)/$*/5_route.odb $(PLATFORM_FILES) $(FLOW_LIB) $(BACK_END_LIB) \

@@ -1,4 +1,10 @@
-# Routing stage of one level
+# Routing of one level in two stages, each in a session of its own. The repair stage routes
+# globally, repairs on global-route parasitics with an incremental route of the changed nets,
+# and writes 5_1_repair.odb with every guide. The incremental route gives a clock net moved by
+# legalization the signal range (1,566 um of trunk off its layers in run T11), so the route
+# stage routes the clock nets again and then routes in detail. A global route in the repair
+# session after the netlist had changed stopped the router (runs P18 and P20, a crash in
+# GlobalRouter::findNets), so the clock route has a session of its own.
 
 foreach part {session checks report clock route} {
   source flow/lib/$part.tcl
@@ -9,8 +15,10 @@ set platform_dir $::env(PLATFORM)
 source flow/$level/setup.tcl
 set_thread_count $::env(THREADS)
 
+set step $::env(ROUTE_STEP)
+
 read_platform_corners {SS FF}
-read_db $results/4_cts.odb
+read_db $results/[dict get {repair 4_cts.odb route 5_1_repair.odb} $step]
 set ::clock_tree_built 1
 read_constraints [dict get $constraints func] func SS
 set_propagated_clock [all_clocks]
@@ -24,15 +32,6 @@ source $platform::kit/setRC.tcl
 # guides of the passes before it but does not see their wires, which take well under 1% of
 # the tracks. The clock passes therefore take the tracks without
 # the derate, which would leave no M6 track beside a supply strap for a trunk buffer's pin.
-set pass_nets [dict create trunk {} leaf {} signal {}]
-foreach net [[ord::get_db_block] getNets] {
-  switch [$net getSigType] {
-    CLOCK {set pass [expr {[trunk_clock_net $net] ? "trunk" : "leaf"}]}
-    POWER - GROUND {continue}
-    default {set pass signal}
-  }
-  dict lappend pass_nets $pass [$net getName]
-}
 set pass_layers [dict create trunk $clock_trunk_layers leaf $grade::clock_leaf_layers signal $routing_layers]
 
 # The router checks every clock pin against the clock range, whichever pass routes its net,
@@ -47,67 +46,133 @@ set pass_clock_layers [dict create trunk [join $clock_trunk_layers -] \
 # figures and left to the detailed router, which reaches the pin from a neighbouring track.
 set pass_options [dict create trunk -allow_congestion leaf -allow_congestion signal {}]
 set signal_adjustment [expr {[info exists route_layer_adjustment] ? $route_layer_adjustment : $layer_adjustment}]
-set figures {overflow 0}
-foreach pass {trunk leaf signal} {
-  set layers [join [dict get $pass_layers $pass] -]
-  set_routing_layers -signal $layers -clock [dict get $pass_clock_layers $pass]
-  set_global_routing_layer_adjustment [join $routing_layers -] [expr {$pass eq "signal" ? $signal_adjustment : 0}]
-  # A plain string, as for the tree builder. A name it cannot find only warns, so every net of
-  # the pass with two pins or more must have guides afterwards.
-  set_nets_to_route [join [dict get $pass_nets $pass] " "]
-  utl::teeStringBegin
-  global_route -congestion_iterations $route_iterations -verbose {*}[dict get $pass_options $pass] \
-    -congestion_report_file $results/reports/5_route.congestion_$pass.rpt
-  set pass_figures [overflow_figures [utl::teeStringEnd]]
-  dict set figures overflow_$pass [dict get $pass_figures overflow]
-  dict incr figures overflow [dict get $pass_figures overflow]
-  set missed {}
-  foreach name [dict get $pass_nets $pass] {
-    set net [[ord::get_db_block] findNet $name]
-    if {[$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
-      lappend missed $name
-    }
-  }
-  fail_on "$pass nets without guides" $missed
-}
-set figures [dict merge $pass_figures $figures]
-set_routing_layers -signal [join $routing_layers -] -clock [join $clock_trunk_layers -]
 
-estimate_parasitics -global_routing
-puts "global route, before repair: [corner_timing_figures]"
+# Nets of each pass, taken afresh because repair adds nets
+proc pass_nets {} {
+  set nets [dict create trunk {} leaf {} signal {}]
+  foreach net [[ord::get_db_block] getNets] {
+    switch [$net getSigType] {
+      CLOCK {set pass [expr {[trunk_clock_net $net] ? "trunk" : "leaf"}]}
+      POWER - GROUND {continue}
+      default {set pass signal}
+    }
+    dict lappend nets $pass [$net getName]
+  }
+  return $nets
+}
+
+# The passes, with the overflow of each under its own key (name_PASS)
+proc route_passes {name {passes {trunk leaf signal}}} {
+  global pass_layers pass_clock_layers pass_options routing_layers signal_adjustment route_iterations results
+  set nets [pass_nets]
+  set figures {}
+  foreach pass $passes {
+    set layers [join [dict get $pass_layers $pass] -]
+    set_routing_layers -signal $layers -clock [dict get $pass_clock_layers $pass]
+    set_global_routing_layer_adjustment [join $routing_layers -] [expr {$pass eq "signal" ? $signal_adjustment : 0}]
+    # A plain string, as for the tree builder. A name it cannot find only warns, so every net of
+    # the pass with two pins or more must have guides afterwards.
+    set_nets_to_route [join [dict get $nets $pass] " "]
+    utl::teeStringBegin
+    global_route -congestion_iterations $route_iterations -verbose {*}[dict get $pass_options $pass] \
+      -congestion_report_file $results/reports/5_route.congestion_${name}_$pass.rpt
+    set pass_figures [overflow_figures [utl::teeStringEnd]]
+    dict set figures ${name}_$pass [dict get $pass_figures overflow]
+    set missed {}
+    foreach net_name [dict get $nets $pass] {
+      set net [[ord::get_db_block] findNet $net_name]
+      if {[$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
+        lappend missed $net_name
+      }
+    }
+    fail_on "$pass nets without guides" $missed
+  }
+  set_routing_layers -signal [join $routing_layers -] -clock [join $::clock_trunk_layers -]
+  return [dict merge $pass_figures $figures]
+}
 
 # Repair on global-route parasitics, the enable free as at the tree stage. The changed nets
 # are routed again with the signal range.
-unset_case_analysis [get_ports scan_en]
-global_route -start_incremental
-# Extracted wires come out slower than the global-route estimate, which left 1,306 pins over
-# the 100 ps limit at SS in run P15, so the repair here aims 15% under the limit
-repair_design -slew_margin 15
-repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
-unset_dont_use [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
-detailed_placement
-check_placement -verbose
+if {$step eq "repair"} {
+  set figures [route_passes overflow]
+  estimate_parasitics -global_routing
+  puts "global route, before repair: [corner_timing_figures]"
+
+  unset_case_analysis [get_ports scan_en]
+  global_route -start_incremental
+  # Slew is repaired to the limit here and against extracted wires in the ECO stage. With a 25%
+  # margin, repair buffered 660 nets (1,193 buffers), and the incremental route then detoured
+  # nets by up to 250 um around them (-622 ps, run P22).
+  repair_design -slew_margin 15
+  repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
+  unset_dont_use [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
+  detailed_placement
+  check_placement -verbose
+  utl::teeStringBegin
+  global_route -end_incremental -congestion_iterations $route_iterations -verbose \
+    -congestion_report_file $results/reports/5_route.congestion_repair.rpt
+  set repair_figures [overflow_figures [utl::teeStringEnd]]
+  dict set figures overflow_repair [dict get $repair_figures overflow]
+  global_connect
+  set_case_analysis 0 [get_ports scan_en]
+
+  estimate_parasitics -global_routing
+  file mkdir $results/reports
+  report_stage_timing 5_global_route
+  set figures [dict merge $figures [utilization_figures] [corner_timing_figures] [clock_latency_figures] \
+                 [clock_slew_figures]]
+  puts "global route: $figures"
+  write_figures 5_global_route $figures
+  write_db $results/5_1_repair.odb
+  # The clock passes may keep the overflow at trunk buffer pins described above, the signal
+  # nets none
+  gate_overflow $figures {signal repair}
+  exit
+}
+
+# Clock nets again, all in one pass, and the signal nets keep the guides of the repair stage.
+# Each pass of a session routes again every net of the passes before it, so separate trunk
+# and leaf passes here left the first pass's nets on the second's layers (run P22). In one
+# pass the leaf nets, which drive registers, take the signal range and the trunks the clock
+# range. A partition's clock pin lies just below the trunk layers, so at a level with
+# partitions the clock range reaches down to it.
+set clock_names {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_names [$net getName]
+  }
+}
+set clock_range [expr {[llength $block_lefs] > 0 ? "$below_trunks-[lindex $clock_trunk_layers end]" : [join $clock_trunk_layers -]}]
+set_routing_layers -signal [join $grade::clock_leaf_layers -] -clock $clock_range
+set_global_routing_layer_adjustment [join $routing_layers -] 0
+set_nets_to_route [join $clock_names " "]
 utl::teeStringBegin
-global_route -end_incremental -congestion_iterations $route_iterations -verbose \
-  -congestion_report_file $results/reports/5_route.congestion_repair.rpt
-set repair_figures [overflow_figures [utl::teeStringEnd]]
-dict set figures overflow_repair [dict get $repair_figures overflow]
-dict incr figures overflow [dict get $repair_figures overflow]
-global_connect
-set_case_analysis 0 [get_ports scan_en]
+global_route -congestion_iterations $route_iterations -verbose -allow_congestion \
+  -congestion_report_file $results/reports/5_route.congestion_clock.rpt
+set clock_figures [overflow_figures [utl::teeStringEnd]]
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_trunk_layers -]
+
+# The incremental route of the repair stage sent some nets far round the crowded inner corner
+# (92 nets with guides over twice their pins' half-perimeter, setup -522 ps, run P24). Routed
+# again here on their own they take the direct way, and the detailed router finds the room.
+set detoured [detoured_nets]
+set_global_routing_layer_adjustment [join $routing_layers -] $signal_adjustment
+set_nets_to_route [join $detoured " "]
+utl::teeStringBegin
+global_route -congestion_iterations $route_iterations -verbose \
+  -congestion_report_file $results/reports/5_route.congestion_detoured.rpt
+set detour_figures [overflow_figures [utl::teeStringEnd]]
+puts "route: [llength $detoured] detoured nets routed again, [llength [detoured_nets]] left"
 
 estimate_parasitics -global_routing
-file mkdir $results/reports
-report_stage_timing 5_global_route
-set figures [dict merge $figures [utilization_figures] [corner_timing_figures] [clock_latency_figures] \
-               [clock_slew_figures] [clock_guide_figures]]
-puts "global route: $figures"
-write_figures 5_global_route $figures
-if {[dict get $figures setup_wns_ps] < -$route_slack_floor || [dict get $figures hold_wns_ps] < -$route_slack_floor} {
-  error "timing after global route is far off: $figures"
-}
+report_stage_timing 5_route_global
+set figures [dict merge [read_figures 5_global_route] [corner_timing_figures] \
+               [dict create overflow_clock [dict get $clock_figures overflow] detoured_nets [llength $detoured] \
+                  overflow_detoured [dict get $detour_figures overflow]] [clock_guide_figures]]
+puts "clock route: $figures"
+gate_slack_floor $figures $route_slack_floor
 
 # The kit's LEF has no antenna rules, so the check can only come out clean
 check_antennas -report_file $results/reports/5_route.antenna.rpt
@@ -117,10 +182,18 @@ detailed_route -output_drc $results/reports/5_route.drc.rpt \
   -droute_end_iter $route_end_iteration -verbose 1
 set markers [marker_count $results/reports/5_route.drc.rpt]
 
+# A few markers can outlast every pass (3 from pass 27 to 43 in one run). The nets they name
+# are routed again on their own, with every other wire kept.
+dict set figures router_violations_first $markers
+for {set attempt 1} {$attempt <= 2 && $markers > 0} {incr attempt} {
+  set names [marker_nets $results/reports/5_route.drc.rpt]
+  puts "route: $markers violations, nets [lrange $names 0 19] routed again"
+  file copy -force $results/reports/5_route.drc.rpt $results/reports/5_route.drc_$attempt.rpt
+  set markers [reroute_nets $names $results/reports/5_route.drc.rpt 20]
+}
+
 dict set figures router_violations $markers
 puts "route: $figures"
 write_figures 5_route $figures
 write_db $results/5_route.odb
-if {$markers > 0} {
-  error "detailed route left $markers violations"
-}
+gate_router_violations $results/reports/5_route.drc.rpt

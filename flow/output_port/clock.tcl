@@ -35,10 +35,13 @@ set west [add_clock_buffer clk_west $trunk_cell {12.0 95.0} $upper]
 set south [add_clock_buffer clk_south BUFx16f_ASAP7_75t_SL {38.0 56.0} $root]
 set banks [add_clock_buffer clk_banks $trunk_cell {40.0 100.0} $root]
 
+# The west tap served 256 registers in one 36 um band, and the tree builder hung 16 buffers on
+# its first net (88 ps at their inputs in run P16). It is split into an upper and a lower tap.
 set taps [list \
   [add_clock_buffer clk_tap_northwest $trunk_cell {16.0 120.0} $north] 16.0 120.0 \
   [add_clock_buffer clk_tap_north $trunk_cell {60.0 124.2} $north] 60.0 124.2 \
-  [add_clock_buffer clk_tap_west $trunk_cell {18.0 82.0} $west] 18.0 82.0 \
+  [add_clock_buffer clk_tap_west_upper $trunk_cell {18.0 92.0} $west] 18.0 92.0 \
+  [add_clock_buffer clk_tap_west_lower $trunk_cell {18.0 72.0} $west] 18.0 72.0 \
   [add_clock_buffer clk_tap_southwest $trunk_cell {18.0 48.0} $west] 18.0 48.0 \
   [add_clock_buffer clk_tap_channel $trunk_cell {90.0 62.0} $south] 90.0 62.0]
 set taps [lmap {net x y} $taps {list $net $x $y}]
@@ -55,28 +58,37 @@ foreach iterm $clk_pins {
 puts "clock: clk gates [share_clock_pins $gates [list [list $north 32.0 124.2] [list $west 12.0 95.0] [list $south 38.0 56.0]]]"
 puts "clock: clk registers [share_clock_pins $registers $taps]"
 
-# Each bank has a buffer beside its clock pin, fed from the branch, and is clocked ahead of
-# the registers by the depth of the leaf tree. Every bank input then has that much hold
-# margin, where the view asks for 50 ps. Each clock pin loads 25 fF.
+# Each bank column has a buffer on the west side of its two clock pins, which lie at the top
+# left corners of the banks, fed from the branch. The banks are clocked ahead of the registers
+# by the depth of the leaf tree, so every bank input has that much hold margin, where the view
+# asks for 50 ps. Each clock pin loads 25 fF. A buffer a bank, all four on one branch net,
+# made a 220 um star and 150 ps of slew at the far bank's buffer in run P16.
 set clock_hangs {}
+set columns {}
 foreach name $bank_clock_pins {
   lassign [pin_location [instance_pin $name]] x y
-  set buffer clk_bank_[regsub -all {[^0-9]} [lindex [split $name /] 0] ""]
-  set net [add_clock_buffer $buffer $trunk_cell [list [expr {$x - 2.5}] $y] $banks]
-  lappend clock_hangs [list $name [$net getName]]
+  dict lappend columns [format %.2f $x] [list $name $y]
+}
+foreach x [lsort -real [dict keys $columns]] column {west east} {
+  set pins [dict get $columns $x]
+  if {[llength $pins] != 2} {
+    error "expected two bank clock pins at x = $x, found [llength $pins]"
+  }
+  set middle [expr {([lindex $pins 0 1] + [lindex $pins 1 1]) / 2}]
+  set net [add_clock_buffer clk_bank_$column $trunk_cell [list [expr {$x - 2.5}] $middle] $banks]
+  foreach pin $pins {
+    lappend clock_hangs [list [lindex $pin 0] [$net getName]]
+  }
 }
 
-# ring_clk: one tap for the ring registers along the west edge, and the copy gate beside it
+# ring_clk: one tap for the ring registers along the west edge. The copy gate hangs on the tap
+# too, since the placer puts it beside its registers, 70 um from the root (68 ps in run P16).
 set ring_pins [clock_input_pins [port_net ring_clk]]
 set ring_root [add_clock_buffer ring_root $trunk_cell {5.0 126.0} [port_net ring_clk]]
 set ring_tap [add_clock_buffer ring_tap $trunk_cell {5.0 82.0} $ring_root]
 foreach iterm $ring_pins {
-  if {![is_clock_gate $iterm]} {
-    move_pin $iterm $ring_tap
-  } else {
-    move_pin $iterm $ring_root
-  }
+  move_pin $iterm $ring_tap
 }
 
 set tree_nets [concat [lmap tap $taps {lindex $tap 0}] [list $ring_tap] \
-                 [gated_clock_nets [list $north $west $south $ring_root]]]
+                 [gated_clock_nets [list $north $west $south $ring_tap]]]

@@ -55,6 +55,10 @@ set west_length [expr {0.1 * [llength $west_pins]}]
 place_pin_row [lreverse $west_pins] west [expr {$core_top - 0.5 - $west_length}] [expr {$core_top - 0.5}] $west_layers
 
 # Link pins on the south side under the channel and the eastern column, where the read mux and
-# the output link register sit in the strip below the banks
+# the output link register sit in the strip below the banks. Packed on every second M5 track
+# over the last 25 um before the outer corner instead (run P22), they drew the read mux and
+# the link register into that corner, and after repair the global route detoured nets there
+# (setup -564 ps, TNS -12,645 ps in run P22, against -117 ps and -253 ps with the pins spread
+# in run P23).
 set link_pins [port_names link_valid link_credit link_cell*]
 place_pin_row $link_pins south [expr {$west_x + $bank_width}] [expr {$core_right - 1.0}] $south_layers

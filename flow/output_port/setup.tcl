@@ -40,7 +40,9 @@ set routing_layers [dict get $grade::signal_layers output_port]
 set place_density 0.60
 set layer_adjustment 0.25
 
-# Scan: chains 0 to 10 on clk and 11 on ring_clk, both ends at the inner corner
+# Scan: chains 0 to 10 on clk and 11 on ring_clk, both ends at the inner corner, stitched by
+# location after placement and again by clock leaf after the tree. In the leaf order a step onto
+# a leaf clocked 1 ps later weighs as much as 5 um of chain wire.
 set scan_limit 500
 set scan_chains {}
 for {set chain 0} {$chain < 12} {incr chain} {
@@ -49,6 +51,7 @@ for {set chain 0} {$chain < 12} {incr chain} {
 }
 set scan_centre [list 0 [lindex $die_area 3]]
 set scan_sweep_from 90
+set scan_leaf_weight 5.0
 
 # Clock tree
 set clock_trunk_layers [dict get $grade::clock_trunk_layers output_port]
@@ -72,13 +75,13 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 set route_iterations 50
 set route_layer_adjustment 0.20
 set route_slack_floor 50
-set route_end_iteration 64
+set route_end_iteration 40
 
 # ECO on the routed database, with extracted parasitics. New nets are timed without wires
 # until the next extraction, so slew repair aims 10% under the limit. One delay cell goes on
-# a hold miss that repair leaves, where setup keeps 50 ps. Each round routes the whole block
-# again in detail, so one round is run.
-set eco_rounds 1
+# a hold miss that repair leaves, where setup keeps 50 ps. A round routes only the nets it
+# changed, so a second round takes what the first one's extraction still shows.
+set eco_rounds 2
 set eco_slew_margin 10
 set eco_setup_margin 10
 set eco_hold_margin 8
