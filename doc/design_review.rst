@@ -166,5 +166,13 @@ the architecture get the same review and are added here.
        ``scan_out_top``, the outputs tied low in the RTL and the ports listed
        as inserted. Both levels stitch their chains again by clock leaf after
        the tree.
-     - sign-off ``equiv`` and ``rtl`` at the top, ``scan-shift-LEVEL``, and
-       the run record "Scan chains re-stitched by clock leaf"
+     - sign-off ``equiv`` and ``rtl`` at the top, ``scan-shift-LEVEL`` and
+       ``check-scan-LEVEL`` with their bad cases, and the run record "Scan
+       chains re-stitched by clock leaf". The new ports had one review of
+       their own against the shift SDC, the scan budgets of the specification
+       and the scan shift simulation. It found no fault in the ports, the
+       constraints or the chains, and seven in the checks and documents
+       around them: no check read the chains after the tree, the simulation
+       netlist before routing came from the placed database, the 48
+       pass-through chains had no bad case, and four stale statements. Each
+       was fixed.

@@ -755,7 +755,8 @@ Test and scan
 
 The unit has full scan on mux-D flops (``SDFH*``). These have only a QN
 output, so the chains invert. Scan is inserted by our own odb script after the
-floorplan and stitched by location after global placement. Clock gates are
+floorplan, stitched by location after global placement and stitched again by
+clock leaf after the clock tree (below). Clock gates are
 ``ICGx*`` behind ``clock_gate``, with the test enable on ``scan_en``. The reset
 synchronizers are the only flops without scan. They need an asynchronous
 reset, which no scan flop of the kit has, and they are all at the top:
@@ -786,9 +787,40 @@ stage.
 
 Chains are kept apart per clock domain and hold at most 500 flops each, end
 to end. Each partition has 12 chains on its scan pins (0 to 10 on
-``clk``, 11 on ``ring_clk``). The top has 48, and chain 12p+i runs through the
-top's flops and then chain i of partition p (p = 0 east, 1 west,
-2 north, 3 south). So 44 chains are on ``clk`` and 4 on ``ring_clk``.
+``clk``, 11 on ``ring_clk``). At the top, ``scan_in[12p+i]`` and
+``scan_out[12p+i]`` are wired in the RTL to chain i of partition p (p = 0
+east, 1 west, 2 north, 3 south), and nothing is stitched into them. The top's
+own flops have 16 chains of their own, from ``scan_in_top`` to
+``scan_out_top``, 0 to 13 on ``clk`` and 14 and 15 on ``ring_clk``. These
+ports were added after RTL freeze (design review, scan ports), with
+``scan_out_top`` tied low in the RTL until the layout stitches the chains.
+
+The top's count follows from its flops at synthesis (run T12), 6,139 on
+``clk`` and 482 on ``ring_clk``. Thirteen ``clk`` chains would be the fewest,
+at about 472 flops each, so we take 14 to leave room for later netlists. The
+482 ``ring_clk`` flops would fit one chain with 18 to spare, so they get two.
+The re-stitch after the tree cuts the chains at leaf boundaries, so they come
+out uneven. On runs T13 and P19 the top's ``clk`` chains hold 426 to 452
+flops and its ``ring_clk`` chains 235 and 247, and the partition's ``clk``
+chains hold 192 to 208 flops and its ``ring_clk`` chain 189. The longest
+chain leaves 48 flops (10%) under the limit.
+
+The chains are stitched twice. After global placement each domain's flops are
+shared out among its chains by angle about a centre point, which gives the
+placer and the repair steps their scan nets. In the partition that point is
+the inner corner, where the chain ends sit. At the top it is the middle of
+the die, and the chain ends sit at the mouth of the south arm, so each chain's
+first and last wires run up that arm. After the clock tree we stitch again
+by clock leaf, since two flops on one leaf net of the tree are clocked
+within a few ps of each other and a shift step between them needs no hold
+delay. Each chain now runs leaf after leaf, its leaves again taken by angle
+about the same point, on a short path out and back. A step onto a leaf whose
+clock comes later is where hold delay is needed, so the path counts each ps
+of such a step as 5 um of wire and takes it only where it saves more. For
+example, two neighbouring leaves 20 um apart whose clocks differ by 6 ps are
+visited later clock first, unless the other order saves over 30 um. The
+chains keep their ports and domains, and the final netlist keeps the order of
+the second stitch.
 
 
 Verification
@@ -815,7 +847,9 @@ The runs take under 40 seconds together.
        contention
    * - ``hotspot``
      - three inputs into each output in turn, final turns included, with
-       three writes a cycle, banks full and order kept per input
+       three writes a cycle, banks full and order kept per input, and a paced
+       case with every bank but the one being read full and south the only
+       requester
    * - ``adaptive``
      - the north-last choice by ``credit_level``, the tie to the X direction,
        and XY routing with ``ADAPTIVE_EN`` clear
@@ -908,11 +942,21 @@ that shows it failing on a bad input from ``tests/cases``.
        length and inversion, which must equal the chain list and the SDFH
        stages and inverters found by tracing the netlist. An X after the
        flush fails.
+   * - ``check-scan-LEVEL``
+     - the chains as the tree stage leaves them, in its database and chain
+       list. Each chain must run from its scan input port through its flops in
+       the listed order to its scan output port, through nothing but buffers,
+       hold delay cells and inverters, on one clock and within the chain
+       limit. Every scan flop must be on a chain, and no chain may end on a
+       synchronizer's first stage. At the top every partition chain must pass
+       straight from its ``scan_in`` port to the partition and from the
+       partition to its ``scan_out`` port. The polarity of each chain is
+       reported.
    * - ``xcheck-LEVEL``
      - Icarus on the final netlist with every flop and memory starting at X,
        the resets held low for 40 ns with the clocks running and then
        released with idle inputs. For 400 ``clk`` cycles every control output
-       (all outputs except cell data, ring data and ``scan_out``) must be 0
+       (all outputs except cell data, ring data and the scan outputs) must be 0
        or 1.
    * - ``flat-timing``
      - OpenSTA on both final netlists, the top's SPEF and the partition's

@@ -1,0 +1,179 @@
+Output port: closure runs
+=========================
+
+These runs start from the first full pass (P16) and take the partition's open classes in
+turn. Each change was judged at the tree stage or at global route before detailed routing.
+P18 went through ``make`` from the floorplan. P19 to P24 ran the stage scripts by hand in
+build folders of their own, on P18's placement or on placements of their own where the
+floorplan or the placement step changed. E1 and E2 tried the ECO's routing on a copy of
+P16's routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold (ps)
+   * - P18
+     - link pins packed at the outer corner, credit capture beside its pin, a tie cell a
+       pin, clock trunks for slew, clock passes again after the incremental route
+     - repair at global route, then a crash in ``GlobalRouter::findNets``
+     -
+     -
+     -
+   * - P19
+     - link branch through three repeaters after the root
+     - tree only
+     - +9.2
+     - 0
+     - +7.7
+   * - P20
+     - P19 with one more buffer on the north, west and bank branches
+     - global route after repair: in the repair session a crash as in P18; from the
+       start in a second pass set, detoured nets
+     - -190.4
+     - -3,395.0
+     - -0.5
+   * - P22
+     - link branch from the clk pin, leaf re-stitch of the chains
+     - global route after repair (incremental), stopped by the slack floor
+     - -564.4
+     - -12,645.4
+     - -17.6
+   * - P23
+     - P22 with the link pins spread as in P16 (b1); without the credit capture step and
+       the tie cells as well (b2)
+     - global route after repair, stopped by the slack floor
+     - -117.3 (b2: -201.2)
+     - -252.6 (b2: -201.2)
+     - -17.7 (b2: -11.5)
+   * - P24
+     - P16's tree with the bank branch split by column, the west tap split and the ring
+       copy gate on the ring tap; detoured nets routed again in the route stage
+     - global route after repair: -522.1 ps; after the 92 detoured nets were routed
+       again, the figures on the right
+     - +61.4
+     - 0
+     - -16.2
+
+Link pins and credit capture
+----------------------------
+
+The link pins were spread along the south side under the channel and the eastern column. In
+the east and west copies the links run round the partition's outer corner to their own die
+edge, so P18 packed the pins on every second M5 track over the last 25 um before that corner.
+The read mux and the link register followed them into the corner. After repair the global
+route detoured nets there and along the west side (P22: -564 ps, TNS -12,645 ps), against
+-117 ps and -253 ps with the pins spread (P23). The pins stay spread, and the corner run is
+left to the top's placement of its port buffers.
+
+The incoming credit missed hold by 15.1 ps at FF in P16, on ``link_credit`` to
+``u_arbiter.credit_q``, and repair gave up on it (``RSZ-0064``). The register sat with the
+arbiter in the north strip, 130 um from its pin, so setup left no room for delay. The
+partition's own placement step (``flow/output_port/place.tcl``) now puts the input buffer and
+``credit_q`` beside the pin after global placement::
+
+    place: input15827 {u_arbiter.credit_q$_SDFF_PN0_} beside link_credit at 110.46 0.1
+
+Every constant pin also gets a tie cell of its own beside it (``flow/place.tcl``). In the
+partition ``repair_tie_fanout`` put in 12 (``RSZ-0042``), where one cell had driven them all.
+
+Clock tree and clock slew
+-------------------------
+
+P16's tree failed the clock slew limit of 60 ps at 38 pins (own check ``clock-slew``). The
+worst were the bank buffers (149.8 ps at ``clk_bank_2/A``), on one net from ``clk_banks``
+that ran 220 um as a star to four buffers. The banks now have one buffer a column, on the west
+side of the column's two clock pins, at the same depth as before. The tree builder's first
+net under the west tap carried 16 buffers over a 36 um band (88 ps); the tap is split into an
+upper and a lower one. The ring copy gate, which the placer puts beside its registers 70 um
+from the ring root (67.8 ps), hangs on the ring tap.
+
+The link branch was the hardest part. With the link registers at the outer corner, 250 um of
+wire from the clk pin, a single buffer 130 um from the link gate left them 100 ps after the
+other registers (P18). Three repeaters after the root (P19) left 45 ps, which is close to the
+50 ps that port registers may lie from the mean. One more buffer on the north and west
+branches instead (P20) pushed the capture registers later, and the source inputs, whose
+minimum input delay counts from the mean arrival, then needed hold delay in the crowded inner
+corner. With the link pins spread again the link registers sit near the channel, as in P16,
+and P24 keeps P16's branch to them.
+
+The slew at ``clk_south/A``, 105 um of trunk from the root (104 ps in P16), is not changed in
+P24, because each trunk added down the west side came with detours at global route.
+
+Global route after repair
+-------------------------
+
+The route stage repaired at global route with an incremental route of the changed nets. That
+route gives every clock net that legalization moved the signal range, which left 1,566 um of
+the top's trunks off their layers in T11. A trunk and leaf pass run after it in the same
+session stopped the router (P18)::
+
+    4# grt::GlobalRouter::findNets(bool) in /usr/local/bin/openroad.bin
+    5# grt::GlobalRouter::initFastRoute(int, int, bool) in /usr/local/bin/openroad.bin
+    flow/lib/stage: line 28: 29732 Segmentation fault      "$@"
+
+So did all three passes run again in that session without the incremental route (P20). The
+stage is now two, each a session of its own (``flow/route.tcl``, ``ROUTE_STEP``): the repair
+stage routes in three passes, repairs with the incremental route and writes
+``5_1_repair.odb``, and the route stage routes the clock nets again and then in detail.
+
+Separate trunk and leaf passes in the route stage failed as well: each pass of a session
+routes every net of the passes before it again, so the second pass's layers won (trunk guides
+on M2 and M3, then leaf guides on M5 and M6). One pass with the leaf layers as the signal range
+and the trunk layers as the clock range keeps both apart, because the router takes the clock
+range only for nets that drive no register::
+
+    clock_trunk_M5_um 1112 clock_trunk_M6_um 911 ... clock_leaf_M2_um 3886 clock_leaf_M3_um 2335
+
+The rest of each layer's guide length is the via stacks at the pins.
+
+Every run from P20 on lost hundreds of picoseconds between the end of repair and the
+figures after the incremental route, although repair itself ended with positive slack (P23:
++10.1 ps). A few nets of the arbitration loop and of the banks' write data came out of the
+incremental route two to ten times longer than the box around their pins, for example the
+source request after its input buffer in P22, from (1.2, 133.7) to loads at (13, 78), with
+guides from x = 1.7 to 81.5 and y = 10.8 to 134. The crowded face of the western bank column
+(capacity 6 to 20 tracks a gcell at x = 32 to 45 um, 1 to 2 over at the first pass) sits across
+their way. Neither ``-critical_nets_percentage 10`` nor a smaller derate for the incremental
+route changed a figure. The route stage now finds such nets (guides over twice the
+half-perimeter and 40 um more) and routes them again on their own, where they take the direct
+way, and the detailed router finds the room. P24 had 92 of them; afterwards none was left.
+
+The slack floor is checked in the route stage on these guides. The setup figure there, +61.4
+ps, is optimistic, since only the nets routed in that session have global-route parasitics.
+
+Detailed route and ECO
+----------------------
+
+The rebuilt partition of the first full pass stayed at 3 violations from pass 27 to 43 (two
+M3 spacing, one M2 short). The route stage now routes the nets that the last markers name
+again on their own, with every other wire kept, at most twice.
+
+The ECO stage had routed the whole block again, because the detailed router, given the old
+wires of the unchanged nets and new guides for every net from the incremental route, routed
+all of them again on top of the old wires (801,210 violations by 90% of the first pass in the
+first trial; E1, with only the 1,877 changed nets unrouted, 613,870 by 30%). The router routes
+every net that has guides. In E2, 40 nets lost their wires and were routed globally on their
+own, and every other net lost its guides but kept its wire: the first pass took 3 minutes and
+the fifth ended clean::
+
+    [INFO DRT-0199]   Number of violations = 72.     (pass 0)
+    [INFO DRT-0199]   Number of violations = 0.
+    try: markers 0
+    try: picked unrouted 0
+
+The ECO stage now does the same with the nets that repair changed, two rounds at most.
+
+Power grid
+----------
+
+P16's static drop at SS was 0.66% against the partition's 0.5% share (4.65 mV at 60.4,
+111.5 um). It lay in one row only, the first above the western bank column (y = 111.51 um),
+and nowhere else above 1.6 mV. The core straps stop at the bank grid's halo, here 2 um above
+the column, and ended at 111.492 um, 0.02 um past that row's rail, too short for a via. The
+rail was fed only from the straps beside the column, 40 um away. The bank grid's halo above
+and below a bank is now half the placement halo, so the straps reach a rail further.
