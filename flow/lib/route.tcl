@@ -203,3 +203,40 @@ proc reroute_nets {names report end_iteration} {
   detailed_route -output_drc $report -droute_end_iter $end_iteration -verbose 1
   return [marker_count $report]
 }
+
+# Signal nets whose guides run much longer than the box around their pins (um of guide against
+# half-perimeter: more than twice it and 40 um over)
+proc detoured_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getGuides]] == 0} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+    foreach bterm [$net getBTerms] {
+      lappend boxes {*}[lmap bpin [$bterm getBPins] {$bpin getBBox}]
+    }
+    foreach box $boxes {
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set box [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                                         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set length 0.0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] < 2} {
+        continue
+      }
+      set length [expr {$length + [ord::dbu_to_microns [expr {max([[$guide getBox] dx], [[$guide getBox] dy])}]]}]
+    }
+    if {$length > 2 * $box + 40} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
