@@ -1,12 +1,14 @@
 # Clock trees of the routing unit top level
 
-# clk comes in at the middle of the south edge and runs up the south arm to the centre, where
-# it splits into a driver for each partition pin and a branch for each arm. Along an arm the
-# branch feeds an inner and an outer level, which drive the clock gates and a tap for the
-# plain registers. The tree builder then builds the leaves below the taps and the gates.
-# ring_clk takes the same route from the south-west corner, along the south channel first.
-# Registers that talk to a partition must be clocked as late as the partition's own registers,
-# so whichever side is shorter gets pad buffers right after the centre.
+# clk comes in at the middle of the south edge and runs up the south arm to the centre. There
+# it splits into a partition side, which drives a buffer beside each partition's clock pin, and
+# a register side, which drives a branch for each arm and one for the centre square. Along an
+# arm the branch feeds an inner, a middle and an outer level, each the same number of stages
+# down, and a level drives the clock gates near it and a chain down to a tap for the plain
+# registers. The tree builder then builds the leaves below the taps and the gates. ring_clk
+# takes the same route from the south-west corner, along the south channel first. Registers
+# that talk to a partition must be clocked as late as the partition's own registers, so
+# whichever side is shorter gets pad buffers right after the centre.
 
 set block [ord::get_db_block]
 set centre [expr {$die_size / 2}]
@@ -15,8 +17,8 @@ set outer [expr {($die_size + $arm_width) / 2}]
 set regfile_width [ord::dbu_to_microns [[[ord::get_db] findMaster $regfile_master] getWidth]]
 set arm_lane [expr {($inner + $macro_halo + $regfile_width + $outer) / 2}]
 
-# Mean insertion of a partition clock pin at SS, midway between the view's min and max tree paths
-proc partition_insertion {pin} {
+# Insertion of a partition clock pin at SS from the partition view, in ps
+proc partition_insertion {pin kind} {
   global block_libs
   set handle [open [lindex [dict get $block_libs SS] 0]]
   set text [read $handle]
@@ -26,15 +28,11 @@ proc partition_insertion {pin} {
     error "clock: no pin $pin in the partition view"
   }
   set body [string range $text $start [string first "pin(" $text [expr {$start + 4}]]]
-  set values {}
-  foreach kind {min max} {
-    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"}]
-    if {![regexp $pattern $body -> value]} {
-      error "clock: no ${kind}_clock_tree_path on $pin in the partition view"
-    }
-    lappend values $value
+  set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"}]
+  if {![regexp $pattern $body -> value]} {
+    error "clock: no ${kind}_clock_tree_path on $pin in the partition view"
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  return $value
 }
 
 # Place along an arm, d um out from the centre square, on the arm's logic lane
@@ -56,7 +54,7 @@ proc buffer_chain {prefix count master location net} {
   return $net
 }
 
-# Registers on the nearest tap and gates on the nearest level buffer, each {net x y}
+# Registers on the nearest tap and gates on the nearest level, each {net x y}
 proc split_clock_pins {pins gate_drivers register_taps} {
   set gates {}
   set registers {}
@@ -73,31 +71,50 @@ proc split_clock_pins {pins gate_drivers register_taps} {
   return [list [share_clock_pins $gates $gate_drivers] [share_clock_pins $registers $register_taps]]
 }
 
-# One tree from a trunk end. Each arm has a branch buffer, which drives the arm's clock gates
-# and an inner and an outer level. A level feeds a hang stage, where the register files go
-# after the tree is built, and two more stages to the tap that the tree builder takes. The
-# gates sit three stages above the taps because their own trees are a level deeper and the
-# gate is slower than a buffer. Returns the gate drivers and the taps, each {net x y}, and leaves the hang
-# stages in hang_points.
-proc build_clock_tree {clock trunk_end arms pad} {
-  global clock_trunk_cell clock_pad_cell hang_points
-  set register_end $trunk_end
-  if {$pad > 0} {
-    set register_end [buffer_chain ${clock}_pad $pad $clock_pad_cell [arm_point centre 0] $trunk_end]
+# Repeaters between a branch at from um and a level at to um, so that no run is longer than
+# the spine spacing
+proc spine_repeaters {from to} {
+  global clock_spine_spacing
+  return [expr {max(0, int(ceil(($to - $from) / $clock_spine_spacing)) - 1)}]
+}
+
+# One tree from the register side. Each arm has a branch buffer 6 um out, and each level is
+# reached through repeaters along the arm. Levels nearer the centre get pad stages at their
+# place instead, so that every level input sits as many stages below the branch as the
+# farthest one. A level input drives the clock gates near it, and the level then feeds a hang
+# stage, where the register files go after the tree is built, and two more stages to the tap
+# that the tree builder takes. The gates sit three stages above the taps because their own
+# trees are a level deeper and the gate is slower than a buffer. Returns the gate drivers and
+# the taps, each {net x y}, and leaves the hang stages in hang_points.
+proc build_clock_tree {clock source arms} {
+  global clock_trunk_cell hang_points
+  set branch_distance 6.0
+  set depth 0
+  foreach {arm distances} $arms {
+    foreach distance $distances {
+      set depth [expr {max($depth, [spine_repeaters $branch_distance $distance])}]
+    }
   }
 
   set gate_drivers {}
   set taps {}
   foreach {arm distances} $arms {
-    set point [arm_point $arm 6.0]
-    set branch [add_clock_buffer ${clock}_${arm}_branch $clock_trunk_cell $point $register_end]
-    lappend gate_drivers [list $branch {*}$point]
-    foreach distance $distances part {inner outer} {
+    set from [expr {$arm eq "centre" ? 0.0 : $branch_distance}]
+    set branch [add_clock_buffer ${clock}_${arm}_branch $clock_trunk_cell [arm_point $arm $from] $source]
+    foreach distance $distances part {inner middle outer} {
       if {$distance eq ""} {
         continue
       }
       set point [arm_point $arm $distance]
-      set level [add_clock_buffer ${clock}_${arm}_$part $clock_trunk_cell $point $branch]
+      set net $branch
+      set repeaters [spine_repeaters $from $distance]
+      for {set k 1} {$k <= $repeaters} {incr k} {
+        set along [expr {$from + ($distance - $from) * $k / ($repeaters + 1.0)}]
+        set net [add_clock_buffer ${clock}_${arm}_${part}_spine_$k $clock_trunk_cell [arm_point $arm $along] $net]
+      }
+      set net [buffer_chain ${clock}_${arm}_${part}_pad [expr {$depth - $repeaters}] $clock_trunk_cell $point $net]
+      lappend gate_drivers [list $net {*}$point]
+      set level [add_clock_buffer ${clock}_${arm}_$part $clock_trunk_cell $point $net]
       set hang [add_clock_buffer ${clock}_${arm}_${part}_hang $clock_trunk_cell $point $level]
       set step [add_clock_buffer ${clock}_${arm}_${part}_step $clock_trunk_cell $point $hang]
       lappend taps [list [add_clock_buffer ${clock}_${arm}_${part}_tap $clock_trunk_cell $point $step] {*}$point]
@@ -127,12 +144,8 @@ proc deepen_light_taps {taps counts} {
 }
 
 # A driver of its own for each partition clock pin, just inside the centre square
-proc drive_partition_pins {clock pin trunk_end pad} {
-  global block partition_master clock_trunk_cell clock_pad_cell centre
-  set source $trunk_end
-  if {$pad > 0} {
-    set source [buffer_chain ${clock}_partition_pad $pad $clock_pad_cell [arm_point centre 0] $trunk_end]
-  }
+proc drive_partition_pins {clock pin source} {
+  global block partition_master clock_trunk_cell centre
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $partition_master} {
       continue
@@ -145,14 +158,29 @@ proc drive_partition_pins {clock pin trunk_end pad} {
   }
 }
 
-# Pad stages on whichever side is shorter, from the partition view's insertion
+# Pad stages on the register side (positive) or the partition side (negative). Our registers
+# are balanced against the partition's latest registers, the link registers at its outer
+# corner, which meet our output ports. Both sides are compared late at SS, so the view's
+# insertion takes the late derate that our cells see.
 proc balance_pads {clock pin} {
   global clock_register_depth_ps clock_pad_stage_ps
-  set insertion [partition_insertion $pin]
+  set insertion [expr {[partition_insertion $pin max] * (1 + $grade::ocv + $grade::aging_late)}]
   set stages [expr {round(($insertion - [dict get $clock_register_depth_ps $pin]) / $clock_pad_stage_ps)}]
-  puts "clock: $clock partition insertion [format %.1f $insertion] ps, [expr {abs($stages)}] pad stages\
+  puts "clock: $clock partition insertion [format %.1f $insertion] ps late, [expr {abs($stages)}] pad stages\
         on the [expr {$stages >= 0 ? "register" : "partition"}] side"
   return $stages
+}
+
+# Partition and register sides below a trunk end. Each side ends in a trunk buffer of its own
+# at the centre, after its pad stages, so that the trunk end and every pad drive one pin.
+proc split_sides {clock trunk_end pin} {
+  global clock_trunk_cell clock_pad_cell
+  set pads [balance_pads $clock $pin]
+  set here [arm_point centre 0]
+  set partition_side [buffer_chain ${clock}_partition_pad [expr {max(0, -$pads)}] $clock_pad_cell $here $trunk_end]
+  drive_partition_pins $clock $pin [add_clock_buffer ${clock}_partitions $clock_trunk_cell $here $partition_side]
+  set register_side [buffer_chain ${clock}_register_pad [expr {max(0, $pads)}] $clock_pad_cell $here $trunk_end]
+  return [add_clock_buffer ${clock}_registers $clock_trunk_cell $here $register_side]
 }
 
 # Register file clock pins come off the tree and go back after it, each through a driver of
@@ -180,11 +208,10 @@ foreach height $clock_trunk_heights {
 }
 set clk_centre [add_clock_buffer clk_centre $clock_trunk_cell [arm_point centre 0] $net]
 
-set pads [balance_pads clk clk]
-drive_partition_pins clk clk $clk_centre [expr {-$pads}]
+set register_side [split_sides clk $clk_centre clk]
 set arms [list centre {0.0} east $clock_arm_levels west $clock_arm_levels north $clock_arm_levels \
             south $clock_arm_levels]
-lassign [build_clock_tree clk $clk_centre $arms $pads] gate_drivers taps
+lassign [build_clock_tree clk $register_side $arms] gate_drivers taps
 set counts [split_clock_pins $clk_pins $gate_drivers $taps]
 puts "clock: clk $counts"
 deepen_light_taps $taps [lindex $counts 1]
@@ -202,9 +229,8 @@ foreach point $ring_trunk_points {
 }
 set ring_centre [add_clock_buffer ring_centre $clock_trunk_cell [arm_point centre 0] $net]
 
-set pads [balance_pads ring ring_clk]
-drive_partition_pins ring ring_clk $ring_centre [expr {-$pads}]
-lassign [build_clock_tree ring $ring_centre {centre {0.0}} $pads] gate_drivers taps
+set register_side [split_sides ring $ring_centre ring_clk]
+lassign [build_clock_tree ring $register_side {centre {0.0}}] gate_drivers taps
 set counts [split_clock_pins $ring_pins $gate_drivers $taps]
 puts "clock: ring_clk $counts"
 deepen_light_taps $taps [lindex $counts 1]

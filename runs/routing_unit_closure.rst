@@ -1,0 +1,281 @@
+Routing unit: closure of the top's timing and clock
+===================================================
+
+These runs take the top's timing and clock classes of the first full pass (T11) in turn: the
+output links, the arbitration loop and the credit path, the skew within the top and through
+the hierarchy, and the clock slew at the tree pins. Every change was judged at global route.
+Each run went through the floorplan, placement and tree stages (T24 and T25 from T23's
+placement) and a copy of the route stage that stops after the global-route figures, in a
+build folder of its own with 4 threads. No run was routed in detail, extracted or signed
+off.
+
+All runs read T11's synthesized netlist and the partition's P16 views, whose link pins are
+still spread along the partition's south side. Apart from the top's floorplan, placement and
+clock scripts and the Floorplan, Placement, Clock tree, Repair and Routing settings of
+``flow/routing_unit/setup.tcl``, the flow was that of the first full pass; only T21 had the
+tie cells of ``flow/place.tcl``. Without them the reset synchronizers' and register files'
+tie nets break the slew limit at global route in T22 to T27, as they did in T11. Timing
+through the register files rests on their typical-only views, so every timing figure below
+is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold at FF (ps)
+     - overflow
+     - skew at SS (ps)
+     - clock slew at SS (ps)
+   * - T11
+     - first full pass (global route against P15's views)
+     - final, whole sign-off
+     - -51.1
+     - -280.7
+     - +6.2
+     - 1 (trunk)
+     - 122.3
+     - 241.0, 38 pins over (extracted)
+   * - T21
+     - T11's scripts from the floorplan, against P16's views
+     - global route
+     - -94.2
+     - -536.9
+     - +8.0
+     - 0
+     - 70.9
+     - 147.5, 35 pins over
+   * - T22
+     - head stage drawn into the inner end of each arm, designed arms with the link
+       registers two stages early
+     - tree; stopped, placement overflowed
+     - -170.9 (placement)
+     - -24,904 (placement)
+     - +8.0 (tree)
+     - 22,186 (placement, 10 rounds)
+     - 97.3 (tree)
+     - 155.6, 19 pins over (tree)
+   * - T23
+     - head select drawn in and its buffer tree split, arms at equal depth with three
+       levels, balance against the partition's latest registers
+     - global route
+     - +8.0
+     - 0
+     - +8.0
+     - 0
+     - 48.3
+     - 76.7, 15 pins over
+   * - T24
+     - T23 with the tree builder on M2's resistance
+     - global route
+     - +8.3
+     - 0
+     - +4.0
+     - 0
+     - 59.7
+     - 78.7, 14 pins over
+   * - T25
+     - T23 with a copy of each clock gate for every 30 um of its registers
+     - global route
+     - +5.8
+     - 0
+     - +3.6
+     - 0
+     - 67.2
+     - 73.8, 89 pins over
+   * - T26
+     - T23 with the east and west output port buffers moved to the partition pins
+     - global route
+     - +9.8
+     - 0
+     - +6.3
+     - 0
+     - 50.9
+     - 80.0, 19 pins over
+   * - T27
+     - T23 with a driver of its own at each east and west output link's partition pin
+     - global route
+     - +9.8
+     - 0
+     - +6.3
+     - 0
+     - 50.9
+     - 80.0, 19 pins over
+
+WNS, TNS, hold and skew are the route stage's figures (setup at SS, hold at FF, skew between
+the top's registers). Clock slew is the worst pin of the whole clock network at SS on the
+global-route parasitics, found by the same walk as ``make clock-slew-routing_unit``. T23 and
+T27 are the decided runs; T22, T24, T25 and T26 were dropped.
+
+Worst path of each class
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - before
+     - T27, global route
+   * - output links
+     - -56.1 ps, ``u_port_west/link_cell[152]`` to ``west_out_cell[152]`` (T11, sign-off);
+       +15.9 ps, ``u_port_west/link_cell[13]`` to ``west_out_cell[13]`` (T21)
+     - +32.9 ps, ``u_port_west/link_cell[38]`` to ``west_out_cell[38]``; +47.7 ps flat
+   * - arbitration loop, grant to pop
+     - -51.1 ps, 580 ps from ``u_port_north/src_west_grant`` to ``head_cell[470]`` (T11);
+       -94.2 ps, 613 ps to ``head_cell[471]`` (T21)
+     - +9.8 ps, 480 ps from ``u_port_south/src_north_grant`` to ``head_cell[693]``;
+       +15.4 ps flat through the partition
+   * - credit path
+     - -33.1 ps, ``u_port_south/credit_level[1]`` to ``request[11]`` (T11, sign-off);
+       +109.5 ps (T21)
+     - +89.5 ps, ``u_port_south`` to ``request[3]``; +127.0 ps flat
+   * - input links
+     - -1.0 ps at ``u_input_north.link_cell`` (T11, sign-off); +10.1 ps (T21)
+     - +71.6 ps
+   * - port skew at SS
+     - 51.6 ps, ``u_input_east.link_cell[10]`` (T11, sign-off); 27.5 ps (T21)
+     - 23.2 ps, ``u_input_west.link_cell[86]`` (19.8 ps at FF)
+   * - skew through the hierarchy at SS
+     - 131.9 ps (T11, flat timing); 126.8 ps (T21)
+     - 88.7 ps (53.3 ps at FF)
+
+Port skew is taken as sign-off takes it, the link registers' latency midway between early
+and late against the mean of all our registers. The flat figures come from
+``scripts/flat_timing.tcl`` and ``report_checks`` in OpenSTA on the top's netlist and
+global-route parasitics with the partition's P16 netlist and SPEF in all four places. Flat
+setup at SS reads -3.2 ps in T27, on ``u_port_east/u_order_fifo.read_pointer_q[1]`` to
+``second_select[3]``, the partition's own miss of P16. Flat hold at FF is +3.8 ps.
+
+Clock tree
+----------
+
+T11's arms hung the clock gates and both levels on one branch net each. In the east and west
+arms that net ran 140 um to the link gate at the mouth, and the outer level sat 116 um from
+its branch:
+
+.. code-block:: text
+
+   clk: 7478 pins, 38 over 60 ps, worst ten (ps):
+       241.0  clk_east_outer/A
+       240.8  u_input_east.u_link_gate.u_icg/CLK
+       211.2  clk_west_outer/A
+
+The slow edges made the east and west gated registers about 60 ps later than the north and
+south ones (mean 366 and 368 ps against 308 and 319 ps on T11's extracted layout), which
+gave the port skew of 51.6 ps and most of the 120 ps between our own registers. The trunk
+end also drove nine pins across the centre square at 57 to 63 ps.
+
+Each arm now reaches its levels through trunk buffers at most 40 um apart
+(``clock_spine_spacing``), and the levels nearer the centre get pad stages at their place,
+so that every level input sits two stages below the branch. A middle level at 70 um keeps
+each register file driver within about 30 um of a hang stage. The trunk end drives one
+buffer for the partition side and one for the register side, each after its own pad stages.
+In T23 and T27 no trunk buffer input is over 52 ps at global route, and the spread of our
+registers fell from 70.9 ps (T21) to 48.3 and 50.9 ps.
+
+T22 also clocked the link registers two stages early, to spare the input links their hold
+cells (about 400 ps of them at SS in T21), but the spine stages are slower than pad stages,
+so the link gates came out only 8 ps early. With the mouth levels at equal depth the input
+links still carry hold cells (264 ps at SS on ``south_in_cell[79]`` in T27) and keep
++71.6 ps, so nothing is clocked early on purpose and sign-off needs no timing offset.
+
+Partition balance
+-----------------
+
+``clock.tcl`` balanced our mean register against the midpoint of the view's shortest and
+longest tree paths, with a depth measured on T10. P16's views give 116.7 and 198.0 ps,
+nominal, where P15's gave a midpoint of 102.1 ps. The registers that meet our output ports
+are the partition's latest, the link registers at its outer corner (215 to 220 ps late
+inside the partition in flat timing of T11), so the balance now takes the view's longest
+tree path with our late derate (198.0 ps x 1.11 = 219.8 ps). The depth is measured late at
+SS on T23's global route:
+
+.. code-block:: text
+
+   clock: clk partition insertion 219.8 ps late, 3 pad stages on the register side
+   top clk registers 6143: min 368.8 mean 392.4 max 422.7 (late, worst corner)
+   partition pin u_port_east/clk clk 164.3
+
+With three pads of 47.4 ps that is a depth of 181.3 ps, and in T27 our mean register sits
+about 12 ps after the partitions' link registers.
+
+Head select
+-----------
+
+The placer spreads each input's head register over about 90 um of its arm with the prefetch
+that feeds it, and synthesis buffers the head select ten loads a buffer. In T21 that tree
+was strung along the arm:
+
+.. code-block:: text
+
+   809.1 v u_port_north/src_west_grant (output_port)
+  1242.5 ^ load_slew52530/Y (BUFx2_ASAP7_75t_L)     slew 118.2
+  1345.5 ^ wire52529/Y (BUFx6f_ASAP7_75t_R)
+  1422.5 ^ head_cell[471]$_DFFE_PP_/D (SDFHx2_ASAP7_75t_R)
+
+T22 drew everything that the grants reach into a box at the inner end of the arm, head
+register included. That put the 768 prefetch bits and the 256 bits of read data of each input
+on nets along the arm, over the register files, and placement overflowed by 22,186 with
+844,252 um of wire (T21: none and 626,268 um). ``flow/routing_unit/place.tcl`` now leaves the
+head register where it is placed, draws only the select logic (5 to 11 cells an input) to the
+inner end between the two partition corners, and replaces each select net's buffer tree with
+one buffer for each run of at most 24 loads within 12 um along the arm:
+
+.. code-block:: text
+
+   place: head select east, 5 cells drawn in, select nets {buffers removed, groups, loads}:
+          _14963_ {24 11 219} _15174_ {28 13 261} _15186_ {28 12 258}
+
+The grant now reaches the head register 480 ps after the grant pin in T27, against 580 ps in
+T11. That is still over the segment's 400 ps, but the loop closes as a whole, +9.8 ps through
+the partition's views and +15.4 ps flat, and the route stage's slack floor is back at 50 ps.
+
+Output links
+------------
+
+With P16's views and T21's balance the output links passed at global route (+15.9 ps), so
+T11's -56.1 ps came mostly from the views its tree was balanced against. The east and west
+links still run 50 to 70 um round the partition's outer corner, and repair put two small
+repeaters on that run, 161 ps from the partition pin to the die pin in T23. T26 moved the port
+buffer to the partition pin (BUFx6f): the run took 89 ps, but the die pin saw 170.7 ps of
+slew. T27 leaves the port buffer at the die pin and puts a BUFx6f of its own 2 um outside the
+partition pin, which gives 144 ps from the partition pin to the die pin on the worst link and
+no port over the slew limit:
+
+.. code-block:: text
+
+   532.5 ^ u_port_west/link_cell[38] (output_port)
+   563.0 ^ link_driver34728/Y (BUFx6f_ASAP7_75t_R)
+   604.8 ^ wire51737/Y (BUFx3_ASAP7_75t_L)
+   675.1 ^ output34181/Y (BUFx2_ASAP7_75t_L)
+   676.7 ^ west_out_cell[38] (out)     slack +32.9
+
+Clock slew in the gated trees
+-----------------------------
+
+The pins still over 60 ps are the tree builder's own, the inputs of the leaf buffers of the
+widest gated trees in the west arm and three register clock pins of the east prefetch:
+
+.. code-block:: text
+
+   clk: 7566 pins, 19 over 60 ps, worst 80.0 clkbuf_leaf_11_u_input_west.u_prefetch.entries[0].entry_clk/A
+        65.0  u_input_east.u_prefetch.entries[1].stored_cell[51]$_DFF_P_/CLK
+
+In T23 the level above those leaves, ``clkbuf_1_1__f_...entries[0].entry_clk``, drives ten
+leaf buffers over 32 x 22 um. The tree builder on M2's resistance (T24) built the same trees
+and left 78.7 ps. A copy of each gate for every 30 um of its registers (T25) made the trees
+below the copies shallower and weaker, which left 89 pins over 60 ps and the skew at 67.2 ps.
+Both were dropped. Trimming the tree builder's clustering has not been tried.
+
+Not run
+-------
+
+No run was routed in detail, extracted or signed off, so the port skew, flat skew and
+clock slew above are global-route estimates. T11's extraction differed from its global route
+by up to 40 ps on these paths. Hold was judged at FF only, the shift mode was not timed, and
+the clock trunk layers were not checked. The runs did not take the present scan ports and
+the tree-stage re-stitch of the scan chains, and the tree depth in ``setup.tcl`` must be
+measured again on a run that does.
