@@ -661,8 +661,11 @@ The supply is 0.63 V at SS and 0.70 V at TT.
        on M5 over the banks for their M4 supply pins
    * - top
      - M1 and M2 rails and M5 and M6 straps in the cross and the edge channel,
-       a macro grid on M5 over the regfiles, and an M8 and M9 mesh over the
-       whole die that drops onto the partitions' M6 pins through M7
+       M7 straps of 0.544 um at 10.8 um, a grid of its own over each regfile
+       (M5 0.216 um at 1.08 um, M6 0.288 um at 2.7 um, M7 0.544 um at
+       2.72 um), and an M8 and M9 mesh of 1.6 um straps, nine of each rail to a
+       bump pitch (5.556 um), that drops onto the partitions' M6 pins through
+       M7
 
 The static drop of 3% per rail is shared between the levels, because their
 drops add. The partition gets 0.5%, fed at its M6 pins, and the top gets 2.5%,
@@ -694,10 +697,14 @@ The regfiles make the arms the densest load, so we expect the top's drop to
 peak there rather than over the banks.
 
 The feed model is the chip's bump array over the block. The VDD and the VSS
-bumps each sit on a 50 um grid, the two grids offset by 25 um, and each bump is
-a 16 um pad fed through source points along the M9 straps under it. On a 340 um
-die that gives six or seven bumps of each rail along a side, depending on where
-the chip's grid falls.
+bumps each sit on a 50 um grid, VDD a quarter pitch below the die centre and
+VSS a quarter pitch above it in both axes, and each bump is a 16 um pad. A pad
+counts when it lies wholly on the die, which gives 6 x 6 pads of each rail on
+the 330.48 um die, the fewest for any position of the chip's grid. A VDD strap
+of the mesh runs on the centre line of every VDD pad, so three straps of the
+pad's own rail lie under each pad, and sign-off feeds the pad at four points
+along each of them (``scripts/bump_sites.tcl`` writes the points into the
+top's configuration).
 
 The top's analysis carries the partitions' load as well as its own. Each
 partition copy draws the power of the partition's own sign-off run, which

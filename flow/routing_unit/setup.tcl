@@ -40,9 +40,25 @@ set north_south_layers {M5 M7}
 set rail_pitch 0.54
 set m5_strap_pitch 2.7
 set m6_strap_pitch 5.4
-set regfile_strap_pitch 2.16
+set m7_strap_width 0.544
 set m7_strap_pitch 10.8
-set mesh_pitch 50.0
+
+# Bump sites of the chip. Each rail has its own 50 um grid, VDD a quarter pitch below the die
+# centre and VSS a quarter pitch above it in both axes, and a pad counts when all of it lies
+# on the die. scripts/bump_sites.tcl turns the same rule into sign-off's sources.
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_centre [dict create VDD [expr {$die_size / 2 - $bump_pitch / 4}] VSS [expr {$die_size / 2 + $bump_pitch / 4}]]
+
+# M8 and M9 mesh, nine straps of each rail to a bump pitch with one on every pad centre line,
+# so that three straps of the pad's own rail run under each pad
+set mesh_width 1.6
+set mesh_pitch [expr {round(1000.0 * $bump_pitch / 9) / 1000.0}]
+
+# Register files, the densest load (about 9.5 mW on 8.4 x 28 um each)
+set regfile_m5_pitch 1.08
+set regfile_m6_pitch 2.7
+set regfile_m7_pitch 2.72
 
 # Placement
 set routing_layers [dict get $grade::signal_layers routing_unit]
@@ -51,27 +67,32 @@ set place_density 0.55
 # buses turn into the arms, a 25% derate leaves a track or two there and the router overflows
 set layer_adjustment 0.15
 
-# Scan: chain 12p + i runs through our own flops into chain i of partition p, so its share
-# of the 500 flops is what partition chain i leaves
+# Head select of each input: how far out along the arm its logic is drawn, the loads that make
+# a net a select net, and at most how many loads and how many um along the arm one buffer of
+# the select takes
+set head_select_depth 4.0
+set head_select_fanout 64
+set head_select_group 24
+set head_select_span 12.0
+set head_select_buffer BUFx6f_ASAP7_75t_R
+
+# Driver of each east and west output link, and how far out from the partition pin it goes
+set link_driver BUFx6f_ASAP7_75t_R
+set link_driver_offset 2.0
+
+# Scan: the partitions' chains run straight through from scan_in to scan_out, and our own
+# flops have 16 chains from scan_in_top to scan_out_top, 0 to 13 on clk and 14 and 15 on
+# ring_clk, both ends at the south arm mouth. They are stitched by location after placement
+# and again by clock leaf after the tree, as in the partition.
 set scan_limit 500
-set partition_chain_length {}
-set handle [open $partition_dir/3_place.scan]
-gets $handle
-while {[gets $handle line] >= 0} {
-  dict incr partition_chain_length [lindex $line 0]
-}
-close $handle
 set scan_chains {}
-foreach partition {east west north south} p {0 1 2 3} {
-  for {set i 0} {$i < 12} {incr i} {
-    set chain [expr {12 * $p + $i}]
-    set domain [expr {$i < 11 ? "clk" : "ring_clk"}]
-    lappend scan_chains [list $chain $domain "port:scan_in\[$chain\]" "pin:u_port_$partition/scan_in\[$i\]" \
-                           [expr {$scan_limit - [dict get $partition_chain_length $i]}]]
-  }
+for {set chain 0} {$chain < 16} {incr chain} {
+  set domain [expr {$chain < 14 ? "clk" : "ring_clk"}]
+  lappend scan_chains [list $chain $domain "port:scan_in_top\[$chain\]" "port:scan_out_top\[$chain\]" $scan_limit]
 }
 set scan_centre [list [expr {$die_size / 2}] [expr {$die_size / 2}]]
 set scan_sweep_from -90
+set scan_leaf_weight 5.0
 
 # Clock tree
 set clock_trunk_layers [dict get $grade::clock_trunk_layers routing_unit]
@@ -90,16 +111,20 @@ set clock_hang_cell BUFx12f_ASAP7_75t_SL
 set clock_trunk_heights {62.0 112.0}
 set ring_trunk_points {{60.0 5.0} {112.0 5.0} {162.0 5.0} {162.0 60.0} {162.0 112.0}}
 
-# Inner and outer level buffers of each arm, in um from the centre square, and the fewest
-# registers on a tap that still get a tree below it
-set clock_arm_levels {15.0 122.0}
+# Inner, middle and outer level buffers of each arm, in um from the centre square, and the
+# fewest registers on a tap that still get a tree below it. Along an arm a trunk buffer drives
+# at most the spine spacing of wire: the outer level hung 116 um from its branch saw 241 ps
+# of slew at SS in run T11. The middle level keeps each register file within about 30 um of
+# a hang stage.
+set clock_arm_levels {15.0 70.0 122.0}
 set clock_tree_min_sinks 8
+set clock_spine_spacing 40.0
 
-# Latency from the trunk end to our registers, less that to a partition pin, for each clock,
-# and the delay of one pad stage, all at SS. The clk depth is from the extracted T10 layout
-# (159 ps to the mean register with two pads, 17 ps to a partition pin); placement
-# parasitics had given 152.
-set clock_register_depth_ps {clk 102.0 ring_clk 115.0}
+# Late latency at SS from the trunk end to our mean register, less that to a partition pin,
+# with no pad stages, for each clock, and the delay of one pad stage. Measured at global route
+# of run T23 (clk: mean register 392.4 ps, partition pins 163.7 ps, three pads 47.4 ps;
+# ring_clk: 345.0 and 240.8 ps, no pads). They must be measured again whenever the tree changes.
+set clock_register_depth_ps {clk 181.3 ring_clk 104.2}
 set clock_pad_stage_ps 15.0
 
 # Repair after the tree. Hold repair alone may use the delay cells, which the grade's *xp*
@@ -108,11 +133,9 @@ set setup_margin 10
 set hold_margin 8
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
-# Routing, stopped at global route when either slack is below the floor (ps). The grant to
-# pop paths of the arbitration loop miss by about 51 ps there (run T11) and are left to the
-# ECO, so the top's floor sits above that.
+# Routing, stopped at global route when either slack is below the floor (ps)
 set route_iterations 30
-set route_slack_floor 60
+set route_slack_floor 50
 set route_end_iteration 64
 
 # Finish. Neither the register files nor the partition's banks have a layout in the kit.
