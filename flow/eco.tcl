@@ -179,7 +179,6 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
   # Repair with the enable free, as in the earlier stages. New nets have no parasitics until
   # the next extraction (EST-0027), so the slew target keeps a margin below the limit.
   unset_case_analysis [get_ports scan_en]
-  global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,sizeup,swap,buffer"
   unset_dont_use [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
@@ -243,20 +242,22 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
   gate_clock_nets $nets $clock_net_names
   puts "eco: round $round, [llength $changed] cells new or resized, [llength $nets] nets changed"
 
-  set_global_routing_layer_adjustment [join $routing_layers -] $route_layer_adjustment
-  utl::teeStringBegin
-  global_route -end_incremental -congestion_iterations $route_iterations -verbose \
-    -congestion_report_file $results/reports/5_eco.congestion_$round.rpt
-  set route_figures [overflow_figures [utl::teeStringEnd]]
   set_case_analysis 0 [get_ports scan_en]
 
-  # The detailed router routes every net that has guides. The incremental global route, in a
-  # session of its own, gives guides to every net, and the router then routed all of them again
-  # on top of their old wires (801,210 violations by 90% of the first pass in the first trial,
-  # 613,870 by 30% in run E1). The changed nets lose their wires, and every net that keeps its
-  # wire loses its guides, so that only the changed nets are routed. In run E2, 40 nets rerouted
-  # so went through the first pass in 3 minutes with the other wires kept.
+  # The detailed router routes every net that has guides. After an incremental global route in
+  # a session of its own it routed every net again on top of the old wires (801,210 violations
+  # by 90% of the first pass in the first trial, 613,870 by 30% in E1). So the changed nets
+  # lose their wires and are routed globally on their own, and every net that keeps its wire
+  # loses its guides. In run E2, 40 nets of the partition went so through the first detailed
+  # pass in 3 minutes with the other wires kept. At the top the router still routed every net
+  # again (2,004,782 violations in T30 and in E3), which is not understood yet.
   set destroyed [destroy_wires $nets]
+  set_global_routing_layer_adjustment [join $routing_layers -] $route_layer_adjustment
+  set_nets_to_route [join $nets " "]
+  utl::teeStringBegin
+  global_route -congestion_iterations $route_iterations -verbose \
+    -congestion_report_file $results/reports/5_eco.congestion_$round.rpt
+  set route_figures [overflow_figures [utl::teeStringEnd]]
   set kept 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {

@@ -188,6 +188,99 @@ placement parasitics, because its routed views did not exist yet.
      - 788 when stopped
      -
      -
+   * - P18
+     - output_port
+     - link pins packed at the outer corner, credit capture beside its pin, a tie cell a pin,
+       clock trunks for slew, clock passes again after the incremental route
+     - repair at global route, then a router crash (output_port_closure.rst)
+     -
+     -
+     -
+     - 0
+     -
+     - 49.7 after placement
+     - 2,693 after placement
+   * - P19
+     - output_port
+     - link branch through three repeaters after the root
+     - tree
+     - +9.2
+     - 0
+     - +7.7
+     -
+     -
+     - 50.8
+     - 2,878
+   * - P20
+     - output_port
+     - P19 with one more buffer on the north, west and bank branches; all passes again after
+       repair in one session, then in a second session
+     - global route after repair, router crash in the session of the repair
+     - -190.4
+     - -3,395.0
+     - -0.5
+     - 0
+     -
+     - 51.8
+     - 3,058
+   * - P22
+     - output_port
+     - link branch from the clk pin, leaf re-stitch of the chains, incremental route after
+       repair again
+     - global route after repair, stopped by the slack floor
+     - -564.4
+     - -12,645.4
+     - -17.6
+     - 0
+     -
+     - 51.8
+     - 3,057
+   * - P23
+     - output_port
+     - P22 with the link pins spread again (b1), and without the credit capture step and
+       the tie cells as well (b2)
+     - global route after repair, stopped by the slack floor
+     - -117.3 (b2 -201.2)
+     - -252.6 (b2 -201.2)
+     - -17.7 (b2 -11.5)
+     - 0
+     -
+     - 51.6 (b2 51.7)
+     - 3,024 (b2 3,045)
+   * - P24
+     - output_port
+     - P16's tree with the bank branch by column, the west tap split and the ring copy gate
+       on the ring tap; detoured nets routed again in the route stage
+     - see output_port_closure.rst
+     - +61.4 at global route (estimate)
+     - 0
+     - -16.2
+     - 0
+     -
+     - 51.7
+     - 3,050
+   * - E1
+     - output_port
+     - ECO on a copy of P16, incremental global route, changed nets without wires
+     - detailed route stopped at 613,870 violations at 30% of its first pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - E2
+     - output_port
+     - 40 nets without wires on a copy of P16, every other net without guides
+     - detailed route, 5 passes, clean
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
    * - T1
      - routing_unit
      - first floorplan
@@ -311,6 +404,31 @@ placement parasitics, because its routed views did not exist yet.
      - 0
      - 93.5 with fill
      - 21,759 with fill
+   * - T21 to T27
+     - routing_unit
+     - arm trunks, partition balance, head select and output link drivers, on T11's
+       netlist and P16's views (routing_unit_closure.rst)
+     - global route (T27 decided)
+     - +9.8
+     - 0
+     - +6.3 (FF)
+     - 0
+     -
+     -
+     -
+   * - T30
+     - routing_unit
+     - scan ports and leaf re-stitch, tie cells, arm trunks and head select of T27, bump-fed
+       M8/M9 mesh, two-stage route, against P16's views; ECO round stopped, final stage on
+       the routed database by hand
+     - final, whole sign-off (routing_unit_closure.rst)
+     - -10.3
+     - -401.7
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 93.5 with fill
+     - 21,759 with fill
 
 Runs P6 to P8 repeated P5 on later netlists (+15.5, +34.2 and +5.2 ps, no overflow).
 A partition run takes about 6 minutes on 8 threads (floorplan 1.5, placement 3.5, views
@@ -331,7 +449,14 @@ The records:
 * ``routing_unit_route.rst``: the top's clock trees, the routing passes and the routed runs
 * ``output_port_eco.rst``: the ECO stage on extracted parasitics and its trial (P17)
 * ``first_full_pass.rst``: the whole sign-off of both levels on P16 and T11
+* ``output_port_closure.rst``: the partition's closure runs P18 to P24, E1 and E2
+* ``routing_unit_closure.rst``: the top's closure runs T21 to T27 and the routed run T30
+* ``routing_unit_power.rst``: the top's grid fed at the bump pads
+* ``scan_restitch.rst``: top-level scan ports and the chains stitched by clock leaf
+* ``mutants.rst``: mutant survivors at both levels, the grant-table case and the ring run's
+  register coverage
+* ``handoff.rst``: what the hand-off holds and how it was checked
 
-``output_port.png`` and ``routing_unit.png`` show the routed layouts of P16 and T11, M3 to M7
+``output_port.png`` and ``routing_unit.png`` show the routed layouts of P16 and T30, M3 to M7
 only (M3 green, M4 orange, M5 purple, M6 blue, M7 yellow), drawn from the GDS by
 ``scripts/layout_picture.py``.

@@ -279,3 +279,65 @@ by up to 40 ps on these paths. Hold was judged at FF only, the shift mode was no
 the clock trunk layers were not checked. The runs did not take the present scan ports and
 the tree-stage re-stitch of the scan chains, and the tree depth in ``setup.tcl`` must be
 measured again on a run that does.
+
+Routed run T30
+--------------
+
+T30 took the top through ``make views-routing_unit`` on the flow of the day: the new scan
+ports with the leaf re-stitch, a tie cell a constant pin, T27's arm trunks, balance, head
+select and link drivers, the bump-fed M8 and M9 mesh, and the two-stage route, against P16's
+partition views. Some of the top's placement and power settings were committed while its
+floorplan and placement stages ran, so T30 is not a clean rebuild of one commit. It repaired
+to +9.9 ps and +8.2 ps at global route with no overflow, routed the one detoured net again,
+and the detailed router ended clean::
+
+    route: 1 detoured nets routed again, 1 left
+    ... router_violations_first 0 router_violations 0
+
+Its ECO round repaired 116 cells on 223 nets, but the detailed router then routed every net
+again on top of the old wires (2,004,782 violations at the end of its first pass), with the
+incremental global route and again without it (E3), and both were stopped. The final stage
+and the views were then run on the routed database, and the whole sign-off ran on that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T11 (first full pass)
+     - T30
+   * - setup at SS, output ports
+     - -56.1 ps, 512 endpoints
+     - met
+   * - setup at SS, inside
+     - -33.1 ps, 35 endpoints
+     - -10.3 ps, 94 endpoints (``request`` to ``head_cell``)
+   * - hold at FF
+     - -22.0 ps, 2 endpoints
+     - met (+5.4 ps)
+   * - port skew at SS
+     - 51.6 ps
+     - met
+   * - clock slew at every tree pin (own check)
+     - 38 pins over 60 ps, worst 241 ps
+     - none over, worst 43.6 ps
+   * - data slew at SS
+     - 1,085 pins over (worst 17 ns on a tie net)
+     - 481 pins over (worst 169 ps at ``east_out_cell[85]``)
+   * - static IR drop, VDD and VSS
+     - 9.9% and 8.0%
+     - 1.23% and 1.36%
+   * - flat timing with P16 (skew, insertion, setup, hold at SS)
+     - 131.9 ps, 391 ps, -14.6 ps, -26.3 ps (FF)
+     - 56.3 ps, 396.5 ps, -11.2 ps, met
+   * - clock trunk layers (own check)
+     - 72 trunk nets, 1,566.5 um off; 69 leaf nets, 618.9 um off
+     - 62 trunk nets, 739.7 um off; 74 leaf nets, 678.0 um off
+   * - equiv and rtl
+     - fail at the 48 partition scan pins
+     - pass
+
+``crossings`` failed on the 48 scan pass-through inputs, which the SDC bounds by a maximum
+delay only and which the search therefore takes as asynchronous. They now have a
+``[[crossing]]`` entry of scheme static for functional mode; the check was not run again.
+The scan shift simulation was not run on T30, because its chain file was written over by a
+later tree stage before the simulation ran.

@@ -2,10 +2,13 @@
 include = "signoff/output_port.limits.toml"
 design = "designs/output_port.json"
 
+[vars]
+level_dir = "build/output_port"
+
 [files]
-synth = "build/output_port/1_synth.v"
-odb = "build/output_port/6_final.odb"
-gds = "build/output_port/6_final.gds"
+synth = "$level_dir/1_synth.v"
+odb = "$level_dir/6_final.odb"
+gds = "$level_dir/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -7,11 +7,13 @@ patience = 3
 
 [vars]
 partition_views = "build/output_port/views"
+partition_dir = "build/output_port"
+top_dir = "build/routing_unit"
 
 [files]
-synth = "build/routing_unit/1_synth.v"
-odb = "build/routing_unit/6_final.odb"
-gds = "build/routing_unit/6_final.gds"
+synth = "$top_dir/1_synth.v"
+odb = "$top_dir/6_final.odb"
+gds = "$top_dir/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -33,7 +35,7 @@ model = ["model/sram/fakeram7_64x256.sv"]
 [[macro]]
 name = "output_port"
 lef = "$partition_views/output_port.lef"
-gds = "build/output_port/6_final.gds"
+gds = "$partition_dir/6_final.gds"
 lib = { slow = "$partition_views/output_port_SS.lib", typical = "$partition_views/output_port_TT.lib", fast = "$partition_views/output_port_FF.lib" }
 
 # Clock-domain crossings between clk and ring_clk (specification, Register ring)
@@ -76,6 +78,17 @@ from = ["ring_rst_n"]
 to = ["u_reset_control.u_ring_into_core.u_first_stage", "u_reset_control.u_ring_into_core.u_second_stage", "u_reset_control.u_ring_into_ring.u_first_stage", "u_reset_control.u_ring_into_ring.u_second_stage"]
 modes = ["func"]
 reason = "ring reset pin, released into clk and ring_clk by two-flop reset synchronizers"
+
+# The partitions' chains pass straight from scan_in to the partitions' scan pins. In functional
+# operation the tester holds scan_in and scan_en = 0 selects the data input of each chain's
+# first flop inside the partition, so no value crosses there. The SDC bounds these inputs by
+# a maximum delay only, which makes them asynchronous to the crossing search.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_port_east.scan_in", "u_port_north.scan_in", "u_port_south.scan_in", "u_port_west.scan_in"]
+modes = ["func"]
+reason = "scan inputs held by the tester and deselected by scan_en = 0 at the partitions' first scan flops"
 
 # Our own chains run from scan_in_top to scan_out_top, which the RTL leaves unread and tied low.
 # The partitions' chains pass straight through on scan_in and scan_out, wired alike in the RTL

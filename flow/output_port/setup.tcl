@@ -80,8 +80,9 @@ set route_end_iteration 40
 # ECO on the routed database, with extracted parasitics. New nets are timed without wires
 # until the next extraction, so slew repair aims 10% under the limit. One delay cell goes on
 # a hold miss that repair leaves, where setup keeps 50 ps. A round routes only the nets it
-# changed, so a second round takes what the first one's extraction still shows.
-set eco_rounds 2
+# changed. A global route after the netlist has changed can stop the router in the same
+# session (runs P18 and P20), so one round is run.
+set eco_rounds 1
 set eco_slew_margin 10
 set eco_setup_margin 10
 set eco_hold_margin 8
