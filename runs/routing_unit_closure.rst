@@ -338,6 +338,16 @@ and the views were then run on the routed database, and the whole sign-off ran o
 
 ``crossings`` failed on the 48 scan pass-through inputs, which the SDC bounds by a maximum
 delay only and which the search therefore takes as asynchronous. They now have a
-``[[crossing]]`` entry of scheme static for functional mode; the check was not run again.
+``[[crossing]]`` entry of scheme static for functional mode, and ``crossings`` passes with it
+on the same layout (``--only``, build/signoff/t30b_pending). The whole run gave 23 passes,
+``drc`` among them (1,928 s)::
+
+    SIGNOFF FAIL routing_unit (not signed off): 23 passed; failed: crossings, ir, slack, clocks;
+    open: electrical, levels, record
+
+``ir``, ``slack`` and ``clocks`` failed there only on pending rows of T11 under which nothing
+fails any more; those rows are gone. The rerun of the failing checks with the present pending
+list reads ``crossings``, ``clocks`` and ``ir`` PASS and ``slack``, ``electrical``, ``levels``
+and ``record`` OPEN.
 The scan shift simulation was not run on T30, because its chain file was written over by a
 later tree stage before the simulation ran.

@@ -25,11 +25,15 @@ changed the clock tree, the power grid, the credit capture and the routing
 stages; P24 was still in detailed routing when this table was written
 (runs/output_port_closure.rst). The top was routed again (run T30, against
 P16's partition views, without its ECO round) and has had a whole `signoff
-run` on that layout. It passes `equiv`, `rtl`, `clocks`, `ir`, `lvs`,
-`routing`, `gatesim`, `mutants` and the rest, and fails `slack` (one class of
-setup paths), `electrical` (slew), `crossings` (48 scan pass-through inputs,
-since listed), `levels` and `record`. Every failing item stands in
-[signoff/pending](signoff/pending) with its figure.
+run` on that layout. It passes 23 checks, `equiv`, `rtl`, `clocks`, `ir`,
+`drc`, `lvs`, `routing`, `gatesim`, `mutants` and the outline goals among
+them. It fails `slack` (one class of setup paths), `electrical` (slew),
+`levels` and `record`, and `crossings` on 48 scan pass-through inputs, which
+now have a `[[crossing]]` entry. Every failing item stands in
+[signoff/pending](signoff/pending) with its figure; run again with the
+pending list and the entry (`--only`, build/signoff/t30b_pending),
+`crossings`, `clocks` and `ir` pass and `slack`, `electrical`, `levels` and
+`record` read OPEN, so every miss is listed.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -56,7 +60,7 @@ since listed), `levels` and `record`. Every failing item stands in
 | flat timing across both levels | no negative slack | setup -11.2 ps at SS (the top's class above), hold met | `make flat-timing`, T30 with P16 |
 | clock trunk layers, top | trunks on M6/M7, leaves on M2 to M4 | 62 trunk nets with 739.7 um off, 74 leaf nets with 678.0 um off | `make clock-trunks-routing_unit`, T30 |
 | equivalence and RTL, top | proved | pass, 6,572 of 6,572 macro inputs | sign-off, T30 |
-| DRC, LVS, routing, top | clean | LVS and routing clean; DRC in the whole run T30 (runs/routing_unit_closure.rst) | sign-off, T30 |
+| DRC, LVS, routing, top | clean | clean (DRC 0 beyond the stock block's classes, 1,928 s) | sign-off, T30 |
 | SLVT share | at most 35% | partition 8.7%, top 5.3% | `make targets-LEVEL`, P16 and T11 |
 | plain channels | at most 12 um | 9.96 to 10.03 um (edge channels; the 36.16 um arms hold register files) | `make targets-routing_unit`, T11 |
 | partition start utilization | 46% | 46.3% (137.16 um square) | `make targets-output_port` |
@@ -153,7 +157,8 @@ there is rebuilt from the committed files. `design.json` and
   nets and 678.0 um on 74 leaf nets, mostly register-file clock nets on M6 and
   pin access.
 - `crossings` at the top: the 48 scan pass-through inputs needed a
-  `[[crossing]]` entry (added after T30's run, not yet run again).
+  `[[crossing]]` entry, added after T30's whole run; the check passes with it
+  (`--only`, same layout).
 - `levels` at the top fails while the partition has no passing whole run, and
   `record` at both levels while the figures still move.
 - The planned total of about 98,000 cells is not met at `SPEEDUP` 3 (78,438
