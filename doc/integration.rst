@@ -10,8 +10,8 @@ power and test networks above them. The protocol at the pins is in
 :doc:`interface`, and the registers in :doc:`registers`.
 
 The unit is **not signed off yet**. The figures on this page come from the
-first full pass (partition run P16, top run T11) unless a table says
-otherwise, and each table names its run so that it can be brought up to date
+first full pass (partition run P16, top run T11) or from the top's later run
+T30, as each table says, and each table names its run so that it can be brought up to date
 in one place. The open items are listed at the end.
 
 Outline and placement
@@ -404,26 +404,25 @@ is the chip's.
      - value
      - run
    * - power of the unit, estimate
-     - 312.6 mW
-     - sign-off ``power``, T11
+     - 312.7 mW
+     - sign-off ``power``, T30
    * - power of one partition, estimate
      - 35.6 mW
      - sign-off ``power``, P16
    * - current per rail, estimate
-     - 447 mA (312.6 mW at 0.70 V)
-     - T11
+     - 447 mA (312.7 mW at 0.70 V)
+     - T30
    * - static drop, top
-     - VDD 9.9% (69.5 mV), VSS 8.0% (55.8 mV), limit 2.5%
-     - sign-off ``ir``, T11
+     - VDD 1.23% (8.6 mV), VSS 1.36% (9.6 mV), limit 2.5%, fed at the 6 x 6
+       bump pads of each rail
+     - sign-off ``ir``, T30
    * - static drop, partition
      - 0.66% (4.65 mV), limit 0.5%
      - sign-off ``ir``, P16
 
-The sign-off drop analysis feeds the mesh over the whole length of the 6 VDD
-and 7 VSS M9 straps as ideal sources. Bumps at discrete sites add drop along
-the straps, so the top's figure is optimistic as well as over its limit. The
-worst drop is at the register files of the south input, which are the densest
-load on the die.
+The sign-off drop analysis feeds the mesh at four points along each strap of
+a pad's own rail under each 16 um pad (``scripts/bump_sites.tcl``), as the
+bumps will.
 
 Scan
 ----
@@ -537,8 +536,8 @@ Estimates
 Open items
 ----------
 
-The following items fail their check in the first full pass. Each stands in
-the pending list with its cause.
+The following items fail their check in the latest runs (partition P16, top
+T30). Each stands in the pending list with its cause.
 
 .. list-table:: Items not signed off
    :header-rows: 1
@@ -548,49 +547,22 @@ the pending list with its cause.
      - limit
      - figure
      - run
-   * - setup at SS, top output ports
-     - no negative slack
-     - -56.1 ps, 512 of 1,097 endpoints (``u_port_west/link_cell`` to
-       ``west_out_cell``)
-     - T11
    * - setup at SS, top inside
      - no negative slack
-     - -33.1 ps, 35 endpoints (``credit_level`` to ``request``)
-     - T11
-   * - hold at FF and TT, top
+     - -10.3 ps, 94 endpoints (``request`` to ``head_cell``)
+     - T30
+   * - setup across both levels
      - no negative slack
-     - -22.0 ps at FF, -4.6 ps at TT (``south_out_credit`` to
-       ``u_port_south/link_credit``)
-     - T11
-   * - setup and hold across both levels
-     - no negative slack
-     - setup -14.6 ps at SS, hold -26.3 ps at FF
-     - ``make flat-timing``, T11
-   * - clock spread across both levels
-     - 100 ps
-     - 131.9 ps at SS
-     - ``make flat-timing``, T11
-   * - port skew, top
-     - 50 ps from the mean
-     - 51.6 ps at SS
-     - T11
+     - -11.2 ps at SS on the same paths (hold met)
+     - ``make flat-timing``, T30 with P16
    * - data slew, top
      - 100 ps
-     - 1,085 pins over at SS, worst 17 ns on the tie net of the reset
-       synchronizers
-     - T11
-   * - clock slew at tree pins, top
-     - 60 ps
-     - 38 ``clk`` pins over, worst 241 ps at a trunk buffer input
-     - ``make clock-slew-routing_unit``, T11
+     - 481 pins over at SS, worst 169 ps at ``east_out_cell[85]``
+     - T30
    * - clock trunk layers, top
      - trunks on M6 and M7, leaves on M2 to M4
-     - 72 trunk nets with 1,566.5 um off, 69 leaf nets with 618.9 um off
-     - ``make clock-trunks-routing_unit``, T11
-   * - static drop, top
-     - 2.5%
-     - VDD 9.9%, VSS 8.0%
-     - T11
+     - 62 trunk nets with 739.7 um off, 74 leaf nets with 678.0 um off
+     - ``make clock-trunks-routing_unit``, T30
    * - setup at SS, partition
      - no negative slack
      - -3.2 ps, 1 of 5,895 endpoints
@@ -620,10 +592,11 @@ the pending list with its cause.
      - ``runs/signoff.csv`` not recorded while the figures move
      - P16, T11
 
-The output port miss and the hold miss on ``south_out_credit`` bear directly
-on the links. Until they are closed, a link has 56 ps less than the 100 ps
-above for its run and skew, and ``south_out_credit`` must arrive at least
-22 ps after the unit's mean clock arrival at FF.
+In T30 the output ports, the incoming credits' hold, the port skew, the
+clock slew at every tree pin, the skew across both levels (56.3 ps at SS) and
+the top's static drop meet their limits, so the links keep the budgets above.
+The top's rows of the tables before this one are T11's and are kept for the
+floorplan, which T30 shares.
 
 In T11 the top also failed its equivalence with its netlist and RTL on the 48
 partition ``scan_in`` pins, which the stitching of that run fed from the top's
