@@ -150,10 +150,10 @@ P24's detailed route then went far slower than the first pass's (31 minutes to 3
 the rebuilt P16). The violations after each pass, with the router's change of costs at pass
 17, were::
 
-    0 21743   4 3138   8 1950   12 825   16 566   17 3903   18 1563   19 1053   20 965
+    0 21743   4 3138   8 1950   12 825   16 566   17 3903   18 1563   19 1053   20 965   21 875
 
-about 4.5 minutes a pass on 8 threads. The run was still in detailed routing when this record
-was written, so P24 has no routed figures, and the partition's signed-off figures remain
+about 4.5 minutes a pass on 8 threads. The run was stopped after pass 21 at the end of the
+session, so P24 has no routed figures, and the partition's signed-off figures remain
 P16's. Most markers after pass 9 were shorts and end-of-line keep-out faults on M2 to M4
 (1,760 in all, 731 of them keep-out). Whether the 92 nets routed again by the direct way are
 what slows the router was not found out.
