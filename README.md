@@ -22,7 +22,7 @@ above in [doc/integration.rst](doc/integration.rst).
 The design is **not signed off**. The partition's last whole sign-off is that
 of the first full pass (run P16). Its closure runs since then (P18 to P24)
 changed the clock tree, the power grid, the credit capture and the routing
-stages; P24 was stopped in detailed routing
+stages, and P24 was stopped in detailed routing
 (runs/output_port_closure.rst). The top was routed again (run T30, against
 P16's partition views, without its ECO round) and has had a whole `signoff
 run` on that layout. It passes 23 checks, `equiv`, `rtl`, `clocks`, `ir`,
@@ -129,9 +129,10 @@ there is rebuilt from the committed files. `design.json` and
 
 ## Open items
 
-- Partition: the closure run P24 had not finished detailed routing at the
-  end of this pass (1,053 violations at pass 20 of 40, against 3 from pass 27
-  on in the rebuilt first pass; stopped after pass 21 at 875), so the partition's figures are still P16's:
+- Partition: the closure run P24 did not finish detailed routing in this
+  pass (875 violations after pass 21 of 40, when it was stopped, against 3
+  from pass 27 on in the rebuilt first pass), so the partition's figures are
+  still P16's:
   setup -3.2 ps, hold -15.1 ps at FF, 1,309 slew misses at SS, IR 0.66%,
   clock slew at 38 tree pins, trunk wire off its layers. The fixes for the
   hold miss (credit capture beside its pin), the IR hot spot (bank grid
