@@ -11,7 +11,8 @@ set_thread_count $::env(THREADS)
 
 # Defaults, for a level whose setup names none
 set eco_defaults [dict create eco_rounds 1 eco_slew_margin 10 eco_setup_margin $setup_margin \
-                    eco_hold_margin $hold_margin eco_hold_cell HB1xp67_ASAP7_75t_R eco_hold_setup_room 50]
+                    eco_hold_margin $hold_margin eco_hold_cell HB1xp67_ASAP7_75t_R eco_hold_setup_room 50 \
+                    eco_route_all 0]
 dict for {name value} $eco_defaults {
   if {![info exists $name]} {
     set $name $value
@@ -250,25 +251,59 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
   # lose their wires and are routed globally on their own, and every net that keeps its wire
   # loses its guides. In run E2, 40 nets of the partition went so through the first detailed
   # pass in 3 minutes with the other wires kept. At the top the router still routed every net
-  # again (2,004,782 violations in T30 and in E3), which is not understood yet.
+  # again (2,004,782 violations in T30 and in E3), and broke the kept wires, so a level may
+  # set eco_route_all and be routed again whole from its guides. Routed on their own, the
+  # changed nets see no other net's usage in the global router: right for a few hundred nets.
   set destroyed [destroy_wires $nets]
-  set_global_routing_layer_adjustment [join $routing_layers -] $route_layer_adjustment
-  set_nets_to_route [join $nets " "]
+  # A level routed again whole needs guides for every net. The route stage's second tries
+  # take the guides of the nets that keep their wires, so such nets are routed globally too.
+  set route_names $nets
+  if {$eco_route_all} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [llength [$net getGuides]] == 0 &&
+          [$net getITermCount] + [$net getBTermCount] > 1 && [lsearch -exact $nets [$net getName]] < 0} {
+        lappend route_names [$net getName]
+      }
+    }
+    puts "eco: round $round, [expr {[llength $route_names] - [llength $nets]}] nets without guides routed globally as well"
+  }
+  set_signal_adjustment $route_layer_adjustment
+  set_nets_to_route [join $route_names " "]
   utl::teeStringBegin
   global_route -congestion_iterations $route_iterations -verbose \
     -congestion_report_file $results/reports/5_eco.congestion_$round.rpt
   set route_figures [overflow_figures [utl::teeStringEnd]]
-  set kept 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} {
-      $net clearGuides
-      incr kept
+  if {$eco_route_all} {
+    # Every net keeps its guides and loses its wire, and the router routes the whole level
+    # again. At the top the router given the kept wires broke them (3,068 times "checkConnectivity
+    # break" and 2,004,782 violations in T30 and E3).
+    set kept 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+  } else {
+    set kept 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getWire] ne "NULL"} {
+        $net clearGuides
+        incr kept
+      }
     }
   }
   puts "eco: round $round, $destroyed wires destroyed, $kept nets keep their wires"
   detailed_route -output_drc $results/reports/5_eco.drc_$round.rpt \
     -droute_end_iter $route_end_iteration -verbose 1
   set markers [marker_count $results/reports/5_eco.drc_$round.rpt]
+  # The nets that the last markers name are routed again on their own, as in the route stage
+  for {set attempt 1} {$attempt <= 2 && $markers > 0} {incr attempt} {
+    set names [marker_nets $results/reports/5_eco.drc_$round.rpt]
+    puts "eco: $markers violations, nets [lrange $names 0 19] routed again"
+    file copy -force $results/reports/5_eco.drc_$round.rpt $results/reports/5_eco.drc_${round}_$attempt.rpt
+    set markers [reroute_nets $names $results/reports/5_eco.drc_$round.rpt 20]
+  }
   if {$markers > 0} {
     write_db $results/5_eco.failed.odb
   }

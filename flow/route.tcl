@@ -69,7 +69,7 @@ proc route_passes {name {passes {trunk leaf signal}}} {
   foreach pass $passes {
     set layers [join [dict get $pass_layers $pass] -]
     set_routing_layers -signal $layers -clock [dict get $pass_clock_layers $pass]
-    set_global_routing_layer_adjustment [join $routing_layers -] [expr {$pass eq "signal" ? $signal_adjustment : 0}]
+    set_signal_adjustment [expr {$pass eq "signal" ? $signal_adjustment : 0}]
     # A plain string, as for the tree builder. A name it cannot find only warns, so every net of
     # the pass with two pins or more must have guides afterwards.
     set_nets_to_route [join [dict get $nets $pass] " "]
@@ -155,10 +155,14 @@ set clock_figures [overflow_figures [utl::teeStringEnd]]
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_trunk_layers -]
 
 # The incremental route of the repair stage sent some nets far round the crowded inner corner
-# (92 nets with guides over twice their pins' half-perimeter, setup -522 ps, run P24). Routed
-# again here on their own they take the direct way, and the detailed router finds the room.
+# (92 nets with guides over twice their pins' half-perimeter, setup -522 ps, run P24). They are
+# routed again here on their own. The router then counts no other net's usage (its congestion
+# table holds only the nets it routes), so they take the direct way whatever the crowding,
+# which suits a few nets only: P24's 92 slowed the detailed route to 875 markers after 21
+# passes. The cause there, M6's derate across the bank column, is mended in the partition's
+# settings, and P26 had none left to route here.
 set detoured [detoured_nets]
-set_global_routing_layer_adjustment [join $routing_layers -] $signal_adjustment
+set_signal_adjustment $signal_adjustment
 set_nets_to_route [join $detoured " "]
 utl::teeStringBegin
 global_route -congestion_iterations $route_iterations -verbose \

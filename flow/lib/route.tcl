@@ -32,6 +32,18 @@ proc corner_timing_figures {} {
             hold_tns_ps [sta::format_time [sta::total_negative_slack_cmd min] 1]]
 }
 
+# The signal layers' derate for the global router, with the level's own figure for single
+# layers where it names one (route_layer_overrides, a dict of layer and derate)
+proc set_signal_adjustment {adjustment} {
+  global routing_layers route_layer_overrides
+  set_global_routing_layer_adjustment [join $routing_layers -] $adjustment
+  if {[info exists route_layer_overrides] && $adjustment > 0} {
+    dict for {layer value} $route_layer_overrides {
+      set_global_routing_layer_adjustment $layer $value
+    }
+  }
+}
+
 # Routing figures of the global router's report and the detailed router's markers
 proc overflow_figures {output} {
   set figures {}

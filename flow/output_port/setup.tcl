@@ -74,6 +74,13 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # ended with 20 overflow in the west logic at the placement's 0.25 and gets a little more room.
 set route_iterations 50
 set route_layer_adjustment 0.20
+# M6 is the only horizontal layer across the western bank column, since M2 and M4 end at the
+# banks, so every net from the western logic to the eastern column's pins crosses the column
+# on it, between the M6 supply straps. The western face then had 1 to 6 tracks a gcell left
+# at the signal derate, and after repair 92 nets went round the column (run P24: -522 ps at
+# global route). M6 takes no derate: after repair no net was detoured and setup was +4.1 ps,
+# hold +6.7 ps (run P26; P25 with 0.05 on M6 for comparison).
+set route_layer_overrides {M6 0.0}
 set route_slack_floor 50
 set route_end_iteration 40
 

@@ -138,6 +138,13 @@ set route_iterations 30
 set route_slack_floor 50
 set route_end_iteration 64
 
+# ECO on the routed database with extracted parasitics. Given the kept wires of the unchanged
+# nets, the detailed router broke them here (3,068 times "checkConnectivity break", 2,004,782
+# violations in T30 and E3), so the top's round routes the whole level again from its guides;
+# the full detailed route took 18 minutes in T30's route stage.
+set eco_rounds 1
+set eco_route_all 1
+
 # Finish. Neither the register files nor the partition's banks have a layout in the kit.
 set gds_allow_empty {fake.*}
 set block_gds [list $partition_views/output_port.gds]
