@@ -259,6 +259,40 @@ placement parasitics, because its routed views did not exist yet.
      -
      - 51.7
      - 3,050
+   * - P25
+     - output_port
+     - P24's tree database, derate 0.05 on M6 in the global route
+     - global route after repair
+     - -8.2
+     - -16.2
+     - -5.2
+     - 0
+     -
+     - 51.5
+     - 3,010
+   * - P26
+     - output_port
+     - P24's tree database, no derate on M6 (output_port_closure.rst, M6 across the bank
+       column)
+     - detailed route pass 2, stopped: S1 repeated it
+     - +4.1 at global route after repair
+     - 0
+     - +6.7
+     - 0
+     - 7,424 after pass 2
+     - 50.9
+     - 2,903
+   * - P27
+     - output_port
+     - P26's tree database, derates 0.45 on M2 and 0.35 on M3 as well
+     - global route before repair, stopped
+     - -231.3
+     - -10,766.3
+     - -120.5
+     - 0
+     -
+     -
+     -
    * - E1
      - output_port
      - ECO on a copy of P16, incremental global route, changed nets without wires

@@ -58,6 +58,25 @@ P16's routed database.
      - +61.4
      - 0
      - -16.2
+   * - P25
+     - P24's tree database routed again with a derate of 0.05 on M6 in the global route
+     - global route after repair
+     - -8.2
+     - -16.2
+     - -5.2
+   * - P26
+     - P24's tree database routed again with no derate on M6
+     - global route after repair (stopped in detailed routing, since the clean-checkout
+       run S1 repeated it to the figure)
+     - +4.1
+     - 0
+     - +6.7
+   * - P27
+     - P26 with derates of 0.45 on M2 and 0.35 on M3 as well
+     - global route before repair, stopped
+     - -231.3
+     - -10,766.3
+     - -120.5
 
 Link pins and credit capture
 ----------------------------
@@ -157,6 +176,71 @@ session, so P24 has no routed figures, and the partition's signed-off figures re
 P16's. Most markers after pass 9 were shorts and end-of-line keep-out faults on M2 to M4
 (1,760 in all, 731 of them keep-out). Whether the 92 nets routed again by the direct way are
 what slows the router was not found out.
+
+M6 across the bank column
+-------------------------
+
+The 92 nets that P24's incremental route sent round and the 66 that a full route of P24's
+repaired database still sent round (a trial of its own) shared one shape: a repair buffer
+just west of the western bank column (x = 42 to 43 um) and one in the channel just east of
+it (x = 81 to 82 um), with guides down to the link strip at y = 9 um. They carry the eastern
+column's write and read data, whose pins face the channel, from the logic west of the
+columns. The banks end M2 and M4 over the column, so M6 is the only horizontal layer across
+it, between the M6 supply straps. The signal pass's congestion report showed the western
+face of the column with 1 to 6 tracks a gcell at the signal derate of 0.20::
+
+    violation type: Horizontal congestion
+        srcs: net:net18465 net:net18613
+        comment: capacity:1 usage:2 overflow:1
+        bbox = (45.0300, 90.0600) - (45.6000, 90.6300) on Layer -
+
+A wire on M6 across the column needs no via between its ends, so M6 does not need the room
+that the derate keeps for vias and pin access on the lower layers. With the derate on M6
+alone lowered, from P24's tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M6 derate
+     - setup before repair (ps)
+     - after repair (ps)
+     - TNS after repair (ps)
+     - hold after repair, FF (ps)
+     - cells
+     - global wire (um)
+   * - 0.20 (P24)
+     - -76.8
+     - -522.1
+     - -14,395.5
+     - -16.2
+     - 27,172
+     - 372,371
+   * - 0.05 (P25)
+     - -46.0
+     - -8.2
+     - -16.2
+     - -5.2
+     - 26,857
+     - 339,346
+   * - 0 (P26)
+     - -45.0
+     - +4.1
+     - 0
+     - +6.7
+     - 25,708
+     - 334,149
+
+The detailed router's markers after its first passes were mostly end-of-line keep-out and
+shorts on M2 and spacing on M3 (pass 2: 2,142 M2 keep-out, 963 M3 spacing of 7,424). Moving
+wire off the lowest layers with a derate of 0.45 on M2 and 0.35 on M3 as well (P27) crowded
+the rest: setup before repair fell to -231.3 ps (TNS -10,766 ps) and hold at FF to -120.5 ps,
+and the run was stopped there. The two lowest layers keep the common derate.
+
+M6 now takes no derate in the partition (``route_layer_overrides``). No net was detoured after
+repair, and P26's first detailed passes went 17,126, 7,488, 7,424 violations (P24: 21,743
+after pass 0). The global router counts no other net's usage when it routes a list of nets
+on their own (its congestion table then holds only those nets), which is why P24's 92 nets,
+routed again so, took the direct way through the full gcells and slowed the detailed router.
 
 Detailed route and ECO
 ----------------------
