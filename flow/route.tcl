@@ -161,6 +161,10 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_trunk_la
 # which suits a few nets only: P24's 92 slowed the detailed route to 875 markers after 21
 # passes. The cause there, M6's derate across the bank column, is mended in the partition's
 # settings, and P26 had none left to route here.
+# The router's list of nets grows with each call in a session, so this pass routes the clock
+# nets again as well, with the signal range for the leaves (223 and 92 nets in P24, the 223
+# clock nets alone in S1). Their guides stayed mostly on M2 and M3 (S1: 48 um of leaf guide on
+# M5); leaving the pass out when no net is detoured is the next change to the route stage.
 set detoured [detoured_nets]
 set_signal_adjustment $signal_adjustment
 set_nets_to_route [join $detoured " "]
@@ -192,6 +196,18 @@ dict set figures router_violations_first $markers
 for {set attempt 1} {$attempt <= 2 && $markers > 0} {incr attempt} {
   set names [marker_nets $results/reports/5_route.drc.rpt]
   puts "route: $markers violations, nets [lrange $names 0 19] routed again"
+  file copy -force $results/reports/5_route.drc.rpt $results/reports/5_route.drc_$attempt.rpt
+  set markers [reroute_nets $names $results/reports/5_route.drc.rpt 20]
+}
+# Markers that outlast both tries sat beside supply vias, where the nets around them held the
+# only tracks (seven left in the clean-checkout run S1, at x = 34 to 41 um, y = 87 to 90 um
+# in the partition). Every signal net on a cell within 2 um, and then within 4 um, of a marker
+# is routed again with the named ones.
+for {set attempt 3} {$attempt <= 4 && $markers > 0} {incr attempt} {
+  set margin [expr {2.0 * ($attempt - 2)}]
+  set names [lsort -unique [concat [marker_nets $results/reports/5_route.drc.rpt] \
+                              [marker_area_nets $results/reports/5_route.drc.rpt $margin]]]
+  puts "route: $markers violations, [llength $names] nets within $margin um routed again"
   file copy -force $results/reports/5_route.drc.rpt $results/reports/5_route.drc_$attempt.rpt
   set markers [reroute_nets $names $results/reports/5_route.drc.rpt 20]
 }
