@@ -199,19 +199,12 @@ for {set attempt 1} {$attempt <= 2 && $markers > 0} {incr attempt} {
   file copy -force $results/reports/5_route.drc.rpt $results/reports/5_route.drc_$attempt.rpt
   set markers [reroute_nets $names $results/reports/5_route.drc.rpt 20]
 }
-# Markers that outlast both tries sat beside supply vias, where the nets around them held the
-# only tracks (seven left in the clean-checkout run S1, at x = 34 to 41 um, y = 87 to 90 um
-# in the partition). Every signal net on a cell within 2 um, and then within 4 um, of a marker
-# is routed again with the named ones.
-for {set attempt 3} {$attempt <= 4 && $markers > 0} {incr attempt} {
-  set margin [expr {2.0 * ($attempt - 2)}]
-  set names [lsort -unique [concat [marker_nets $results/reports/5_route.drc.rpt] \
-                              [marker_area_nets $results/reports/5_route.drc.rpt $margin]]]
-  puts "route: $markers violations, [llength $names] nets within $margin um routed again"
-  file copy -force $results/reports/5_route.drc.rpt $results/reports/5_route.drc_$attempt.rpt
-  set markers [reroute_nets $names $results/reports/5_route.drc.rpt 20]
-}
-
+# Markers that outlast both tries can sit in a crowded spot: S1 kept three (seven lines) beside
+# the M5 straps' supply vias in a pile of repair buffers before the western bank column (x = 34
+# to 41 um, y = 87 to 90 um). Routing again every signal net on a cell within 2 um of them (579
+# nets) or within 0.5 um (94 nets), with every other wire kept, left 486 and 314 markers after
+# 9 and 4 passes: the nets routed again have guides that count no other net, and the other
+# nets cannot move. The stage stops on such markers.
 dict set figures router_violations $markers
 puts "route: $figures"
 write_figures 5_route $figures

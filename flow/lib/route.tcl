@@ -197,42 +197,6 @@ proc marker_nets {report} {
   return [dict keys $names]
 }
 
-# Signal nets with a pin on a cell that lies within margin um of a marker of a detailed router
-# report: the nets around a marker that the router could not mend by moving the named nets
-proc marker_area_nets {report margin} {
-  set block [ord::get_db_block]
-  set boxes {}
-  set handle [open $report]
-  foreach line [split [read $handle] \n] {
-    if {[regexp {bbox = \(\s*(\S+),\s*(\S+)\s*\) - \(\s*(\S+),\s*(\S+)\s*\)} $line -> x0 y0 x1 y1]} {
-      lappend boxes [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
-                                      [expr {$x1 + $margin}] [expr {$y1 + $margin}]] {ord::microns_to_dbu $value}]
-    }
-  }
-  close $handle
-  if {[llength $boxes] == 0} {
-    error "no marker box in $report"
-  }
-  set names {}
-  foreach inst [$block getInsts] {
-    set cell [$inst getBBox]
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {[$cell xMax] < $x0 || [$cell xMin] > $x1 || [$cell yMax] < $y0 || [$cell yMin] > $y1} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-          dict set names [$net getName] 1
-        }
-      }
-      break
-    }
-  }
-  return [dict keys $names]
-}
-
 # Route the named nets again in detail and keep every other wire. The router routes each net
 # that has guides, so the nets that keep their wires lose their guides first.
 proc reroute_nets {names report end_iteration} {
