@@ -269,8 +269,11 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
   }
   set_signal_adjustment $route_layer_adjustment
   set_nets_to_route [join $route_names " "]
+  # The router counts only the listed nets here, and still found 90 gcells over at pins and
+  # banks in S1 (437 nets, 1.5% of the tracks), where it stops unless congestion is allowed.
+  # The overflow goes into the figures and the detailed router's markers are gated.
   utl::teeStringBegin
-  global_route -congestion_iterations $route_iterations -verbose \
+  global_route -allow_congestion -congestion_iterations $route_iterations -verbose \
     -congestion_report_file $results/reports/5_eco.congestion_$round.rpt
   set route_figures [overflow_figures [utl::teeStringEnd]]
   if {$eco_route_all} {
