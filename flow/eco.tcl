@@ -173,6 +173,25 @@ set figures [eco_figures]
 puts "eco: routed database $figures"
 set history [list [list 0 $figures]]
 
+# Extraction drops the wires' patches (the short pieces that mend via enclosure and corner
+# spacing), and S1's partition, written after it, came to sign-off with 23,862 router markers
+# and 10,485 DRC faults. So a round routes every wire again and the database is written between
+# its detailed route and the next extraction, and with no round the routed database is kept as
+# it is. Keeping the unchanged nets' wires would keep them without their patches.
+if {$eco_rounds > 0 && !$eco_route_all} {
+  error "eco: a round must route every wire again (eco_route_all), since extraction drops the kept wires' patches"
+}
+proc write_routed_db {path} {
+  global clock_nets tree_cells
+  foreach object [concat $clock_nets $tree_cells] {
+    $object setDoNotTouch 0
+  }
+  write_db $path
+  foreach object [concat $clock_nets $tree_cells] {
+    $object setDoNotTouch 1
+  }
+}
+
 for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {incr round} {
   set before_cells [cell_snapshot]
   set before_nets [net_snapshot]
@@ -311,6 +330,7 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
     write_db $results/5_eco.failed.odb
   }
   gate_router_violations $results/reports/5_eco.drc_$round.rpt
+  write_routed_db $results/5_eco.odb
 
   set previous [dict get $figures misses]
   extract_corners
@@ -338,4 +358,6 @@ set figures [dict merge $figures [utilization_figures] [clock_latency_figures] [
                [dict create eco_rounds [expr {[llength $history] - 1}]]]
 puts "eco: $figures"
 write_figures 5_eco $figures
-write_db $results/5_eco.odb
+if {[llength $history] == 1} {
+  file copy -force $results/5_route.odb $results/5_eco.odb
+}
