@@ -7,6 +7,9 @@ set level $::env(LEVEL)
 set results $::env(RESULTS)
 set platform_dir $::env(PLATFORM)
 source flow/$level/setup.tcl
+if {[file exists flow/$level/eco_settings.tcl]} {
+  source flow/$level/eco_settings.tcl
+}
 set_thread_count $::env(THREADS)
 
 # Defaults, for a level whose setup names none

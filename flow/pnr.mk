@@ -56,7 +56,7 @@ $(foreach level,$(LEVELS),route-$(level)): route-%: repair-%
 
 $(foreach level,$(LEVELS),eco-$(level)): eco-%: route-%
 	$(STAGE) $(BUILD)/$*/5_eco.stamp $(BUILD)/$*/5_route.odb $(PLATFORM_FILES) $(FLOW_LIB) $(BACK_END_LIB) \
-	  $(call level_files,$*) flow/eco.tcl \
+	  $(call level_files,$*) flow/eco.tcl $(wildcard flow/$*/eco_settings.tcl) \
 	  $(if $(filter routing_unit,$*),$(partition_views)) -- \
 	  $(call run_openroad,$*,5_eco) flow/eco.tcl
 

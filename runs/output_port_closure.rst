@@ -273,3 +273,44 @@ and nowhere else above 1.6 mV. The core straps stop at the bank grid's halo, her
 the column, and ended at 111.492 um, 0.02 um past that row's rail, too short for a via. The
 rail was fed only from the straps beside the column, 40 um away. The bank grid's halo above
 and below a bank is now half the placement halo, so the straps reach a rail further.
+
+Clean-checkout run S1
+---------------------
+
+S1 is ``make signoff THREADS=8`` in a fresh clone of commit ``430c157`` with an empty build
+folder. Up to the route stage's global routes it repeated P26 to the figure (25,708 cells,
++4.1 ps and +6.7 ps after repair, no detoured net, +57.3 ps and -27.4 ps on the route stage's
+partial estimate). The detailed router's violations by pass were::
+
+    0 17126   1 7488   2 7424   3 1868   4 1249   5 1053   6 836   7 794   8 695   9 623
+    10 479   11 280   12 231   13 205   14 200   15 130   16 125   17 124   18 79   19 30
+    20 21    21 14    23 13    27 9     32 4     35 3 ... 40 3
+
+about 95 minutes on 8 threads, the last twenty passes on one worker. Three markers were left,
+all in a pile of repair buffers and crossbar muxes just west of the western bank column, where
+the M5 straps' supply vias stand (x = 34 to 41 um, y = 87 to 90 um)::
+
+    violation type: Metal Spacing
+        srcs: net:VSS net:net20849
+        bbox = (34.7250, 89.6560) - (34.7400, 89.6570) on Layer M3
+    violation type: Metal Spacing
+        srcs: net:u_crossbar.write_data\[968\] net:VSS
+        bbox = (40.1250, 88.5430) - (40.1400, 88.5440) on Layer M3
+    violation type: Short
+        srcs: net:_03356_ net:_03362_
+        bbox = (39.3790, 87.5520) - (39.4430, 87.5700) on Layer M2
+
+Routing the four named nets again, twice, left 5 and then 7 lines on the same three spots, and
+the stage stopped on its gate. Two further trials on that database, routing again every signal
+net on a cell within 2 um (579 nets) or 0.5 um (94 nets) of the markers with every other wire
+kept, left 486 markers after 9 passes and 314 after 4, and were stopped: the nets routed again
+get guides that count no other net, and the other nets cannot move.
+
+S1 then went on by hand from the route stage's database, as the stage had written it before
+its gate, with ``make signoff -o route-output_port``, so the partition's route stage was not
+remade. The database therefore holds the three markers. The ECO round on it
+(``flow/eco.tcl``) first stopped in its global route of the 437 changed nets (``GRT-0116``, 90
+gcells over), and with congestion allowed its detailed route broke the kept wires
+(``checkConnectivity break`` on many unchanged nets) and crashed (exit 139), as at the top in
+T30. On the extracted routed database the partition met setup (+2.7 ps at SS) and hold (+6.9
+ps at FF) and missed the slew limit on 101 pins, so the partition now runs no ECO round.

@@ -38,6 +38,11 @@ set column_top [expr {$upper_y + $bank_height}]
 create_blockage -region [list [expr {$west_x + $bank_width}] $lower_y $east_x $column_top] \
   -max_density [expr {int($channel_density * 100)}]
 
+# The strip in front of the western column's face, where the repair buffers of the nets to the
+# eastern column pile up (trial P28)
+create_blockage -region [list [expr {$west_x - $face_strip}] $lower_y $west_x $column_top] \
+  -max_density [expr {int($face_density * 100)}]
+
 # Inner sides: the east and west source buses on the north side, the north and south ones on
 # the west side, bit by bit, with requests, grants, clocks, resets, ring and scan at the corner
 set north_pins [concat \

@@ -21,6 +21,8 @@ set bank_channel 24.0
 set link_strip 12.96
 set bank_gap 0.72
 set channel_density 0.35
+set face_strip 12.0
+set face_density 0.45
 
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -88,12 +90,8 @@ set route_end_iteration 40
 # until the next extraction, so slew repair aims 10% under the limit. One delay cell goes on
 # a hold miss that repair leaves, where setup keeps 50 ps. A round routes only the nets it
 # changed. A global route after the netlist has changed can stop the router in the same
-# session (runs P18 and P20), so one round is run at most. In S1 the round's detailed route,
-# given the kept wires of the unchanged nets, broke them ("checkConnectivity break") and
-# crashed, as at the top in T30, and routing the whole partition again took about 95 minutes
-# there. The routed partition met setup (+2.7 ps) and hold (+6.9 ps) on extracted wires and
-# missed only the slew limit, on 101 pins, so no round is run and the slew misses stay listed.
-set eco_rounds 0
+# session (runs P18 and P20), so one round is run.
+set eco_rounds 1
 set eco_slew_margin 10
 set eco_setup_margin 10
 set eco_hold_margin 8
