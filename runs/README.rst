@@ -282,6 +282,29 @@ placement parasitics, because its routed views did not exist yet.
      - 7,424 after pass 2
      - 50.9
      - 2,903
+   * - P28
+     - output_port
+     - the strip in front of the western bank column's face at 45% density
+     - route (make route-output_port), then S2
+     - +8.4 after repair
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 50.9
+     - 2,896
+   * - S1
+     - both
+     - make signoff in a clean clone of 430c157 (output_port_closure.rst and
+       routing_unit_closure.rst, Clean-checkout run S1)
+     - partition route stopped on three markers, then continued by hand
+     - +2.7 (partition, extracted)
+     - 0
+     - +6.9
+     - 0
+     - 3
+     - 50.9
+     - 2,903
    * - P27
      - output_port
      - P26's tree database, derates 0.45 on M2 and 0.35 on M3 as well

@@ -71,6 +71,13 @@ P16's routed database.
      - +4.1
      - 0
      - +6.7
+   * - P28
+     - P26 with the strip 12 um wide in front of the western bank column's face kept at 45%
+       placement density
+     - routed, clean after 10 detailed passes (24 minutes on 6 threads); figures after repair
+     - +8.4
+     - 0
+     - +8.7
    * - P27
      - P26 with derates of 0.45 on M2 and 0.35 on M3 as well
      - global route before repair, stopped
@@ -314,3 +321,20 @@ gcells over), and with congestion allowed its detailed route broke the kept wire
 (``checkConnectivity break`` on many unchanged nets) and crashed (exit 139), as at the top in
 T30. On the extracted routed database the partition met setup (+2.7 ps at SS) and hold (+6.9
 ps at FF) and missed the slew limit on 101 pins, so the partition now runs no ECO round.
+
+The face of the western column
+------------------------------
+
+S1's three markers lay where the repair buffers of the nets bound for the eastern column
+(``wire17701`` to ``wire24047`` and more) and the crossbar's write-data muxes stood packed in
+front of the western column, 3 to 11 um from its face. P28 keeps a strip 12 um wide in front
+of that face at 45% placement density (``face_strip``, ``face_density``), as the channel
+between the columns is kept at 35%, from the floorplan on. It was run with ``make
+route-output_port THREADS=6`` on a clean clone of ``b1503c1`` with that change. Before repair
+setup was -34.5 ps (TNS -83.5 ps) against S1's -45.0 ps (-497.5 ps); after repair +8.4 ps and
++8.7 ps at FF, with 25,623 cells. The detailed router's violations by pass were::
+
+    0 15930   1 6182   2 5478   3 707   4 185   5 92   6 60   7 19   8 19   9 0
+
+against 40 passes and three markers left in S1. The strip is in the flow from commit
+``1678cf3``, and run S2 goes on from P28's route stage.
