@@ -293,6 +293,17 @@ placement parasitics, because its routed views did not exist yet.
      - 0
      - 50.9
      - 2,896
+   * - P29
+     - output_port
+     - ECO round on a copy of S2's routed partition, every wire routed again
+     - ECO, routed clean after 12 passes
+     - +9.7 (extracted)
+     - 0
+     - +7.8
+     - 3 (changed nets alone)
+     - 0
+     - 51.0
+     - 2,913
    * - S1
      - both
      - make signoff in a clean clone of 430c157 (output_port_closure.rst and

@@ -338,3 +338,19 @@ setup was -34.5 ps (TNS -83.5 ps) against S1's -45.0 ps (-497.5 ps); after repai
 
 against 40 passes and three markers left in S1. The strip is in the flow from commit
 ``1678cf3``, and run S2 goes on from P28's route stage.
+
+ECO round on S2's partition (P29)
+---------------------------------
+
+S2's partition, routed as P28 and run without an ECO round, missed setup by 21.9 ps on 2
+endpoints and the slew limit on 61 pins (the ECO stage's count over SS and FF). P29 ran the
+ECO stage once on a copy of that routed database with ``eco_rounds 1`` and ``eco_route_all
+1``: repair on the extracted wires changed 250 cells and 450 nets, the changed nets were
+routed globally on their own (3 gcells over), every wire was destroyed and the whole
+partition routed again from its guides. The detailed router went::
+
+    0 15806   1 5875   2 5330   3 877   4 239   5 59   6 42   7 15   8 14   10 1   12 0
+
+in 18 minutes on 6 threads, and after extraction setup was +9.7 ps, hold +7.8 ps at FF, with
+49 slew misses left. P29 is not in S2: the top of S2 was already built on the partition's
+views without the round. The round is the next change to the partition's ECO settings.
