@@ -14,3 +14,18 @@ output_port,setup_slack_ns,-0.021855
 output_port,synth_cells,14461
 output_port,timed_endpoints,11071
 output_port,wire_length_um,296442
+routing_unit,bench_latency_cycles,8
+routing_unit,bench_throughput_gbps,1024
+routing_unit,cell_area_um2,5510.13
+routing_unit,core_area_um2,107794
+routing_unit,die_area_um2,109217
+routing_unit,excepted_endpoints,3954
+routing_unit,exceptions,18
+routing_unit,hold_slack_ns,0.006835
+routing_unit,max_delays_ns,1
+routing_unit,period_ns,1
+routing_unit,power_mw,311.89
+routing_unit,setup_slack_ns,0.007928
+routing_unit,synth_cells,20467
+routing_unit,timed_endpoints,37689
+routing_unit,wire_length_um,575769
