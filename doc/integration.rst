@@ -9,10 +9,11 @@ places the units, wires the links between them, and builds the clock, reset,
 power and test networks above them. The protocol at the pins is in
 :doc:`interface`, and the registers in :doc:`registers`.
 
-The unit is **not signed off yet**. The figures on this page come from the
-first full pass (partition run P16, top run T11) or from the top's later run
-T30, as each table says, and each table names its run so that it can be brought up to date
-in one place. The open items are listed at the end.
+The unit is **not signed off**. The figures on this page come from run S2,
+the layout of release 1.0, except where a table names an earlier run (the
+first full pass, partition run P16 and top run T11), and each table names its
+run so that it can be brought up to date in one place. The open items are
+listed at the end.
 
 Outline and placement
 ---------------------
@@ -229,7 +230,7 @@ because the units are the same layout, the array's tree should deliver
 from the mean arrival in the table, and the spread of the port registers
 around that mean is part of the skew that a link sees.
 
-.. list-table:: Clock insertion (run T11, mode func)
+.. list-table:: Clock insertion (run S2, mode func)
    :header-rows: 1
    :widths: 12 9 20 20 19 20
 
@@ -241,43 +242,44 @@ around that mean is part of the skew that a link sees.
      - spread over both levels (ps)
    * - ``clk``
      - SS
-     - 304.7
-     - 51.6 (limit 50)
-     - 391.1
-     - 131.9 (limit 100)
+     - 342.7
+     - 22.5 (limit 50)
+     - 396.0
+     - 76.9 (limit 100)
    * - ``clk``
      - TT
-     - 233.9
-     - 48.9
-     - 304.6
-     - 112.6
+     - 259.2
+     - 14.7
+     - 294.3
+     - 53.8
    * - ``clk``
      - FF
-     - 203.1
-     - 46.6
-     - 272.5
-     - 102.1
+     - 224.4
+     - 10.3
+     - 262.8
+     - 47.5
    * - ``ring_clk``
      - SS
-     - 294.4
-     - 4.4
-     - 404.6
-     - 87.8
+     - 347.2
+     - 3.3 (limit 500)
+     - 388.7
+     - 37.8
    * - ``ring_clk``
      - TT
-     - 222.7
-     - 7.3
-     - 304.4
-     - 71.1
+     - 262.0
+     - 5.9
+     - 291.7
+     - 28.1
    * - ``ring_clk``
      - FF
-     - 193.2
-     - 9.9
-     - 271.9
-     - 67.1
+     - 227.1
+     - 8.3
+     - 260.8
+     - 24.7
 
-The mean arrival and the port registers' distance from it come from the
-sign-off ``clocks`` check (1,032 ``clk`` and 85 ``ring_clk`` port registers).
+The mean arrival and the port registers' largest distance from it come from
+the sign-off ``clocks`` check (1,032 ``clk`` and 85 ``ring_clk`` port
+registers).
 The insertion and spread over both levels come from ``make flat-timing``, which
 times both levels together. The insertion limit through the hierarchy
 is 595 ps.
@@ -404,21 +406,21 @@ is the chip's.
      - value
      - run
    * - power of the unit, estimate
-     - 312.7 mW
-     - sign-off ``power``, T30
+     - 311.9 mW
+     - sign-off ``power``, S2
    * - power of one partition, estimate
-     - 35.6 mW
-     - sign-off ``power``, P16
+     - 35.4 mW
+     - sign-off ``power``, S2
    * - current per rail, estimate
-     - 447 mA (312.7 mW at 0.70 V)
-     - T30
+     - 446 mA (311.9 mW at 0.70 V)
+     - S2
    * - static drop, top
-     - VDD 1.23% (8.6 mV), VSS 1.36% (9.6 mV), limit 2.5%, fed at the 6 x 6
+     - VDD 1.22% (8.55 mV), VSS 1.16% (8.1 mV), limit 2.5%, fed at the 6 x 6
        bump pads of each rail
-     - sign-off ``ir``, T30
+     - sign-off ``ir``, S2
    * - static drop, partition
-     - 0.66% (4.65 mV), limit 0.5%
-     - sign-off ``ir``, P16
+     - 0.35% (2.43 mV), limit 0.5%
+     - sign-off ``ir``, S2
 
 The sign-off drop analysis feeds the mesh at four points along each strap of
 a pad's own rail under each 16 um pad (``scripts/bump_sites.tcl``), as the
@@ -444,9 +446,8 @@ The eight flops of the four reset synchronizers in ``u_reset_control`` are the
 only flops without scan, because they need an asynchronous reset that no scan
 flop of the kit has.
 
-The figures below come from the tree stage of T13, with P19 in all four
-partitions, because neither run has been routed. The final netlist keeps the
-chain order of the tree stage.
+The figures below come from run S2's final netlists, whose chain order is
+that of the tree stage's leaf re-stitch.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -458,20 +459,20 @@ chain order of the tree stage.
    * - chains
      - 16 on ``scan_in_top`` (14 on ``clk``, 2 on ``ring_clk``) and 48 on
        ``scan_in`` (44 on ``clk``, 4 on ``ring_clk``)
-     - T13
+     - S2
    * - flops per top chain
-     - 426 to 452 on ``clk``, 235 and 247 on ``ring_clk``, limit 500
-     - T13
+     - 430 to 450 on ``clk``, 249 and 233 on ``ring_clk``, limit 500
+     - S2
    * - flops per pass-through chain
-     - 192 to 208 on ``clk``, 189 on ``ring_clk``, limit 500
-     - P19
+     - 192 to 210 on ``clk``, 189 on ``ring_clk``, limit 500
+     - S2
    * - inverting chains
-     - ``scan_in_top`` 3, 6, 8 and 10 to 15, and ``scan_in`` 12p + 3,
-       12p + 6, 12p + 9 and 12p + 11
-     - ``make scan-shift-routing_unit``, T13 with P19
+     - ``scan_in_top`` 0 to 3 and 13 to 15, and ``scan_in`` 12p + 5,
+       12p + 6, 12p + 7 and 12p + 11
+     - ``make scan-shift-routing_unit``, S2
    * - chains that shift correctly in simulation
-     - 64 of 64
-     - T13 with P19
+     - 64 of 64 (1,085 shift cycles)
+     - ``make scan-shift-routing_unit``, S2
 
 Hand-off
 --------
@@ -536,8 +537,8 @@ Estimates
 Open items
 ----------
 
-The following items fail their check in the latest runs (partition P16, top
-T30). Each stands in the pending list with its cause.
+The following items fail their check in run S2, the layout of release 1.0.
+Each stands in the pending list with its cause.
 
 .. list-table:: Items not signed off
    :header-rows: 1
@@ -547,60 +548,38 @@ T30). Each stands in the pending list with its cause.
      - limit
      - figure
      - run
-   * - setup at SS, top inside
-     - no negative slack
-     - -10.3 ps, 94 endpoints (``request`` to ``head_cell``)
-     - T30
-   * - setup across both levels
-     - no negative slack
-     - -11.2 ps at SS on the same paths (hold met)
-     - ``make flat-timing``, T30 with P16
-   * - data slew, top
-     - 100 ps
-     - 481 pins over at SS, worst 169 ps at ``east_out_cell[85]``
-     - T30
-   * - clock trunk layers, top
-     - trunks on M6 and M7, leaves on M2 to M4
-     - 62 trunk nets with 739.7 um off, 74 leaf nets with 678.0 um off
-     - ``make clock-trunks-routing_unit``, T30
    * - setup at SS, partition
      - no negative slack
-     - -3.2 ps, 1 of 5,895 endpoints
-     - P16
-   * - hold at FF, partition
-     - no negative slack
-     - -15.1 ps (``link_credit`` to ``u_arbiter.credit_q``)
-     - P16
+     - -21.9 ps, 2 of 5,895 endpoints (``u_order_fifo.read_pointer_q[3]`` to
+       ``u_order_fifo.second_select[1]``), in every copy
+     - sign-off and ``make flat-timing``, S2
    * - data slew, partition
      - 100 ps
-     - 1,309 pins over at SS (worst 242 ps), 20 at TT, 9 at FF
-     - P16
+     - 56 pins over at SS (worst 135.4 ps), 1 at TT
+     - S2
+   * - data slew, top
+     - 100 ps
+     - 10 pins over at SS (worst 123.3 ps)
+     - S2
    * - clock slew at tree pins, partition
      - 60 ps
-     - 38 pins over, worst 149.8 ps at a bank branch buffer input
-     - ``make clock-slew-output_port``, P16
+     - 11 pins over at SS, worst 82.7 ps at ``clk_south/A``
+     - ``make clock-slew-output_port``, S2
    * - clock trunk layers, partition
      - trunks on M5 and M6, leaves on M2 to M4
-     - 17 trunk nets with 213.5 um off, 9 leaf nets with 54.9 um off
-     - ``make clock-trunks-output_port``, P16
-   * - static drop, partition
-     - 0.5%
-     - 0.66%
-     - P16
-   * - sign-off record
-     - recorded
-     - ``runs/signoff.csv`` not recorded while the figures move
-     - P16, T11
+     - 7 trunk nets with 67.3 um off, 8 leaf nets with 60.0 um off
+     - ``make clock-trunks-output_port``, S2
+   * - clock trunk layers, top
+     - trunks on M6 and M7, leaves on M2 to M4
+     - 72 trunk nets with 857.9 um off, 65 leaf nets with 577.6 um off
+     - ``make clock-trunks-routing_unit``, S2
+   * - sign-off of the partition as a level below
+     - a passing whole run of the partition
+     - the partition reads OPEN (the two rows above it)
+     - sign-off ``levels``, S2
 
-In T30 the output ports, the incoming credits' hold, the port skew, the
-clock slew at every tree pin, the skew across both levels (56.3 ps at SS) and
-the top's static drop meet their limits, so the links keep the budgets above.
-The top's rows of the tables before this one are T11's and are kept for the
-floorplan, which T30 shares.
-
-In T11 the top also failed its equivalence with its netlist and RTL on the 48
-partition ``scan_in`` pins, which the stitching of that run fed from the top's
-own chains. Those pins now keep their top ports, and the top's chains have
-ports of their own. On T13's tree database the sign-off checks ``equiv`` and
-``rtl`` pass, compared with ``scan_en`` = 0. The routed top has not been
-checked yet.
+Every path across the two levels meets setup and hold in S2; the only setup
+miss of flat timing is the partition's own path above, in each of the four
+copies. The links' budgets, the port skew, the top's clock slew at every tree
+pin, the static drop of both levels, DRC, LVS and the equivalence checks
+meet their limits.

@@ -316,6 +316,18 @@ placement parasitics, because its routed views did not exist yet.
      - 3
      - 50.9
      - 2,903
+   * - S2
+     - both
+     - release 1.0: P28's partition through make signoff at 1678cf3 (routing_unit_closure.rst,
+       Run S2)
+     - whole sign-off of both levels and own checks; not signed off (open items)
+     - partition -21.9, top +7.9 (sign-off)
+     - partition -40.5, top 0
+     - partition +7.5, top +6.8
+     - 0
+     - 0 at both levels
+     - partition 51.2, top 78.6
+     - partition 2,896, top 5,510
    * - P27
      - output_port
      - P26's tree database, derates 0.45 on M2 and 0.35 on M3 as well
@@ -517,14 +529,15 @@ The records:
 * ``routing_unit_route.rst``: the top's clock trees, the routing passes and the routed runs
 * ``output_port_eco.rst``: the ECO stage on extracted parasitics and its trial (P17)
 * ``first_full_pass.rst``: the whole sign-off of both levels on P16 and T11
-* ``output_port_closure.rst``: the partition's closure runs P18 to P24, E1 and E2
-* ``routing_unit_closure.rst``: the top's closure runs T21 to T27 and the routed run T30
+* ``output_port_closure.rst``: the partition's closure runs P18 to P29, E1, E2, and S1
+* ``routing_unit_closure.rst``: the top's closure runs T21 to T27, the routed run T30 and the
+  release run S2
 * ``routing_unit_power.rst``: the top's grid fed at the bump pads
 * ``scan_restitch.rst``: top-level scan ports and the chains stitched by clock leaf
 * ``mutants.rst``: mutant survivors at both levels, the grant-table case and the ring run's
   register coverage
 * ``handoff.rst``: what the hand-off holds and how it was checked
 
-``output_port.png`` and ``routing_unit.png`` show the routed layouts of P16 and T30, M3 to M7
+``output_port.png`` and ``routing_unit.png`` show the routed layouts of run S2, M3 to M7
 only (M3 green, M4 orange, M5 purple, M6 blue, M7 yellow), drawn from the GDS by
 ``scripts/layout_picture.py``.

@@ -135,3 +135,13 @@ those runs, so every open item of the first full pass holds for them, and their 
 through the SRAMs is an estimate (typical-only views with a 10% derate). The SDC files
 read the sign-off installation's ``sdc.tcl``, which the hand-off does not carry. The scan
 chain list that a pattern generator needs is not part of the hand-off.
+
+Release 1.0 (run S2)
+--------------------
+
+``make handoff``, run inside ``make signoff`` of S2, wrote 28 files into ``build/handoff``
+from S2's final databases, with every check of the target passing; its manifest is kept in
+``s2/handoff_manifest.txt``. The run was made without ``HANDOFF_RUNS``, so the manifest
+names the layout views' run "unnamed" and their commit as the clone's checkout of the time
+(``4a181d1``, whose flow equals ``1678cf3``). The views rest on S2, so its open items hold
+for them (README, Open).

@@ -313,7 +313,7 @@ net on a cell within 2 um (579 nets) or 0.5 um (94 nets) of the markers with eve
 kept, left 486 markers after 9 passes and 314 after 4, and were stopped: the nets routed again
 get guides that count no other net, and the other nets cannot move.
 
-S1 then went on by hand from the route stage's database, as the stage had written it before
+S1 then went on from the route stage's database, as the stage had written it before
 its gate, with ``make signoff -o route-output_port``, so the partition's route stage was not
 remade. The database therefore holds the three markers. The ECO round on it
 (``flow/eco.tcl``) first stopped in its global route of the 437 changed nets (``GRT-0116``, 90
@@ -321,6 +321,13 @@ gcells over), and with congestion allowed its detailed route broke the kept wire
 (``checkConnectivity break`` on many unchanged nets) and crashed (exit 139), as at the top in
 T30. On the extracted routed database the partition met setup (+2.7 ps at SS) and hold (+6.9
 ps at FF) and missed the slew limit on 101 pins, so the partition now runs no ECO round.
+
+The ECO stage of that time wrote its database after extraction, which drops the wires'
+patches. S1's partition came to its whole sign-off (``--record``) with 23,862 router markers
+(corner spacing on M2 to M6) and 10,485 DRC faults (8,752 of them V1 enclosure by M2), where
+its detailed router had left three; ``ir`` (0.35%) and ``equiv`` passed. The ECO stage now
+keeps the routed database when it runs no round and writes it before extracting when it
+does. S1 was stopped in the top's ECO stage once S2 had a clean partition.
 
 The face of the western column
 ------------------------------
@@ -354,3 +361,23 @@ partition routed again from its guides. The detailed router went::
 in 18 minutes on 6 threads, and after extraction setup was +9.7 ps, hold +7.8 ps at FF, with
 49 slew misses left. P29 is not in S2: the top of S2 was already built on the partition's
 views without the round. The round is the next change to the partition's ECO settings.
+
+S2's partition
+--------------
+
+S2 took P28's routed partition on through ``make signoff`` at ``1678cf3`` (no ECO round,
+``flow/output_port/eco_settings.tcl``). On the extracted wires setup missed by 21.9 ps on 2
+endpoints (``u_order_fifo.read_pointer_q[3]`` to ``u_order_fifo.second_select[1]``, the class
+of P16's -3.2 ps path), hold met by 6.0 ps, and 61 pins were over the slew limit. The whole
+sign-off inside ``make signoff``::
+
+    SIGNOFF OPEN output_port (not signed off): 27 passed; open: slack, electrical
+
+with ``drc``, ``lvs`` and ``routing`` clean, the static drop 0.35% (2.43 mV) against the 0.5%
+share, hold +7.5 ps, port skew 38.9 ps. ``slack`` reads -21.9 ps on 2 of 5,895 endpoints,
+``electrical`` 56 pins over 100 ps at SS (worst 135.4 ps at ``_15580_/A``) and 1 at TT. Own
+checks: scan shift 12 of 12 chains, four-state check 7 of 7 outputs, chain check pass; clock
+slew 11 pins over 60 ps at SS (worst 82.7 ps at ``clk_south/A``; P16: 38, 149.8 ps); trunk
+layers 7 trunk nets with 67.3 um off M5/M6 and 8 leaf nets with 60.0 um off M2 to M4 (P16: 17
+and 213.5 um, 9 and 54.9 um). The release run reads FAIL on ``slack`` and ``electrical``.
+Excerpts are in ``s2/``.

@@ -351,3 +351,82 @@ list reads ``crossings``, ``clocks`` and ``ir`` PASS and ``slack``, ``electrical
 and ``record`` OPEN.
 The scan shift simulation was not run on T30, because its chain file was written over by a
 later tree stage before the simulation ran.
+
+Run S2
+------
+
+S2 is the top of the release: ``make signoff THREADS=6`` in the clone where P28 had routed the
+partition, once that clone held commit ``1678cf3``, whose stage inputs equal P28's (the stage
+stamps matched from synthesis to the route stage, and no database came from outside the
+flow). The
+top read S2's partition views. Its figures by stage (setup at SS, hold at FF, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - TNS
+     - hold
+     - other
+   * - global route, before repair
+     - -21.6
+     - -2,116.4
+     - +0.7
+     -
+   * - global route, after repair
+     - +11.2
+     - 0
+     - +8.1
+     - 47,083 cells, utilization 78.4%, no overflow
+   * - route stage (clock nets routed again; partial estimate)
+     - +65.3
+     - 0
+     - -28.8
+     - 3 detoured nets routed again, 1 left; detailed route clean after 7 passes
+   * - routed, extracted (ECO stage's start)
+     - -19.8
+     - -773.6
+     - +5.4
+     - 113 setup and 25 slew misses
+   * - after the ECO round
+     - +9.8
+     - 0
+     - +6.8
+     - 107 cells and 207 nets changed, every wire routed again, clean after 7 passes, 10
+       slew misses
+
+The ECO round is the first at the top to finish: with every wire routed again from its guides
+(``eco_route_all``) the detailed router went 16,928, 4,649, 3,476, 340, 40, 6, 6 and 0
+violations, where T30's round, which kept the unchanged wires, had broken them.
+
+The whole sign-off of S2's top (``signoff run --record``, build/signoff/routing_unit_record)
+passed 26 checks, ``drc`` among them (2,212 s)::
+
+    SIGNOFF FAIL routing_unit (not signed off): 26 passed; failed: slack, record;
+    open: electrical, levels
+
+``slack`` and ``record`` failed only on rows of the pending list of the time, under which
+nothing failed any more: setup met (+7.9 ps at SS, hold +6.8 ps at FF, TT and FF setup +103.7
+and +151.6 ps), and the run wrote its figures to runs/signoff.csv. ``electrical`` is open on 10
+pins over the slew limit at SS (worst 123.3 ps at ``wire46112/A``), ``levels`` on the
+partition, which has no passing run. Port skew was 22.5 ps at SS against 50, the static drop
+1.22% (VDD) and 1.16% (VSS), the whole-unit power 311.9 mW at TT on the workload, an
+estimate. ``make signoff``'s own run of the top gave the same verdict. Own checks on S2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - clock slew at every tree pin
+     - worst 52.7 ps (clk) and 44.1 ps (ring_clk) at SS, none over 60 ps
+   * - flat timing, both levels
+     - setup -21.9 ps at SS (TNS -162.1 ps), the partition's own two endpoints in each copy;
+       hold met; skew 76.9 ps, insertion 396.0 ps at SS
+   * - clock trunk layers
+     - 72 trunk nets with 857.9 um off M6/M7, 65 leaf nets with 577.6 um off M2 to M4
+   * - scan shift
+     - 64 of 64 chains, 1,085 shift cycles
+   * - four-state reset check
+     - 9 of 9 control outputs known after reset
