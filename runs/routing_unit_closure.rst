@@ -430,3 +430,10 @@ estimate. ``make signoff``'s own run of the top gave the same verdict. Own check
      - 64 of 64 chains, 1,085 shift cycles
    * - four-state reset check
      - 9 of 9 control outputs known after reset
+
+The release run of the top (``signoff run --release``, with the pending list and the record of
+S2) read::
+
+    SIGNOFF FAIL routing_unit (not signed off): 28 passed; failed: electrical, levels
+
+``slack`` and ``record`` passed there (17 of 17 figures within 2% of runs/signoff.csv).
