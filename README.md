@@ -64,7 +64,7 @@ run (`signoff run --release`) fails on them, as it must while any row stays.
 | equivalence and RTL, top | proved | pass | sign-off S2 |
 | DRC, LVS, routing, top | clean | clean (DRC 0 beyond the stock block's classes) | sign-off S2 |
 | scan shift and four-state reset, top | every chain, every control output known | 64 of 64 chains, 9 of 9 outputs | `make scan-shift-routing_unit`, `make xcheck-routing_unit`, S2 |
-| power, estimate | none set | 311.9 mW at TT on the workload, 35.4 mW of it in each partition | sign-off `power`, S2 |
+| power, estimate | none set | top 311.9 mW at TT on the workload, partition alone 35.4 mW | sign-off `power`, S2 |
 | SLVT share | at most 35% | partition 8.0%, top 6.4% of cells | `make targets-LEVEL`, S2 |
 | partition start utilization | 46% | 46.3% (137.16 um square), 51.2% final | `make targets-output_port`, S2 |
 | die | square, fixed at RTL freeze | 330.48 um, partition 137.16 um (goals in the locked limits) | sign-off `goals`, S2 |
