@@ -328,6 +328,17 @@ placement parasitics, because its routed views did not exist yet.
      - 0 at both levels
      - partition 51.2, top 78.6
      - partition 2,896, top 5,510
+   * - S3
+     - both
+     - one make signoff THREADS=6 on a fresh clone of 86211bc
+     - partition through its views; the top still running when recorded
+     - partition -21.9 (extracted, as S2)
+     - partition -40.5
+     - partition +6.0 (extracted, as S2)
+     - 0
+     - 0 (partition)
+     - 50.9
+     - 2,896
    * - P27
      - output_port
      - P26's tree database, derates 0.45 on M2 and 0.35 on M3 as well

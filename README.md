@@ -152,8 +152,12 @@ database came from outside the flow. The pending list was brought up to date
 in the clone (commit `7912f20`) while the top's sign-off inside `make
 signoff` was under way, so that run read the earlier list, and the release
 runs read the new one. A single `make signoff` from a clean checkout of the
-release has not been run; it would repeat S2, since the stages repeat
-exactly at a pinned thread count (S1 repeated P26 to the figure).
+release has not been run to the end. Run S3, one `make signoff
+THREADS=6` on a fresh clone of commit `86211bc` (the release flow), repeated
+S2's partition exactly: the same detailed-route passes (15,930 violations
+down to 0 in 10 passes), the same extracted figures (-21.9 ps, 61 slew
+misses), and Liberty views at all three corners and a LEF byte for byte equal
+to S2's. The top in S3 had reached its floorplan when this was written.
 
 | run | partition `output_port` | top `routing_unit` |
 |---|---|---|
