@@ -277,17 +277,27 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
   # set eco_route_all and be routed again whole from its guides. Routed on their own, the
   # changed nets see no other net's usage in the global router: right for a few hundred nets.
   set destroyed [destroy_wires $nets]
-  # A level routed again whole needs guides for every net. The route stage's second tries
-  # take the guides of the nets that keep their wires, so such nets are routed globally too.
+  # A level routed again whole is routed globally again whole, signal nets only: the clock
+  # nets keep the guides of the route stage. The global router passes over every net that
+  # still has a wire, so each signal net loses its wire and guides first. Routed alone, the
+  # changed nets saw none of the other nets' usage and got staircase guides up to M6 (19 of
+  # 450 nets over twice their pins' half-perimeter in run P29, whose slew misses after the
+  # round were on the new buffers' nets, up to 264 ps); routed with all signal nets, none
+  # was detoured and the usage equalled the route stage's (26%, run P32).
   set route_names $nets
   if {$eco_route_all} {
+    set route_names {}
     foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && [llength [$net getGuides]] == 0 &&
-          [$net getITermCount] + [$net getBTermCount] > 1 && [lsearch -exact $nets [$net getName]] < 0} {
+      if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getITermCount] + [$net getBTermCount] > 1} {
         lappend route_names [$net getName]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr destroyed
+        }
+        $net clearGuides
       }
     }
-    puts "eco: round $round, [expr {[llength $route_names] - [llength $nets]}] nets without guides routed globally as well"
+    puts "eco: round $round, [llength $route_names] signal nets routed globally again"
   }
   set_signal_adjustment $route_layer_adjustment
   set_nets_to_route [join $route_names " "]
@@ -298,6 +308,8 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
   global_route -allow_congestion -congestion_iterations $route_iterations -verbose \
     -congestion_report_file $results/reports/5_eco.congestion_$round.rpt
   set route_figures [overflow_figures [utl::teeStringEnd]]
+  dict set route_figures detoured_nets [llength [detoured_nets]]
+  puts "eco: round $round, global route $route_figures"
   if {$eco_route_all} {
     # Every net keeps its guides and loses its wire, and the router routes the whole level
     # again. At the top the router given the kept wires broke them (3,068 times "checkConnectivity
@@ -338,7 +350,8 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
   set previous [dict get $figures misses]
   extract_corners
   set figures [dict merge [eco_figures] [dict create cells_changed [llength $changed] \
-                 nets_changed [llength $nets] overflow [dict get $route_figures overflow] router_violations $markers]]
+                 nets_changed [llength $nets] overflow [dict get $route_figures overflow] \
+                 detoured_nets [dict get $route_figures detoured_nets] router_violations $markers]]
   puts "eco: round $round $figures"
   lappend history [list $round $figures]
   if {[dict get $figures misses] >= $previous} {

@@ -163,15 +163,19 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_trunk_la
 # settings, and P26 had none left to route here.
 # The router's list of nets grows with each call in a session, so this pass routes the clock
 # nets again as well, with the signal range for the leaves (223 and 92 nets in P24, the 223
-# clock nets alone in S1). Their guides stayed mostly on M2 and M3 (S1: 48 um of leaf guide on
-# M5); leaving the pass out when no net is detoured is the next change to the route stage.
+# clock nets alone in S1), which left leaf guides on M5 (S1: 48 um). The pass is therefore
+# left out when no net is detoured, and the clock nets keep the guides of the clock pass.
 set detoured [detoured_nets]
-set_signal_adjustment $signal_adjustment
-set_nets_to_route [join $detoured " "]
-utl::teeStringBegin
-global_route -congestion_iterations $route_iterations -verbose \
-  -congestion_report_file $results/reports/5_route.congestion_detoured.rpt
-set detour_figures [overflow_figures [utl::teeStringEnd]]
+if {[llength $detoured] > 0} {
+  set_signal_adjustment $signal_adjustment
+  set_nets_to_route [join $detoured " "]
+  utl::teeStringBegin
+  global_route -congestion_iterations $route_iterations -verbose \
+    -congestion_report_file $results/reports/5_route.congestion_detoured.rpt
+  set detour_figures [overflow_figures [utl::teeStringEnd]]
+} else {
+  set detour_figures [dict create overflow 0]
+}
 puts "route: [llength $detoured] detoured nets routed again, [llength [detoured_nets]] left"
 
 estimate_parasitics -global_routing

@@ -1,8 +1,11 @@
 # ECO settings of the output port partition, read by the ECO stage after setup.tcl
 #
-# No round is run. Extraction drops the wires' patches, so a round has to route the whole
-# partition again (eco_route_all), and routing it again with the unchanged nets' wires kept
-# broke them ("checkConnectivity break") and crashed in run S1, as at the top in T30. The
-# routed partition of S1 met setup (+2.7 ps) and hold (+6.9 ps) on extracted wires and missed
-# only the slew limit (101 pins), which stays listed.
-set eco_rounds 0
+# One round. Extraction drops the wires' patches, so a round routes the whole partition again
+# (eco_route_all): every signal net globally, then every wire in detail from its guides.
+# Keeping the unchanged nets' wires broke them ("checkConnectivity break") and crashed in run
+# S1, as at the top in T30. On a copy of run S2's partition, one round (run P29) took setup
+# from -21.9 ps to +9.7 ps and slew misses from 61 to 49; those 49 lay on the new buffers'
+# nets, which the global router had routed alone, and the round now routes every signal net
+# globally (run P32).
+set eco_rounds 1
+set eco_route_all 1

@@ -88,9 +88,8 @@ set route_end_iteration 40
 
 # ECO on the routed database, with extracted parasitics. New nets are timed without wires
 # until the next extraction, so slew repair aims 10% under the limit. One delay cell goes on
-# a hold miss that repair leaves, where setup keeps 50 ps. A round routes only the nets it
-# changed. A global route after the netlist has changed can stop the router in the same
-# session (runs P18 and P20), so one round is run.
+# a hold miss that repair leaves, where setup keeps 50 ps. How a round routes, and how many
+# rounds are run, is set in eco_settings.tcl.
 set eco_rounds 1
 set eco_slew_margin 10
 set eco_setup_margin 10
