@@ -362,6 +362,64 @@ in 18 minutes on 6 threads, and after extraction setup was +9.7 ps, hold +7.8 ps
 49 slew misses left. P29 is not in S2: the top of S2 was already built on the partition's
 views without the round. The round is the next change to the partition's ECO settings.
 
+Global route of the ECO round (P30 to P34)
+------------------------------------------
+
+P29's 49 slew misses after its round lay mostly on the nets of the round's new buffers: the
+worst was 263.7 ps at ``wire24238/A``, on ``u_crossbar.write_data[499]`` from its AO221x2
+driver, a run of 21 um between pins whose guides added up to 157 um, and the nets from those
+buffers across the western bank column had 180 to 220 um of guide for 43 um between pins.
+Their guides climbed in a staircase from M2 to M6 and back. P30 repeated the round's repair on
+copies of S2's routed partition and stopped after the global route, to compare three ways of
+routing the changed nets globally, by the nets over twice their pins' half-perimeter:
+
+* the changed nets alone, as in P29: 19 of 450 detoured, 3 gcells over, 10,295 um routed;
+* the router's incremental mode with the guides read back from the database: 33 detoured,
+  30 over. It had the other nets' routes (338,248 um in its report) but no usage from them;
+* every signal net named, with their guides cleared: the same 450 nets routed (10,291 um).
+  The global router passes over a net that still has a wire. That the other nets' wires,
+  read as obstacles, also made the staircases is the likely reading; it was not checked
+  further.
+
+With every signal net's wire destroyed first, the router routed all 25,419 signal nets:
+usage 25.96% (the route stage's 26.02%), no gcell over and no net detoured. The ECO stage now
+does this whenever a round routes the whole level again (``flow/eco.tcl``, commit
+``e078320``); the clock nets keep the route stage's guides.
+
+P32 is that round on a copy of S2's routed partition. The detailed router went::
+
+    0 15532   1 5887   2 5266   3 754   4 217   5 163   6 61   7 52   8 46   9 44   10 7
+    11 2   12 2   13 0
+
+and after extraction setup was -0.6 ps on 1 endpoint, hold +7.0 ps at FF, and 54 pins were
+over the slew limit, the worst 141.5 ps at ``wire19560/A`` (P29: 263.7 ps). Only 6 of those
+54 pins were among the 61 of the routed database before the round, and 4 of the 6 are clock
+pins of the banks and the link's clock gate. Routing every wire again moves a pin's slew by
+up to half the limit, mostly where the router puts a net's run on M2 or M3, so the round
+mends the misses it sees and makes about as many new ones.
+
+P33 ran the same round with the repair aimed 30% under the limit instead of 10%: 1,292 slew
+misses found, 1,300 buffers in 856 nets, 108 hold buffers, 1,908 cells and 3,154 nets
+changed, routed clean after 14 passes. It left 30 slew misses but setup -31.8 ps on 6
+endpoints and hold +0.7 ps, so the margin stays at 10%.
+
+Data slew (class 6) has now had three different attempts at the partition: repair at global
+route only (S2: 56 pins at SS, worst 135.4 ps), a round with the changed nets routed alone
+(P29: 49, worst 263.7 ps), and a round with every signal net routed again (P32 and run S4: 54
+and 51 pins, worst about 141 ps), besides the wider margin of P33. It stays open, with the
+cause above: a round that routes every wire again cannot hold the slews it did not repair.
+P34 tried a second round that keeps the unchanged wires, on P32's routed database (written
+before its extraction, so with the wires' patches) in a session that read P32's parasitics
+instead of extracting them. Repair changed 103 cells and 191 nets; the changed nets lost
+their wires (95 had one) and were routed globally on their own (7 detoured), and the 25,550 others kept
+theirs. The detailed router broke no kept wire this time, but went::
+
+    0 1760   1 204   2 193   3 99   4 78   5 72   ...   12 38   ...   39 39
+
+and two further tries on the nets that the markers named ended at 44 (shorts on M2 and M3
+beside the kept wires), so the stage stopped. A round that keeps wires does not finish here
+either.
+
 S2's partition
 --------------
 
