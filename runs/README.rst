@@ -331,7 +331,7 @@ placement parasitics, because its routed views did not exist yet.
    * - S3
      - both
      - one make signoff THREADS=6 on a fresh clone of 86211bc
-     - partition through its views; the top still running when recorded
+     - partition through its views; the top was stopped in its repair stage, not finished
      - partition -21.9 (extracted, as S2)
      - partition -40.5
      - partition +6.0 (extracted, as S2)
@@ -339,6 +339,74 @@ placement parasitics, because its routed views did not exist yet.
      - 0 (partition)
      - 50.9
      - 2,896
+   * - P30
+     - output_port
+     - ECO round's repair on copies of S2's partition, global route of the changed nets three
+       ways (alone, incremental, all signal nets named)
+     - ECO global route, stopped
+     -
+     -
+     -
+     - 3, 30, 3
+     -
+     - 51.0
+     - 2,913
+   * - P31
+     - output_port
+     - route stage without the detour pass, on S2's repair database
+     - route, clean after 20 passes
+     - +69.0 (global route)
+     - 0
+     - -19.1 (global route)
+     - 0
+     - 0
+     - 50.9
+     - 2,896
+   * - P32
+     - output_port
+     - ECO round with every signal net routed globally again, on a copy of S2's partition
+     - ECO, clean after 14 passes
+     - -0.6 (extracted)
+     - -0.6
+     - +7.0
+     - 0
+     - 0
+     - 51.0
+     - 2,913
+   * - P33
+     - output_port
+     - as P32, slew repair aimed 30% under the limit
+     - ECO, clean after 15 passes
+     - -31.8 (extracted)
+     - -68.2
+     - +0.7
+     - 0
+     - 0
+     -
+     -
+   * - P34
+     - output_port
+     - second round on P32's database keeping the unchanged wires, parasitics read
+     - ECO, stopped at 44 markers
+     -
+     -
+     -
+     - 0
+     - 44
+     -
+     -
+   * - S4
+     - both
+     - one make signoff THREADS=6 on a clean clone of e078320 (routing_unit_closure.rst and
+       output_port_closure.rst, Run S4)
+     - whole sign-off of both levels and own checks; not signed off (open items)
+     - partition -2.5, top -9.3 (sign-off)
+     - partition -2.5, top -185.7
+     - partition +8.4, top -5.5
+     - 0
+     - partition 0, top 0 (sign-off's check: 1 spot)
+     - partition 51.3, top 78.7
+     - partition 2,913, top 5,516
    * - P27
      - output_port
      - P26's tree database, derates 0.45 on M2 and 0.35 on M3 as well
@@ -540,15 +608,17 @@ The records:
 * ``routing_unit_route.rst``: the top's clock trees, the routing passes and the routed runs
 * ``output_port_eco.rst``: the ECO stage on extracted parasitics and its trial (P17)
 * ``first_full_pass.rst``: the whole sign-off of both levels on P16 and T11
-* ``output_port_closure.rst``: the partition's closure runs P18 to P29, E1, E2, and S1
-* ``routing_unit_closure.rst``: the top's closure runs T21 to T27, the routed run T30 and the
-  release run S2
+* ``output_port_closure.rst``: the partition's closure runs P18 to P34, E1, E2, S1, and S4's partition
+* ``routing_unit_closure.rst``: the top's closure runs T21 to T27, the routed run T30, the
+  release run S2 and run S4
 * ``routing_unit_power.rst``: the top's grid fed at the bump pads
 * ``scan_restitch.rst``: top-level scan ports and the chains stitched by clock leaf
 * ``mutants.rst``: mutant survivors at both levels, the grant-table case and the ring run's
   register coverage
 * ``handoff.rst``: what the hand-off holds and how it was checked
 
+``s2/`` and ``s4/`` hold excerpts of those runs' sign-off, own checks and hand-off manifest,
+and ``s4/`` S4's pictures.
 ``output_port.png`` and ``routing_unit.png`` show the routed layouts of run S2, M3 to M7
 only (M3 green, M4 orange, M5 purple, M6 blue, M7 yellow), drawn from the GDS by
 ``scripts/layout_picture.py``.

@@ -439,3 +439,56 @@ slew 11 pins over 60 ps at SS (worst 82.7 ps at ``clk_south/A``; P16: 38, 149.8 
 layers 7 trunk nets with 67.3 um off M5/M6 and 8 leaf nets with 60.0 um off M2 to M4 (P16: 17
 and 213.5 um, 9 and 54.9 um). The release run reads FAIL on ``slack`` and ``electrical``.
 Excerpts are in ``s2/``.
+
+Run S4's partition
+------------------
+
+S4 is one ``make signoff THREADS=6`` on a clean clone of ``e078320``, which holds the ECO round
+of P32 and the route stage without the detour pass when no net is detoured (P31 had shown the
+same global-route figures without it). The partition's figures by stage (setup at SS, hold at
+FF, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - TNS
+     - hold
+     - other
+   * - global route, before repair
+     - -34.5
+     - -83.5
+     - -5.3
+     -
+   * - global route, after repair
+     - +8.4
+     - 0
+     - +8.7
+     - 25,623 cells, no overflow
+   * - routed, extracted (ECO stage's start)
+     - -20.8
+     - -38.4
+     - +5.3
+     - 2 setup and 71 slew misses, detailed route clean after 20 passes
+   * - after the ECO round
+     - -2.5
+     - -2.5
+     - +8.4
+     - 253 cells and 457 nets changed, no net detoured, clean after 13 passes, 51 slew misses
+
+The route stage's detailed router went through 20 passes here against P28's 10 with the
+detour pass, so the routes differ from S2's from that stage on. The whole sign-off inside
+``make signoff``::
+
+    SIGNOFF FAIL output_port (not signed off): 27 passed; failed: slack; open: electrical
+
+``slack`` failed on the output ``src_north_grant`` (-2.5 ps from ``src_east_request``, the
+partition's part of the arbitration loop, 1 of 297 output endpoints) and on S2's setup row,
+under which nothing failed any more. Every register endpoint met setup; hold was +8.4 ps at FF.
+``electrical`` is open on 46 pins over 100 ps at SS (worst 131.2 ps at ``_15594_/A``), none at
+TT or FF. Static drop 0.35%, port skew 39.2 ps, power 35.4 mW. Own checks: scan shift 12 of
+12 chains, four-state check 7 of 7 outputs, chain check and targets pass (SLVT 8.1%); clock
+slew 14 pins over 60 ps at SS (worst 85.1 ps at ``clk_south/A``); trunk layers 6 trunk nets
+with 48.2 um off M5/M6 and 3 leaf nets with 50.4 um off M2 to M4 (S2: 7 and 67.3 um, 8 and
+60.0 um). Excerpts are in ``s4/``.

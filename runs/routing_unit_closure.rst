@@ -437,3 +437,76 @@ S2) read::
     SIGNOFF FAIL routing_unit (not signed off): 28 passed; failed: electrical, levels
 
 ``slack`` and ``record`` passed there (17 of 17 figures within 2% of runs/signoff.csv).
+
+Run S4
+------
+
+S4's top came from the same ``make signoff`` as its partition (output_port_closure.rst, Run
+S4's partition) and read that partition's views. Its figures by stage (setup at SS, hold at
+FF, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - TNS
+     - hold
+     - other
+   * - global route, before repair
+     - -16.6
+     - -2,053.1
+     - -17.5
+     -
+   * - global route, after repair
+     - +11.8
+     - 0
+     - +7.9
+     - 47,125 cells, utilization 78.4%, no overflow
+   * - routed, extracted (ECO stage's start)
+     - -24.7
+     - -899.0
+     - +1.9
+     - 76 setup and 27 slew misses, 2 detoured nets routed again, clean after 8 passes
+   * - after the ECO round
+     - -9.3
+     - -185.7
+     - -5.5
+     - 120 cells and 242 nets changed, 40,546 signal nets routed globally again (4
+       detoured), clean after 10 passes, 13 slew misses
+
+The round is the one that S2's top ran, except that every signal net is now routed globally
+again, which is what mended the partition's staircase guides (P30 to P32). At the top it did
+not help: S2's round went from -19.8 ps to +9.8 ps, S4's from -24.7 ps to -9.3 ps, with one
+hold miss of -5.5 ps that the routed database did not have (+1.9 ps). Routing every wire
+again moves a path by up to about 20 ps at either level, and with one round the stage keeps
+what the last route gives.
+
+The whole sign-off inside ``make signoff``::
+
+    SIGNOFF FAIL routing_unit (not signed off): 26 passed; failed: routing, slack;
+    open: electrical, levels
+
+``slack``: setup -9.3 ps on 39 of 18,764 endpoints (``request[8]`` to ``head_cell[484]``, an
+input port's head select) and hold -5.5 ps at FF on one (``u_input_north.link_cell[225]`` to
+the register file's ``wdata_in[33]``), in both modes. ``routing``: one spot on M4 where
+sign-off's check of the final layout sees corner, end-of-line and metal spacing between VDD
+and ``u_input_east.u_fifo.u_regfile_1.read_data[47]`` at (232.034, 155.805) um::
+
+    violation type: Metal Spacing
+        srcs: net:u_input_east.u_fifo.u_regfile_1.read_data\[47\] net:VDD
+        bbox = (232.0240, 155.8020) - (232.0450, 155.8080) on Layer M4
+
+The ECO round's detailed router had ended with none, and S2's top had none. Why the two
+checks differ here was not found. ``electrical`` is open on 13 pins over 100 ps at SS
+(worst 140.2 ps at ``load_slew40895/A``), 2 at TT and 1 at FF. ``drc`` passed (0 beyond the
+stock block's classes, 1,701 s), and so did ``lvs``, ``equiv``, ``rtl``, ``gatesim`` (24 of
+24), ``bench`` (16 of 16) and ``mutants`` (28 of 30 and 20 of 20). Port skew was 20.7 ps, the
+static drop 1.22% (VDD) and 1.16% (VSS), the power 312.0 mW at TT on the workload.
+
+Own checks: scan shift 64 of 64 chains, four-state check 9 of 9 outputs, chain check and
+targets pass (SLVT 6.3%), clock slew passes (worst 54.6 ps). Flat timing: setup -15.2 ps at
+SS (TNS -499.4 ps) on the top's own head-select paths, hold -5.5 ps at FF on the same
+endpoint as above, skew 79.6 ps and insertion 393.5 ps at SS, 49.5 ps and 261.6 ps at FF.
+Trunk layers: 72 trunk nets with 722.8 um off M6/M7 and 65 leaf nets with 548.1 um off M2 to
+M4 (S2: 857.9 um and 577.6 um). Excerpts are in ``s4/``.

@@ -9,7 +9,7 @@ The four links carry 1.024 Tb/s at 1.0 GHz. It is built on ASAP7 for the
 long-life grade, in two levels: the top `routing_unit` and the partition
 `output_port`, which is placed four times.
 
-![Top level routed (run S2): four partition copies in the quadrants, register files and input ports in the cross arms, M3 to M7 shown](runs/routing_unit.png)
+![Top level routed (run S4): four partition copies in the quadrants, register files and input ports in the cross arms, M3 to M7 shown](runs/s4/routing_unit.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the pins and the cell
 format are in [doc/interface.rst](doc/interface.rst), the register ring in
@@ -19,100 +19,101 @@ above in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is the output of run S2 (below): both
-levels from RTL to GDS by `make signoff`, with every own check run. Neither
-level reads SIGNOFF PASS. The partition passes 27 checks of its whole
-sign-off, `drc`, `lvs`, `routing`, `equiv`, `rtl`, `gatesim`, `clocks`, `ir`,
-`mutants`, `record` and the outline goals among them, and reads OPEN on two:
-`slack` (setup -21.9 ps on 2 of 5,895 endpoints) and `electrical` (56 pins
-over the slew limit at SS). The top passes 26 checks, `drc`, `lvs`, `routing`,
-`equiv`, `rtl`, `gatesim`, `clocks`, `ir`, `bench`, `mutants` and the outline
-goals among them, meets setup (+7.9 ps) and hold (+6.8 ps), and reads OPEN on
-`electrical` (10 slew pins at SS) and on `levels`, which waits for a passing
-partition. In `make signoff`'s own run of the top, `slack` and `record` failed
-on two rows of the earlier pending list under which nothing failed any more
-(setup and record, which S2 met and recorded); the list was brought up to
-date while that run was under way. Every miss stands in
-[signoff/pending](signoff/pending) with its figure and cause, and the release
-run (`signoff run --release`) fails on them, as it must while any row stays.
+The design is **not signed off**. The latest complete run is S4: one
+`make signoff THREADS=6` on a clean clone of commit `e078320`, with an empty
+build folder and no step outside `make`, which built both levels from RTL to
+GDS, ran the whole sign-off of each and every own check. Neither level reads
+SIGNOFF PASS. The partition passes 27 checks, `drc`, `lvs`, `routing`,
+`equiv`, `rtl`, `gatesim`, `clocks`, `ir`, `mutants` and `record` among
+them. It misses setup by 2.5 ps on one output (`src_east_request` to
+`src_north_grant`) and the slew limit on 46 pins at SS. The top passes 26
+checks, `drc`, `lvs`, `equiv`, `rtl`, `gatesim`, `bench`, `clocks`, `ir` and
+`mutants` among them. It misses setup by 9.3 ps on 39 endpoints, hold by
+5.5 ps on one, the slew limit on 13 pins at SS, and `routing` on one spacing
+spot on M4 beside a supply strap, and `levels` waits for a passing partition.
+Every miss stands in [signoff/pending](signoff/pending) with its figure and
+cause. In S4's own `make signoff` both levels read FAIL, because the
+pending list was still S2's: the partition failed on its new output miss and
+on the row of its old setup miss, which S4 had closed, and the top on its
+three new misses (setup, hold and routing). The list was then brought up to
+date from S4, and the record runs read it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at least 1,024 Gb/s | 1,024 Gb/s | bench `workload`, sign-off S2 |
-| latency, pin to pin | at most 12 cycles | 8 cycles | bench `latency`, sign-off S2 |
-| bench runs | all pass | 16 of 16 at both levels on RTL, 24 of 24 on each level's final netlist (gatesim) | sign-off S2 |
-| coverage (lines, branches) | 90% | 100% and 100% at both levels | sign-off S2 |
-| mutants | 85% of 30 and 70% of 20 in control logic | partition 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20 | sign-off S2 |
-| setup at SS, partition | no negative slack | -21.9 ps, 2 of 5,895 endpoints | sign-off S2 |
-| hold at FF, partition | no negative slack | +7.5 ps | sign-off S2 |
-| data slew, partition | at most 100 ps | 56 pins over at SS (worst 135.4 ps), 1 at TT | sign-off S2 |
-| clock slew at every tree pin, partition | at most 60 ps | 11 pins over at SS, worst 82.7 ps at `clk_south/A` | `make clock-slew-output_port`, S2 |
-| static IR drop, partition | 0.5% (its share of 3%) | 0.35% (2.43 mV) | sign-off `ir`, S2 |
-| DRC, LVS, routing, placement, grid, partition | clean | clean | sign-off S2 |
-| clock trunk layers, partition | trunks on M5/M6, leaves on M2 to M4 | 7 trunk nets with 67.3 um off, 8 leaf nets with 60.0 um off | `make clock-trunks-output_port`, S2 |
-| scan shift and four-state reset, partition | every chain, every control output known | 12 of 12 chains, 7 of 7 outputs | `make scan-shift-output_port`, `make xcheck-output_port`, S2 |
-| setup at SS, top | no negative slack | +7.9 ps | sign-off S2 |
-| hold at FF, top | no negative slack | +6.8 ps | sign-off S2 |
-| data slew, top | at most 100 ps | 10 pins over at SS (worst 123.3 ps) | sign-off S2 |
-| clock slew at every tree pin, top | at most 60 ps | worst 52.7 ps (clk) and 44.1 ps (ring_clk) at SS | `make clock-slew-routing_unit`, S2 |
-| port skew, top | within 50 ps of the mean | 22.5 ps | sign-off `clocks`, S2 |
-| static IR drop, top | 2.5% (its share of 3%) | VDD 1.22% (8.55 mV), VSS 1.16% (8.1 mV), fed at the 6 x 6 bump pads of each rail | sign-off `ir`, S2 |
-| skew through the hierarchy | at most 100 ps | 76.9 ps at SS, 47.5 ps at FF | `make flat-timing`, S2 |
-| insertion through the hierarchy | at most 595 ps | 396.0 ps at SS | `make flat-timing`, S2 |
-| flat timing across both levels | no negative slack | setup -21.9 ps at SS, the partition's own path in each copy; every path across the levels met; hold met | `make flat-timing`, S2 |
-| clock trunk layers, top | trunks on M6/M7, leaves on M2 to M4 | 72 trunk nets with 857.9 um off, 65 leaf nets with 577.6 um off | `make clock-trunks-routing_unit`, S2 |
-| equivalence and RTL, top | proved | pass | sign-off S2 |
-| DRC, LVS, routing, top | clean | clean (DRC 0 beyond the stock block's classes) | sign-off S2 |
-| scan shift and four-state reset, top | every chain, every control output known | 64 of 64 chains, 9 of 9 outputs | `make scan-shift-routing_unit`, `make xcheck-routing_unit`, S2 |
-| power, estimate | none set | top 311.9 mW at TT on the workload, partition alone 35.4 mW | sign-off `power`, S2 |
-| SLVT share | at most 35% | partition 8.0%, top 6.4% of cells | `make targets-LEVEL`, S2 |
-| partition start utilization | 46% | 46.3% (137.16 um square), 51.2% final | `make targets-output_port`, S2 |
-| die | square, fixed at RTL freeze | 330.48 um, partition 137.16 um (goals in the locked limits) | sign-off `goals`, S2 |
+| throughput | at least 1,024 Gb/s | 1,024 Gb/s | bench `workload`, S4 |
+| latency, pin to pin | at most 12 cycles | 8 cycles | bench `latency`, S4 |
+| bench runs | all pass | 16 of 16 at both levels on RTL, 24 of 24 on each level's final netlist (gatesim) | S4 |
+| coverage (lines, branches) | 90% | 100% and 100% at both levels | S4 |
+| mutants | 85% of 30 and 70% of 20 in control logic | partition 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20 | S4 |
+| setup at SS, partition | no negative slack | -2.5 ps, 1 of 297 output endpoints; every register endpoint met | S4 |
+| hold at FF, partition | no negative slack | +8.4 ps | S4 |
+| data slew, partition | at most 100 ps | 46 pins over at SS (worst 131.2 ps), none at TT and FF | S4 |
+| clock slew at every tree pin, partition | at most 60 ps | 14 pins over at SS, worst 85.1 ps at `clk_south/A` | `make clock-slew-output_port`, S4 |
+| static IR drop, partition | 0.5% (its share of 3%) | 0.35% (2.42 mV) | sign-off `ir`, S4 |
+| DRC, LVS, routing, placement, grid, partition | clean | clean | S4 |
+| clock trunk layers, partition | trunks on M5/M6, leaves on M2 to M4 | 6 trunk nets with 48.2 um off, 3 leaf nets with 50.4 um off | `make clock-trunks-output_port`, S4 |
+| scan shift and four-state reset, partition | every chain, every control output known | 12 of 12 chains, 7 of 7 outputs | `make scan-shift-output_port`, `make xcheck-output_port`, S4 |
+| setup at SS, top | no negative slack | -9.3 ps, 39 of 18,764 endpoints | S4 |
+| hold at FF, top | no negative slack | -5.5 ps, 1 endpoint | S4 |
+| data slew, top | at most 100 ps | 13 pins over at SS (worst 140.2 ps), 2 at TT, 1 at FF | S4 |
+| clock slew at every tree pin, top | at most 60 ps | worst 54.6 ps (clk) and 51.0 ps (ring_clk) at SS | `make clock-slew-routing_unit`, S4 |
+| port skew, top | within 50 ps of the mean | 20.7 ps | sign-off `clocks`, S4 |
+| static IR drop, top | 2.5% (its share of 3%) | VDD 1.22% (8.55 mV), VSS 1.16% (8.1 mV), fed at the 6 x 6 bump pads of each rail | sign-off `ir`, S4 |
+| skew through the hierarchy | at most 100 ps | 79.6 ps at SS, 49.5 ps at FF | `make flat-timing`, S4 |
+| insertion through the hierarchy | at most 595 ps | 393.5 ps at SS | `make flat-timing`, S4 |
+| flat timing across both levels | no negative slack | setup -15.2 ps at SS and hold -5.5 ps at FF, on the top's own paths of its setup and hold misses | `make flat-timing`, S4 |
+| clock trunk layers, top | trunks on M6/M7, leaves on M2 to M4 | 72 trunk nets with 722.8 um off, 65 leaf nets with 548.1 um off | `make clock-trunks-routing_unit`, S4 |
+| equivalence and RTL, top | proved | pass | S4 |
+| DRC, LVS, top | clean | clean (DRC 0 beyond the stock block's classes) | S4 |
+| routing, top | clean | 1 spacing spot on M4 | sign-off `routing`, S4 |
+| scan shift and four-state reset, top | every chain, every control output known | 64 of 64 chains, 9 of 9 outputs | `make scan-shift-routing_unit`, `make xcheck-routing_unit`, S4 |
+| power, estimate | none set | top 312.0 mW at TT on the workload, partition alone 35.4 mW | sign-off `power`, S4 |
+| SLVT share | at most 35% | partition 8.1%, top 6.3% of cells | `make targets-LEVEL`, S4 |
+| partition start utilization | 46% | 46.3% (137.16 um square), 51.3% final | `make targets-output_port`, S4 |
+| die | square, fixed at RTL freeze | 330.48 um, partition 137.16 um (goals in the locked limits) | sign-off `goals`, S4 |
 | cells | about 98,000 | 78,438 at synthesis (SPEEDUP 3) | runs/cell_counts.rst |
-| plain channels | at most 12 um | 9.96 to 10.03 um (edge channels; the 36.17 um arms hold register files) | `make targets-routing_unit`, S2 |
+| plain channels | at most 12 um | 9.96 to 10.03 um (edge channels; the 36.17 um arms hold register files) | `make targets-routing_unit`, S4 |
 | SRAMs | 32 | 32 (16 regfiles, 16 banks) | synthesis |
 
-Run S2 is described under Release 1.0 below; its records are in
-[runs/](runs/) (runs/output_port_closure.rst, runs/routing_unit_closure.rst).
-Timing through the SRAMs is an estimate, because the kit has typical views
-only for them (10% derate), and the SRAMs have no layout in the kit, so DRC
-and LVS see their abstracts only. Power and IR drop rest on the same views and
-are estimates too.
+S4 is described below; its records are runs/output_port_closure.rst,
+runs/routing_unit_closure.rst and runs/s4/. Timing through the SRAMs is an
+estimate, because the kit has typical views only for them (10% derate), and
+the SRAMs have no layout in the kit, so DRC and LVS see their abstracts only.
+Power and IR drop rest on the same views and are estimates too.
 
-### Closed in S2
+### What S4 changed
 
-- Partition routing: the detailed route ends clean by `make` (10 passes), since
-  the strip in front of the western bank column's face is kept at 45%
-  placement density (P28), and M6 takes no global-route derate across that
-  column (P26); S1, without the strip, kept three markers after 40 passes.
-- Partition hold (+7.5 ps at FF), static drop (0.35% against its 0.5% share),
-  DRC, LVS and router markers; top setup and hold, DRC, LVS, routing,
-  equivalence and RTL checks, static drop and port skew (figures above).
-- The top's ECO round: repair on extracted wires, then every wire routed
-  again from its guides (setup -19.8 ps to +9.8 ps, 113 misses to none).
-  Extraction drops the wires' patches, so the ECO stage now writes its
-  database before extracting, and keeps the routed database when it runs no
-  round (S1's partition, written after extraction, had 10,485 DRC faults).
+- The partition runs one ECO round. Repair on the extracted wires is
+  followed by a global route of every signal net and a detailed route of
+  every wire. Routed alone, the round's changed nets had got staircase
+  guides up to M6 and slews up to 264 ps (P29). With every signal net
+  routed again, none was detoured (P32). The partition's setup went from
+  -20.8 ps to -2.5 ps in S4 (S2, without a round: -21.9 ps).
+- The route stage leaves its detour pass out when no net is detoured, so the
+  clock nets keep the guides of the clock pass.
+- Against S2 the top lost slack. Its ECO round took setup from -24.7 ps to
+  -9.3 ps, where S2's, with the changed nets routed alone, went from
+  -19.8 ps to +9.8 ps.
 
 ### Open
 
-- Partition setup at SS: -21.9 ps on 2 of 5,895 endpoints
-  (`u_order_fifo.read_pointer_q[3]` to `u_order_fifo.second_select[1]`),
-  and 56 slew pins at SS. The partition runs no ECO round in S2. One round on
-  a copy of S2's partition, with every wire routed again (P29), gave +9.7 ps
-  and +7.8 ps with 49 slew misses left; it is the next change to the
-  partition's ECO settings (flow/output_port/eco_settings.tcl), and needs
-  the top run again on the new views.
-- Top slew at SS: 10 pins over 100 ps after the one ECO round (worst
-  123.3 ps).
-- Clock slew at every tree pin, partition: 11 pins over 60 ps at SS, worst
-  82.7 ps at `clk_south/A` at the end of 105 um of trunk, and the bank clock
-  pins at 62 to 70 ps.
-- Clock wire off the trunk and leaf layers at both levels (figures above):
-  the detailed router leaves the guides near pins, and the route stage's
-  detour pass routes the clock nets again with the signal range for the
-  leaves, because the global router's list of nets grows with each call in
-  a session.
+- Data slew at both levels (46 partition pins, 13 at the top). The ECO
+  round mends the misses it sees, then routes every wire again and makes
+  about as many new ones: only 6 of P32's 54 misses were among the 61 before
+  its round. A wider repair margin (P33) left 30 misses but lost 32 ps of
+  setup, and a round that keeps the unchanged wires (P34) ended with 44
+  router markers. Three different attempts have not closed it.
+- Setup and hold after the ECO round at both levels (partition -2.5 ps, top
+  -9.3 ps and hold -5.5 ps), for the same cause: routing every wire again
+  moves a path by up to about 20 ps.
+- One spacing spot on M4 at the top between VDD and a register file's read
+  data net, which sign-off's check of the final layout finds and the flow's
+  detailed router did not report.
+- Clock slew at every tree pin, partition: 14 pins over 60 ps at SS, worst
+  85.1 ps at `clk_south/A` at the end of 105 um of trunk, and the bank clock
+  pins and their branch at 61 to 71 ps.
+- Clock wire off the trunk and leaf layers at both levels (figures above).
+  The detailed router leaves the guides near pins.
 - `levels` at the top fails while the partition has no passing whole run.
 - A marker that outlasts the detailed router in a crowded spot stops the
   route stage: routing the nets around it again, with every other wire kept,
@@ -133,44 +134,40 @@ are estimates too.
   inverted is renewed more often and valid one ring cycle sooner after a
   reset, inside the read-age and first-copy bounds.
 
-## Release 1.0
+## Run S4
 
-Release 1.0 is the layout of run S2, made by the flow of commit `1678cf3`;
-the commits after it change documents, run records, the pending list and
-`runs/signoff.csv` only. It is not signed off: the release run of each level
-fails on the open items above.
-
-S2 was made in one clone with an empty build folder, in two `make`
-invocations with `THREADS=6`. The partition went through its route stage as
-run P28 (`make route-output_port`, on commit `b1503c1` with the strip in front
-of the bank column as an uncommitted change); that change was then committed
-unaltered as `1678cf3`, the clone moved to it, and `make signoff` found every
-stage up to the partition's route unchanged by content and command, and made
-the rest: the partition's ECO stage, final layout and views, the whole top,
-the hand-off, the whole sign-off of both levels and our own checks. No
-database came from outside the flow. The pending list was brought up to date
-in the clone (commit `7912f20`) while the top's sign-off inside `make
-signoff` was under way, so that run read the earlier list, and the release
-runs read the new one. A single `make signoff` from a clean checkout of the
-release has not been run to the end. Run S3, one `make signoff
-THREADS=6` on a fresh clone of commit `86211bc` (the release flow), repeated
-S2's partition exactly: the same detailed-route passes (15,930 violations
-down to 0 in 10 passes), the same extracted figures (-21.9 ps, 61 slew
-misses), and Liberty views at all three corners and a LEF byte for byte equal
-to S2's. The top in S3 had reached its floorplan when this was written.
+S4 ran in a fresh clone of `e078320` with `build` linked to an empty folder,
+as one `make signoff THREADS=6`, in 2 hours 53 minutes (the partition to its views
+in 56 minutes, the top to the hand-off in 74, both sign-offs in 36 and the
+own checks in 7). No
+step ran outside `make` and no database came from elsewhere. The commits
+after `e078320` change the pending list, documents, run records and
+`runs/signoff.csv` only, and the record runs below read the same build.
 
 | run | partition `output_port` | top `routing_unit` |
 |---|---|---|
-| `make signoff` (S2) | SIGNOFF OPEN: 27 passed; open: slack, electrical | SIGNOFF FAIL: 26 passed, `drc` among them; failed: slack, record (the two earlier rows above); open: electrical, levels |
-| `signoff run --record` (S2, writes runs/signoff.csv) | SIGNOFF FAIL: 25 passed; failed: ir, slack, record (rows of the earlier pending list under which nothing failed any more, and the setup miss); open: electrical | SIGNOFF FAIL: 26 passed, `drc` among them (2,212 s); failed: slack, record (rows of the earlier pending list under which nothing failed any more); open: electrical, levels |
-| `signoff run --release` (S2) | SIGNOFF FAIL: 27 passed; failed: slack, electrical | SIGNOFF FAIL: 28 passed, `slack`, `record` and `drc` among them; failed: electrical, levels |
-| own checks | scan shift 12 of 12 chains, four-state check 7 of 7 outputs, chain check pass; clock slew and trunk layers fail (above) | scan shift 64 of 64 chains, four-state check 9 of 9 outputs, chain check, clock slew, targets pass; flat timing (the partition's setup path) and trunk layers fail (above) |
+| `make signoff` (S4) | SIGNOFF FAIL: 27 passed; failed: slack (the output miss and the earlier setup row); open: electrical | SIGNOFF FAIL: 26 passed, `drc` among them; failed: routing, slack; open: electrical, levels |
+| `signoff run --record` (S4, writes runs/signoff.csv) | SIGNOFF OPEN: 26 passed; open: slack, electrical (`record` is not judged in a record run) | SIGNOFF OPEN: 25 passed, `drc` among them (885 s); open: routing, slack, electrical, levels (`record` not judged) |
+| own checks | scan shift 12 of 12 chains, four-state check 7 of 7 outputs, chain check, targets pass; clock slew and trunk layers fail (above) | scan shift 64 of 64 chains, four-state check 9 of 9 outputs, chain check, clock slew, targets pass; flat timing and trunk layers fail (above) |
 
 The hand-off (`make handoff`, part of `make signoff`) wrote 28 files into
-`build/handoff` with its manifest. The run records are
-runs/output_port_closure.rst (P25 to P29, S1, S2's partition) and
-runs/routing_unit_closure.rst (S2's top), and the layout pictures
-runs/output_port.png and runs/routing_unit.png are S2's.
+`build/handoff` with its manifest (runs/s4/handoff_manifest.txt). The
+pictures runs/s4/output_port.png and runs/s4/routing_unit.png are S4's.
+
+## Release 1.0
+
+Release 1.0 is the layout of run S2, made by the flow of commit `1678cf3`,
+and its hand-off notes (doc/integration.rst) still give S2's figures. It is
+not signed off. S2 was made in one clone with an empty build folder but in
+two `make` invocations, since the partition's route stage had run first as
+P28 on an uncommitted change, committed unaltered as `1678cf3`. Its
+partition missed setup by 21.9 ps on 2 endpoints and the slew limit on 56
+pins; its top met setup (+7.9 ps) and hold (+6.8 ps) and missed the slew
+limit on 10 pins. The release runs read FAIL at both levels on those open
+items. The release records are runs/s2/, runs/output_port.png and
+runs/routing_unit.png, and the S2 sections of the closure records. S4 is not
+a release: it closes the partition's setup nearly but misses setup and hold
+at the top, where S2 met both.
 
 ## RTL freeze
 
