@@ -407,6 +407,29 @@ placement parasitics, because its routed views did not exist yet.
      - partition 0, top 0 (sign-off's check: 1 spot)
      - partition 51.3, top 78.7
      - partition 2,913, top 5,516
+   * - P35
+     - output_port
+     - ECO round on a copy of S4's routed partition, repair aimed 25 ps over for setup and
+       15 ps for hold
+     - ECO, clean after 12 passes
+     - +11.3 (extracted)
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 51.1
+     - 2,934
+   * - T31
+     - routing_unit
+     - the same margins on a copy of S4's routed top
+     - ECO, clean after 8 passes
+     - -7.5 (extracted)
+     - -44.0
+     - +11.0
+     - 0
+     - 0
+     - 78.4
+     - 5,544
    * - P27
      - output_port
      - P26's tree database, derates 0.45 on M2 and 0.35 on M3 as well

@@ -492,3 +492,41 @@ TT or FF. Static drop 0.35%, port skew 39.2 ps, power 35.4 mW. Own checks: scan 
 slew 14 pins over 60 ps at SS (worst 85.1 ps at ``clk_south/A``); trunk layers 6 trunk nets
 with 48.2 um off M5/M6 and 3 leaf nets with 50.4 um off M2 to M4 (S2: 7 and 67.3 um, 8 and
 60.0 um). Excerpts are in ``s4/``.
+
+ECO margins after S4 (P35)
+--------------------------
+
+S4's round aimed 10 ps over for setup and 8 ps for hold, and routing every wire again then
+took 12.5 ps of that back in the partition and more at the top (setup -9.3 ps, hold -5.5 ps).
+P35 ran the round on a copy of S4's routed partition with the repair aimed 25 ps over for
+setup and 15 ps for hold. Repair changed 492 cells and 931 nets (206 buffers for slew, 218
+hold buffers), every signal net was routed globally again (no net detoured), and the detailed
+router went::
+
+    0 16291   1 6490   2 5409   3 927   4 283   5 131   6 49   7 37   8 37   9 15   10 15   11 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup (ps)
+     - TNS (ps)
+     - hold (ps)
+     - slew misses
+     - cell area (um2)
+   * - S4, margins 10 and 8
+     - -2.5
+     - -2.5
+     - +8.4
+     - 51
+     - 2,913
+   * - P35, margins 25 and 15
+     - +11.3
+     - 0
+     - +11.5
+     - 58
+     - 2,934
+
+The figures are the ECO stage's own, on its extraction; P35 did not go through sign-off. The
+margins are in the flow from the commit after S4's records, so the next ``make signoff``
+is their first whole run.

@@ -510,3 +510,34 @@ SS (TNS -499.4 ps) on the top's own head-select paths, hold -5.5 ps at FF on the
 endpoint as above, skew 79.6 ps and insertion 393.5 ps at SS, 49.5 ps and 261.6 ps at FF.
 Trunk layers: 72 trunk nets with 722.8 um off M6/M7 and 65 leaf nets with 548.1 um off M2 to
 M4 (S2: 857.9 um and 577.6 um). Excerpts are in ``s4/``.
+
+ECO margins after S4 (T31)
+--------------------------
+
+T31 ran the top's round on a copy of S4's routed top, with S4's partition views, and the
+repair aimed 25 ps over for setup and 15 ps for hold instead of 10 and 8 (output_port_closure.rst,
+ECO margins after S4). Repair changed 410 cells and 803 nets (72 buffers for slew, 303 hold
+buffers), 5 nets were detoured in the global route, and the detailed router went 16,947,
+4,104, 3,078, 184, 28, 22, 22 and 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup (ps)
+     - TNS (ps)
+     - hold (ps)
+     - slew misses
+   * - S4, margins 10 and 8
+     - -9.3 (40 endpoints)
+     - -185.7
+     - -5.5
+     - 13
+   * - T31, margins 25 and 15
+     - -7.5 (15 endpoints)
+     - -44.0
+     - +11.0
+     - 12
+
+Hold is met with room, and setup misses on fewer endpoints but not by less. These are the ECO
+stage's own figures; T31 did not go through sign-off.

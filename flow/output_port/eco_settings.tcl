@@ -9,3 +9,9 @@
 # globally (run P32).
 set eco_rounds 1
 set eco_route_all 1
+
+# Routing every wire again moves a path by up to about 20 ps (S4: -2.5 ps after a round aimed
+# 10 ps over), so the round's repair aims further over. On a copy of S4's routed partition
+# (run P35) setup came to +11.3 ps and hold to +11.5 ps.
+set eco_setup_margin 25
+set eco_hold_margin 15

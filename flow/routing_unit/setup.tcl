@@ -145,6 +145,11 @@ set route_end_iteration 64
 set eco_rounds 1
 set eco_route_all 1
 
+# Routing every wire again moves a path by up to about 20 ps (S4: -9.3 ps setup and -5.5 ps
+# hold after a round aimed 10 and 8 ps over), so the round's repair aims further over
+set eco_setup_margin 25
+set eco_hold_margin 15
+
 # Finish. Neither the register files nor the partition's banks have a layout in the kit.
 set gds_allow_empty {fake.*}
 set block_gds [list $partition_views/output_port.gds]

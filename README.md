@@ -95,6 +95,17 @@ Power and IR drop rest on the same views and are estimates too.
   -9.3 ps, where S2's, with the changed nets routed alone, went from
   -19.8 ps to +9.8 ps.
 
+### After S4
+
+The ECO round's repair now aims 25 ps over for setup and 15 ps for hold at
+both levels, in place of 10 and 8, because routing every wire again took up
+to about 20 ps back in S4. On a copy of S4's routed partition (P35) the
+round then met setup (+11.3 ps) and hold (+11.5 ps) with 58 slew misses, and
+on a copy of S4's top (T31) it met hold (+11.0 ps) and left setup at -7.5 ps
+on 15 endpoints (S4: -9.3 ps on 40). These are the ECO stage's own figures;
+no `make signoff` has run with the new margins yet, and the figures above
+remain S4's.
+
 ### Open
 
 - Data slew at both levels (46 partition pins, 13 at the top). The ECO
@@ -141,8 +152,9 @@ as one `make signoff THREADS=6`, in 2 hours 53 minutes (the partition to its vie
 in 56 minutes, the top to the hand-off in 74, both sign-offs in 36 and the
 own checks in 7). No
 step ran outside `make` and no database came from elsewhere. The commits
-after `e078320` change the pending list, documents, run records and
-`runs/signoff.csv` only, and the record runs below read the same build.
+from `e078320` to `9aceb66` change the pending list, documents, run records and
+`runs/signoff.csv` only, and the record runs below read the same build. The
+commit after them changes the flow (After S4, below).
 
 | run | partition `output_port` | top `routing_unit` |
 |---|---|---|
