@@ -430,6 +430,53 @@ placement parasitics, because its routed views did not exist yet.
      - 0
      - 78.4
      - 5,544
+   * - S5
+     - both
+     - one make signoff THREADS=6 on a clean clone of 761c16d, ECO margins 25 and 15
+       (routing_unit_closure.rst and output_port_closure.rst, Run S5)
+     - whole sign-off of both levels and own checks; not signed off (data slew open)
+     - partition +11.3 on outputs, +18.8 on registers; top +25.4 (sign-off)
+     - 0 at both levels
+     - partition +11.5, top +10.6
+     - 0
+     - partition 0, top 0 (sign-off's check: clean)
+     - partition 51.1, top 78.4 (ECO stage)
+     - partition 2,934, top 5,557
+   * - T32
+     - routing_unit
+     - the router's check over S4's ECO database in a fresh session, then the marked nets
+       routed again (routing_unit_closure.rst, The M4 spot in S4's top)
+     - probe: 191 markers, then 0 after routing 95 nets again, then 80 in a second check
+     -
+     -
+     -
+     -
+     - 191, 0, 80
+     -
+     -
+   * - P36b
+     - output_port
+     - from S4's placement: a repeater halfway between the clock root and the south branch
+       buffer, bank column buffers BUFx16f (output_port_closure.rst, Partition clock slew)
+     - final; clock slew 11 pins over 60 ps (worst 64.3 ps)
+     - -8.3 (ECO stage), -3.7 (final stage)
+     - -12.0
+     - +11.9 (ECO stage), -6.1 (final stage)
+     - 0
+     - 0
+     - 51.0
+     - 2,922
+   * - P36c
+     - output_port
+     - P36b with bank column buffers BUFx24 and the tap trees' first buffer BUFx16f
+     - final; clock slew 3 pins over 60 ps (worst 76.9 ps)
+     - +25.3 (ECO stage), +27.3 (final stage)
+     - 0
+     - +12.4 (ECO stage), -6.9 (final stage)
+     - 0
+     - 0
+     - 51.0
+     - 2,925
    * - P27
      - output_port
      - P26's tree database, derates 0.45 on M2 and 0.35 on M3 as well
@@ -631,17 +678,18 @@ The records:
 * ``routing_unit_route.rst``: the top's clock trees, the routing passes and the routed runs
 * ``output_port_eco.rst``: the ECO stage on extracted parasitics and its trial (P17)
 * ``first_full_pass.rst``: the whole sign-off of both levels on P16 and T11
-* ``output_port_closure.rst``: the partition's closure runs P18 to P34, E1, E2, S1, and S4's partition
+* ``output_port_closure.rst``: the partition's closure runs P18 to P37, E1, E2, S1, and the
+  partitions of S4 and S5
 * ``routing_unit_closure.rst``: the top's closure runs T21 to T27, the routed run T30, the
-  release run S2 and run S4
+  release run S2, runs S4 and S5, and the router-check probe T32
 * ``routing_unit_power.rst``: the top's grid fed at the bump pads
 * ``scan_restitch.rst``: top-level scan ports and the chains stitched by clock leaf
 * ``mutants.rst``: mutant survivors at both levels, the grant-table case and the ring run's
   register coverage
 * ``handoff.rst``: what the hand-off holds and how it was checked
 
-``s2/`` and ``s4/`` hold excerpts of those runs' sign-off, own checks and hand-off manifest,
-and ``s4/`` S4's pictures.
+``s2/``, ``s4/`` and ``s5/`` hold excerpts of those runs' sign-off, own checks and hand-off
+manifest, and ``s4/`` and ``s5/`` those runs' pictures.
 ``output_port.png`` and ``routing_unit.png`` show the routed layouts of run S2, M3 to M7
 only (M3 green, M4 orange, M5 purple, M6 blue, M7 yellow), drawn from the GDS by
 ``scripts/layout_picture.py``.

@@ -530,3 +530,117 @@ router went::
 The figures are the ECO stage's own, on its extraction; P35 did not go through sign-off. The
 margins are in the flow from the commit after S4's records, so the next ``make signoff``
 is their first whole run.
+
+Run S5's partition
+------------------
+
+S5 was one ``make signoff THREADS=6`` on a clean clone of ``761c16d``, the first whole run with
+the ECO round's repair aimed 25 ps over for setup and 15 ps for hold. Up to the routed
+database the partition repeated S4 exactly (the same figures at global route, the same 20
+detailed-route passes), and its round repeated P35, which had run on a copy of S4's routed
+database. Figures by stage (setup at SS, hold at FF, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - TNS
+     - hold
+     - other
+   * - global route, before repair
+     - -34.5
+     - -83.5
+     - -5.3
+     -
+   * - global route, after repair
+     - +8.4
+     - 0
+     - +8.7
+     - 25,623 cells, utilization 50.9%, no overflow
+   * - routed, extracted (ECO stage's start)
+     - -20.8
+     - -38.4
+     - +5.3
+     - 2 setup and 71 slew misses, detailed route clean after 20 passes
+   * - after the ECO round
+     - +11.3
+     - 0
+     - +11.5
+     - 492 cells and 931 nets changed, no net detoured, clean after 12 passes, 58 slew misses
+
+The whole sign-off inside ``make signoff``::
+
+    SIGNOFF FAIL output_port (not signed off): 27 passed; failed: slack; open: electrical
+
+``slack`` failed only on S4's pending row for the output ``src_north_grant``, under which
+nothing failed any more: every endpoint met setup (+18.8 ps from ``link_credit`` to the
+arbiter's credit register, +11.3 ps on the outputs, ``src_east_request`` to
+``src_west_grant``) and hold (+11.5 ps at FF). ``electrical`` is open on 53 pins over 100 ps
+at SS (worst 146.2 ps at ``_15594_/A``), 3 at TT and 1 at FF. Static drop 0.22% (VDD) and
+0.34% (VSS), port skew 39.6 ps, power 35.4 mW. Own checks: scan shift 12 of 12 chains,
+four-state check 7 of 7 outputs, chain check and targets pass (SLVT 8.1%); clock slew 12 pins
+over 60 ps at SS (worst 80.7 ps at ``clk_south/A``); trunk layers 7 trunk nets with 64.8 um
+off M5/M6 and 6 leaf nets with 55.8 um off M2 to M4. Excerpts are in ``s5/``.
+
+Partition clock slew (P36b, P36c)
+---------------------------------
+
+S4's and S5's own clock slew check found the partition's worst clock pin at the input of the
+south branch buffer (85.1 ps and 80.7 ps at SS against 60), with the bank branch next
+(``clk_banks/A`` 64.7 ps, the bank clock pins 62.5 to 70 ps, the column buffers' outputs 62
+ps) and the first buffers below the north-west tap (61 ps). The root buffer beside the clock
+pin drove the upper branch, the bank branch and the south branch over one net; the south
+branch buffer lay 105 um of wire away, and the extracted net had 2.15 kohm and 21 fF. Its slew
+was about the same at every corner (83 to 85 ps in S4), as for a wire, not a cell, that
+limits it. The tree builder had hung all 16 buffers below the north-west tap on that tap's
+first buffer, a BUFx12f.
+
+* P36b (from S4's placement, through the final stage): a repeater halfway along the south run,
+  at (22, 92) um, and the bank column buffers raised from BUFx12f to BUFx16f.
+* P36c: as P36b, with the column buffers at BUFx24 and every tap tree's first buffer at
+  BUFx16f (the tree builder's root buffer).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - pins over 60 ps (SS)
+     - worst (ps)
+     - skew at SS, final stage (ps)
+     - clock trunk layers
+   * - S4
+     - 14
+     - 85.1 at ``clk_south/A``
+     - 61.4 (S5)
+     - 6 trunk nets, 48.2 um off
+   * - P36b
+     - 11
+     - 64.3 at a bank clock pin
+     - 62.3
+     - not run
+   * - P36c
+     - 3
+     - 76.9 at the link gate's clock pin, then the two upper bank pins at 60.2 and 60.0
+     - 68.8
+     - not run
+
+``clk_south/A`` left the list in both runs, the north-west tap's buffers came to 52.8 ps with
+the stronger first buffer, and the bank pins to 60 ps with BUFx24. The link gate, which the
+south branch buffer feeds at the far end of its own 119 um net at (105.6, 4.1) um, read
+62.5 ps in P36b and 76.9 ps in P36c on nets that were routed differently; it needs a
+repeater of its own, which would also clock the link registers later. The repeater makes
+the south branch one buffer deeper; at the tree stage it put the latest registers 11 ps later
+(skew 69.8 ps against 56.0 ps estimated), but the final skew of P36b equalled S5's.
+
+Both runs missed hold at the final stage (-6.1 ps and -6.9 ps at FF, on inputs into the
+crossbar's capture registers) where their ECO stage had reported +11.9 ps and +12.4 ps. The
+cause lies in the flow, not in the tree: the SDC counts the port budgets from the register
+at the mean clock arrival, which it picks as it is read, and the ECO stage read it before
+the extracted parasitics. Read in that order on P36c's final database, the SDC picked
+``link_cell[130]`` and hold read +12.4 ps; read again with the parasitics, it picked
+``u_order_fifo.read_pointer_q[3]``, as sign-off does, and hold read -6.9 ps. The inputs'
+hold budgets had therefore counted from a register about 19 ps away from sign-off's. In S5's
+partition the ECO stage's hold and sign-off's agreed (+11.5 ps). From the commit after S5, each
+stage reads the SDC again once it has loaded new parasitics (tree, global route, ECO), so
+that repair works on sign-off's budgets (P37, below).

@@ -541,3 +541,96 @@ buffers), 5 nets were detoured in the global route, and the detailed router went
 
 Hold is met with room, and setup misses on fewer endpoints but not by less. These are the ECO
 stage's own figures; T31 did not go through sign-off.
+
+The M4 spot in S4's top (T32)
+-----------------------------
+
+T32 read S4's ECO database of the top in a session of its own and ran the router's own check
+(``drt::check_drc``) over the whole level. The ECO round's detailed router had ended that
+database with 0 violations, and the route stage's database shows none at the spot either. The
+check found 191 markers on the ECO database, 3 of them the spot that sign-off reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - marker type
+     - count
+   * - end-of-line keep-out (LEF58)
+     - 126
+   * - corner spacing
+     - 26
+   * - metal spacing
+     - 23
+   * - end-of-line spacing (LEF58)
+     - 13
+   * - minimum width
+     - 3
+
+By layer: 10 on M2, 112 on M3, 37 on M4, 27 on M5, 5 on M6. At the spot, the read-data wire
+runs on M4 at y = 155.820 um from its via at x = 232.101 um to the register file's pin, and a
+VDD via stack from the M1 rail to the straps stands at x = 231.912 to 232.032 um, just
+left of that via. T32 then routed again the 95 nets that the markers name, as the route stage does with
+its last markers: the detailed router ended at 0 violations in 9 minutes, the spot was gone,
+and a second check in the same session found 80 markers elsewhere. So the router's account
+of its own result and its check of the same wires disagree by tens to hundreds of markers,
+of which sign-off's check of the final layout found one spot in S4's top and none in S2's
+top or in either partition. The flow keeps the router's account as its gate; the cause of
+the disagreement was not found. The probe script is not part of the flow.
+
+Run S5
+------
+
+S5's top came from the same ``make signoff`` as its partition (output_port_closure.rst, Run
+S5's partition), with the ECO round's repair aimed 25 ps over for setup and 15 ps for hold.
+Figures by stage (setup at SS, hold at FF, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - TNS
+     - hold
+     - other
+   * - global route, before repair
+     - -14.9
+     - -772.1
+     - -13.9
+     -
+   * - global route, after repair
+     - +10.6
+     - 0
+     - +7.6
+     - 47,216 cells, utilization 78.4%, no overflow
+   * - routed, extracted (ECO stage's start)
+     - -10.4
+     - -288.0
+     - +3.0
+     - 68 setup and 8 slew misses, detailed route clean after 9 passes
+   * - after the ECO round
+     - +15.2
+     - 0
+     - +10.6
+     - 651 cells and 1,372 nets changed, 40,936 signal nets routed globally again (2
+       detoured), clean after 9 passes, 31 slew misses
+
+The whole sign-off inside ``make signoff``::
+
+    SIGNOFF FAIL routing_unit (not signed off): 26 passed; failed: routing, slack;
+    open: electrical, levels
+
+``routing`` and ``slack`` failed only on S4's pending rows (the M4 spot, setup, hold), under
+which nothing failed any more: setup +25.4 ps (``request[13]`` to ``head_cell[240]``), the
+link outputs +9.2 ps (``u_port_west/link_cell[161]`` to ``west_out_cell[161]``), hold +10.6 ps
+at FF, routing clean. ``electrical`` is open on 31 pins over 100 ps at SS (worst 193.2 ps at
+``wire49129/A``), 3 at TT and 3 at FF; ``levels`` waits for the partition. ``drc`` passed (0
+beyond the stock block's classes, 1,687 s), and so did ``lvs``, ``equiv``, ``rtl``,
+``gatesim`` (24 of 24), ``bench`` (16 of 16) and ``mutants`` (28 of 30 and 20 of 20). Port
+skew 20.2 ps, static drop 1.22% (VDD) and 1.16% (VSS), power 312.1 mW at TT on the workload.
+
+Own checks: scan shift 64 of 64 chains, four-state check 9 of 9 outputs, chain check and
+targets pass (SLVT 6.0%), clock slew passes (worst 55.1 ps). Flat timing passes: setup
++18.0 ps at SS and hold +10.6 ps at FF (S4: -15.2 and -5.5 ps), skew 77.0 ps and insertion
+394.8 ps at SS, 47.7 ps and 262.3 ps at FF. Trunk layers: 72 trunk nets with 905.2 um off
+M6/M7 and 63 leaf nets with 545.1 um off M2 to M4 (S4: 722.8 um and 548.1 um). Excerpts are
+in ``s5/``.

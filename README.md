@@ -9,7 +9,7 @@ The four links carry 1.024 Tb/s at 1.0 GHz. It is built on ASAP7 for the
 long-life grade, in two levels: the top `routing_unit` and the partition
 `output_port`, which is placed four times.
 
-![Top level routed (run S4): four partition copies in the quadrants, register files and input ports in the cross arms, M3 to M7 shown](runs/s4/routing_unit.png)
+![Top level routed (run S5): four partition copies in the quadrants, register files and input ports in the cross arms](runs/s5/routing_unit.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the pins and the cell
 format are in [doc/interface.rst](doc/interface.rst), the register ring in
@@ -19,112 +19,101 @@ above in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. The latest complete run is S4: one
-`make signoff THREADS=6` on a clean clone of commit `e078320`, with an empty
+The design is **not signed off**. The latest complete run is S5: one
+`make signoff THREADS=6` on a clean clone of commit `761c16d`, with an empty
 build folder and no step outside `make`, which built both levels from RTL to
-GDS, ran the whole sign-off of each and every own check. Neither level reads
-SIGNOFF PASS. The partition passes 27 checks, `drc`, `lvs`, `routing`,
-`equiv`, `rtl`, `gatesim`, `clocks`, `ir`, `mutants` and `record` among
-them. It misses setup by 2.5 ps on one output (`src_east_request` to
-`src_north_grant`) and the slew limit on 46 pins at SS. The top passes 26
-checks, `drc`, `lvs`, `equiv`, `rtl`, `gatesim`, `bench`, `clocks`, `ir` and
-`mutants` among them. It misses setup by 9.3 ps on 39 endpoints, hold by
-5.5 ps on one, the slew limit on 13 pins at SS, and `routing` on one spacing
-spot on M4 beside a supply strap, and `levels` waits for a passing partition.
-Every miss stands in [signoff/pending](signoff/pending) with its figure and
-cause. In S4's own `make signoff` both levels read FAIL, because the
-pending list was still S2's: the partition failed on its new output miss and
-on the row of its old setup miss, which S4 had closed, and the top on its
-three new misses (setup, hold and routing). The list was then brought up to
-date from S4, and the record runs read it.
+GDS, ran the whole sign-off of each and every own check, in 2 hours 49
+minutes. Neither level reads SIGNOFF PASS, and one class stands between
+each level and a pass: the data slew limit. The partition passes 27 checks,
+`slack` among them: setup is met on every endpoint (+18.8 ps, outputs
++11.3 ps) and hold by +11.5 ps. It misses the slew limit on 53 pins at SS
+(worst 146.2 ps), 3 at TT and 1 at FF. The top passes 26 checks, `drc`,
+`lvs`, `equiv`, `rtl`, `gatesim`, `clocks`, `ir` and `mutants` among them;
+its setup (+25.4 ps, link outputs +9.2 ps), hold (+10.6 ps) and routing are
+met. It misses the slew limit on 31 pins at SS (worst 193.2 ps), 3 at TT and
+3 at FF, and `levels` waits for a passing partition. Flat timing across both
+levels is met (setup +18.0 ps at SS, hold +10.6 ps at FF). Every miss
+stands in [signoff/pending](signoff/pending) with its figure and cause. In
+S5's own `make signoff` both levels read FAIL, because the pending list was
+still S4's and S5 had closed four of its rows (the partition's output setup,
+the top's setup, hold and M4 spacing spot), and a row under which nothing
+fails fails the verdict. The list was then brought up to date from S5, and
+the record runs read it (Run S5, below).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at least 1,024 Gb/s | 1,024 Gb/s | bench `workload`, S4 |
-| latency, pin to pin | at most 12 cycles | 8 cycles | bench `latency`, S4 |
-| bench runs | all pass | 16 of 16 at both levels on RTL, 24 of 24 on each level's final netlist (gatesim) | S4 |
-| coverage (lines, branches) | 90% | 100% and 100% at both levels | S4 |
-| mutants | 85% of 30 and 70% of 20 in control logic | partition 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20 | S4 |
-| setup at SS, partition | no negative slack | -2.5 ps, 1 of 297 output endpoints; every register endpoint met | S4 |
-| hold at FF, partition | no negative slack | +8.4 ps | S4 |
-| data slew, partition | at most 100 ps | 46 pins over at SS (worst 131.2 ps), none at TT and FF | S4 |
-| clock slew at every tree pin, partition | at most 60 ps | 14 pins over at SS, worst 85.1 ps at `clk_south/A` | `make clock-slew-output_port`, S4 |
-| static IR drop, partition | 0.5% (its share of 3%) | 0.35% (2.42 mV) | sign-off `ir`, S4 |
-| DRC, LVS, routing, placement, grid, partition | clean | clean | S4 |
-| clock trunk layers, partition | trunks on M5/M6, leaves on M2 to M4 | 6 trunk nets with 48.2 um off, 3 leaf nets with 50.4 um off | `make clock-trunks-output_port`, S4 |
-| scan shift and four-state reset, partition | every chain, every control output known | 12 of 12 chains, 7 of 7 outputs | `make scan-shift-output_port`, `make xcheck-output_port`, S4 |
-| setup at SS, top | no negative slack | -9.3 ps, 39 of 18,764 endpoints | S4 |
-| hold at FF, top | no negative slack | -5.5 ps, 1 endpoint | S4 |
-| data slew, top | at most 100 ps | 13 pins over at SS (worst 140.2 ps), 2 at TT, 1 at FF | S4 |
-| clock slew at every tree pin, top | at most 60 ps | worst 54.6 ps (clk) and 51.0 ps (ring_clk) at SS | `make clock-slew-routing_unit`, S4 |
-| port skew, top | within 50 ps of the mean | 20.7 ps | sign-off `clocks`, S4 |
-| static IR drop, top | 2.5% (its share of 3%) | VDD 1.22% (8.55 mV), VSS 1.16% (8.1 mV), fed at the 6 x 6 bump pads of each rail | sign-off `ir`, S4 |
-| skew through the hierarchy | at most 100 ps | 79.6 ps at SS, 49.5 ps at FF | `make flat-timing`, S4 |
-| insertion through the hierarchy | at most 595 ps | 393.5 ps at SS | `make flat-timing`, S4 |
-| flat timing across both levels | no negative slack | setup -15.2 ps at SS and hold -5.5 ps at FF, on the top's own paths of its setup and hold misses | `make flat-timing`, S4 |
-| clock trunk layers, top | trunks on M6/M7, leaves on M2 to M4 | 72 trunk nets with 722.8 um off, 65 leaf nets with 548.1 um off | `make clock-trunks-routing_unit`, S4 |
-| equivalence and RTL, top | proved | pass | S4 |
-| DRC, LVS, top | clean | clean (DRC 0 beyond the stock block's classes) | S4 |
-| routing, top | clean | 1 spacing spot on M4 | sign-off `routing`, S4 |
-| scan shift and four-state reset, top | every chain, every control output known | 64 of 64 chains, 9 of 9 outputs | `make scan-shift-routing_unit`, `make xcheck-routing_unit`, S4 |
-| power, estimate | none set | top 312.0 mW at TT on the workload, partition alone 35.4 mW | sign-off `power`, S4 |
-| SLVT share | at most 35% | partition 8.1%, top 6.3% of cells | `make targets-LEVEL`, S4 |
-| partition start utilization | 46% | 46.3% (137.16 um square), 51.3% final | `make targets-output_port`, S4 |
-| die | square, fixed at RTL freeze | 330.48 um, partition 137.16 um (goals in the locked limits) | sign-off `goals`, S4 |
+| throughput | at least 1,024 Gb/s | 1,024 Gb/s | bench `workload`, S5 |
+| latency, pin to pin | at most 12 cycles | 8 cycles | bench `latency`, S5 |
+| bench runs | all pass | 16 of 16 at both levels on RTL, 24 of 24 on each level's final netlist (gatesim) | S5 |
+| coverage (lines, branches) | 90% | 100% and 100% at both levels | S5 |
+| mutants | 85% of 30 and 70% of 20 in control logic | partition 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20 | S5 |
+| setup at SS, partition | no negative slack | +18.8 ps on registers, +11.3 ps on outputs | S5 |
+| hold at FF, partition | no negative slack | +11.5 ps | S5 |
+| data slew, partition | at most 100 ps | 53 pins over at SS (worst 146.2 ps), 3 at TT, 1 at FF | S5 |
+| clock slew at every tree pin, partition | at most 60 ps | 12 pins over at SS, worst 80.7 ps at `clk_south/A` | `make clock-slew-output_port`, S5 |
+| port skew, partition | within 50 ps of the mean | 39.6 ps | sign-off `clocks`, S5 |
+| static IR drop, partition | 0.5% (its share of 3%) | VDD 0.22%, VSS 0.34% (2.4 mV) | sign-off `ir`, S5 |
+| DRC, LVS, routing, placement, grid, partition | clean | clean | S5 |
+| clock trunk layers, partition | trunks on M5/M6, leaves on M2 to M4 | 7 trunk nets with 64.8 um off, 6 leaf nets with 55.8 um off | `make clock-trunks-output_port`, S5 |
+| scan shift and four-state reset, partition | every chain, every control output known | 12 of 12 chains, 7 of 7 outputs | `make scan-shift-output_port`, `make xcheck-output_port`, S5 |
+| setup at SS, top | no negative slack | +25.4 ps on registers, +9.2 ps on the link outputs | S5 |
+| hold at FF, top | no negative slack | +10.6 ps | S5 |
+| data slew, top | at most 100 ps | 31 pins over at SS (worst 193.2 ps), 3 at TT, 3 at FF | S5 |
+| clock slew at every tree pin, top | at most 60 ps | worst 55.1 ps (clk) and 46.3 ps (ring_clk) at SS | `make clock-slew-routing_unit`, S5 |
+| port skew, top | within 50 ps of the mean | 20.2 ps | sign-off `clocks`, S5 |
+| static IR drop, top | 2.5% (its share of 3%) | VDD 1.22% (8.56 mV), VSS 1.16% (8.09 mV), fed at the 6 x 6 bump pads of each rail | sign-off `ir`, S5 |
+| skew through the hierarchy | at most 100 ps | 77.0 ps at SS, 47.7 ps at FF | `make flat-timing`, S5 |
+| insertion through the hierarchy | at most 595 ps | 394.8 ps at SS | `make flat-timing`, S5 |
+| flat timing across both levels | no negative slack | setup +18.0 ps at SS, hold +10.6 ps at FF | `make flat-timing`, S5 |
+| clock trunk layers, top | trunks on M6/M7, leaves on M2 to M4 | 72 trunk nets with 905.2 um off, 63 leaf nets with 545.1 um off | `make clock-trunks-routing_unit`, S5 |
+| equivalence and RTL, top | proved | pass | S5 |
+| DRC, LVS, top | clean | clean (DRC 0 beyond the stock block's classes, 1,687 s) | S5 |
+| routing, top | clean | clean | sign-off `routing`, S5 |
+| scan shift and four-state reset, top | every chain, every control output known | 64 of 64 chains, 9 of 9 outputs | `make scan-shift-routing_unit`, `make xcheck-routing_unit`, S5 |
+| power, estimate | none set | top 312.1 mW at TT on the workload, partition alone 35.4 mW | sign-off `power`, S5 |
+| SLVT share | at most 35% | partition 8.1%, top 6.0% of cells | `make targets-LEVEL`, S5 |
+| partition start utilization | 46% | 46.3% (137.16 um square) | `make targets-output_port`, S5 |
+| die | square, fixed at RTL freeze | 330.48 um, partition 137.16 um (goals in the locked limits) | sign-off `goals`, S5 |
 | cells | about 98,000 | 78,438 at synthesis (SPEEDUP 3) | runs/cell_counts.rst |
-| plain channels | at most 12 um | 9.96 to 10.03 um (edge channels; the 36.17 um arms hold register files) | `make targets-routing_unit`, S4 |
+| plain channels | at most 12 um | 9.96 to 10.03 um (edge channels; the 36.17 um arms hold register files) | `make targets-routing_unit`, S5 |
 | SRAMs | 32 | 32 (16 regfiles, 16 banks) | synthesis |
 
-S4 is described below; its records are runs/output_port_closure.rst,
-runs/routing_unit_closure.rst and runs/s4/. Timing through the SRAMs is an
+S5 is described below; its records are runs/output_port_closure.rst,
+runs/routing_unit_closure.rst and runs/s5/. Timing through the SRAMs is an
 estimate, because the kit has typical views only for them (10% derate), and
 the SRAMs have no layout in the kit, so DRC and LVS see their abstracts only.
 Power and IR drop rest on the same views and are estimates too.
 
-### What S4 changed
+### What S5 changed
 
-- The partition runs one ECO round. Repair on the extracted wires is
-  followed by a global route of every signal net and a detailed route of
-  every wire. Routed alone, the round's changed nets had got staircase
-  guides up to M6 and slews up to 264 ps (P29). With every signal net
-  routed again, none was detoured (P32). The partition's setup went from
-  -20.8 ps to -2.5 ps in S4 (S2, without a round: -21.9 ps).
-- The route stage leaves its detour pass out when no net is detoured, so the
-  clock nets keep the guides of the clock pass.
-- Against S2 the top lost slack. Its ECO round took setup from -24.7 ps to
-  -9.3 ps, where S2's, with the changed nets routed alone, went from
-  -19.8 ps to +9.8 ps.
-
-### After S4
-
-The ECO round's repair now aims 25 ps over for setup and 15 ps for hold at
-both levels, in place of 10 and 8, because routing every wire again took up
-to about 20 ps back in S4. On a copy of S4's routed partition (P35) the
-round then met setup (+11.3 ps) and hold (+11.5 ps) with 58 slew misses, and
-on a copy of S4's top (T31) it met hold (+11.0 ps) and left setup at -7.5 ps
-on 15 endpoints (S4: -9.3 ps on 40). These are the ECO stage's own figures;
-no `make signoff` has run with the new margins yet, and the figures above
-remain S4's.
+S5 is the first whole run with the ECO round's repair aimed 25 ps over for
+setup and 15 ps for hold (commit `761c16d`), where S4's aimed 10 and 8.
+The partition's round went from -20.8 ps to +11.3 ps of setup, as on the
+copy of S4's database (P35), and the top's from -10.4 ps to +15.2 ps with
+hold at +10.6 ps. Sign-off then found setup and hold met at both levels and
+flat timing met across them, where S4 missed setup at both levels and hold
+at the top. The top's M4 spacing spot of S4 is not in S5's layout, which
+the round routed differently. The data slew misses rose at both levels (53
+and 31 pins at SS, against 46 and 13), since the round adds more buffers and
+routes every wire again.
 
 ### Open
 
-- Data slew at both levels (46 partition pins, 13 at the top). The ECO
-  round mends the misses it sees, then routes every wire again and makes
-  about as many new ones: only 6 of P32's 54 misses were among the 61 before
-  its round. A wider repair margin (P33) left 30 misses but lost 32 ps of
+- Data slew at both levels (53 partition pins, 31 at the top, at SS). The
+  ECO round mends the misses it sees, then routes every wire again and makes
+  about as many new ones: at the top 8 misses before the round became 31
+  after it. A wider repair margin (P33) left 30 misses but lost 32 ps of
   setup, and a round that keeps the unchanged wires (P34) ended with 44
-  router markers. Three different attempts have not closed it.
-- Setup and hold after the ECO round at both levels (partition -2.5 ps, top
-  -9.3 ps and hold -5.5 ps), for the same cause: routing every wire again
-  moves a path by up to about 20 ps.
-- One spacing spot on M4 at the top between VDD and a register file's read
-  data net, which sign-off's check of the final layout finds and the flow's
-  detailed router did not report.
-- Clock slew at every tree pin, partition: 14 pins over 60 ps at SS, worst
-  85.1 ps at `clk_south/A` at the end of 105 um of trunk, and the bank clock
-  pins and their branch at 61 to 71 ps.
+  router markers, which a fresh session finds in a routed database anyway
+  (T32). Three different attempts have not closed it.
+- Clock slew at every tree pin, partition: 12 pins over 60 ps at SS in S5,
+  worst 80.7 ps at `clk_south/A` at the end of 105 um of trunk, and the bank
+  clock pins and their branch at 61 to 70 ps (after S5, below).
 - Clock wire off the trunk and leaf layers at both levels (figures above).
   The detailed router leaves the guides near pins.
+- The router's account of its own result and a fresh check of the same
+  wires disagree by tens to hundreds of markers (T32). Sign-off found one
+  such spot in S4's top and none in S5.
 - `levels` at the top fails while the partition has no passing whole run.
 - A marker that outlasts the detailed router in a crowded spot stops the
   route stage: routing the nets around it again, with every other wire kept,
@@ -145,26 +134,25 @@ remain S4's.
   inverted is renewed more often and valid one ring cycle sooner after a
   reset, inside the read-age and first-copy bounds.
 
-## Run S4
+## Run S5
 
-S4 ran in a fresh clone of `e078320` with `build` linked to an empty folder,
-as one `make signoff THREADS=6`, in 2 hours 53 minutes (the partition to its views
-in 56 minutes, the top to the hand-off in 74, both sign-offs in 36 and the
-own checks in 7). No
-step ran outside `make` and no database came from elsewhere. The commits
-from `e078320` to `9aceb66` change the pending list, documents, run records and
-`runs/signoff.csv` only, and the record runs below read the same build. The
-commit after them changes the flow (After S4, below).
+S5 ran in a fresh clone of `761c16d` with `build` linked to an empty folder,
+as one `make signoff THREADS=6`, in 2 hours 49 minutes (the partition to its
+views in 53 minutes, the top to the hand-off in 73, both sign-offs in 36
+and the own checks in 7). No step ran outside `make` and no database came
+from elsewhere. The record runs below read the same build with the pending
+list brought up to date from S5.
 
 | run | partition `output_port` | top `routing_unit` |
 |---|---|---|
-| `make signoff` (S4) | SIGNOFF FAIL: 27 passed; failed: slack (the output miss and the earlier setup row); open: electrical | SIGNOFF FAIL: 26 passed, `drc` among them; failed: routing, slack; open: electrical, levels |
-| `signoff run --record` (S4, writes runs/signoff.csv) | SIGNOFF OPEN: 26 passed; open: slack, electrical (`record` is not judged in a record run) | SIGNOFF OPEN: 25 passed, `drc` among them (885 s); open: routing, slack, electrical, levels (`record` not judged) |
-| own checks | scan shift 12 of 12 chains, four-state check 7 of 7 outputs, chain check, targets pass; clock slew and trunk layers fail (above) | scan shift 64 of 64 chains, four-state check 9 of 9 outputs, chain check, clock slew, targets pass; flat timing and trunk layers fail (above) |
+| `make signoff` (S5) | SIGNOFF FAIL: 27 passed; failed: slack (only S4's row for the output miss, which S5 closed); open: electrical | SIGNOFF FAIL: 26 passed, `drc` among them; failed: routing, slack (only S4's rows, which S5 closed); open: electrical, levels |
+| `signoff run --record` (S5, writes runs/signoff.csv) | SIGNOFF OPEN: 27 passed; open: electrical (`record` is not judged in a record run) | SIGNOFF OPEN: 27 passed, `drc` among them (941 s); open: electrical, levels (`record` not judged) |
+| own checks | scan shift 12 of 12 chains, four-state check 7 of 7 outputs, chain check, targets pass; clock slew and trunk layers fail (above) | scan shift 64 of 64 chains, four-state check 9 of 9 outputs, chain check, clock slew, flat timing, targets pass; trunk layers fail (above) |
 
 The hand-off (`make handoff`, part of `make signoff`) wrote 28 files into
-`build/handoff` with its manifest (runs/s4/handoff_manifest.txt). The
-pictures runs/s4/output_port.png and runs/s4/routing_unit.png are S4's.
+`build/handoff` with its manifest (runs/s5/handoff_manifest.txt). The
+pictures runs/s5/output_port.png and runs/s5/routing_unit.png are S5's
+final-stage pictures.
 
 ## Release 1.0
 
@@ -179,7 +167,9 @@ limit on 10 pins. The release runs read FAIL at both levels on those open
 items. The release records are runs/s2/, runs/output_port.png and
 runs/routing_unit.png, and the S2 sections of the closure records. S4 is not
 a release: it closes the partition's setup nearly but misses setup and hold
-at the top, where S2 met both.
+at the top, where S2 met both. S5 is not a release either, since it is not
+signed off; it meets setup and hold at both levels and misses the data slew
+limit at both.
 
 ## RTL freeze
 
