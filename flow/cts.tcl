@@ -27,11 +27,10 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -sink_clustering_max_diameter $sink_cluster_diameter -apply_ndr none
 attach_clock_pins $clock_hangs
 
-# Port budgets follow the built tree, so the SDC is read again
+# Port budgets follow the built tree, so the SDC is read again, with the tree's parasitics
 set ::clock_tree_built 1
-read_constraints [dict get $constraints func] func SS
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+reread_constraints
 report_clock_latency
 set tree_figures [dict merge [clock_latency_figures] [clock_slew_figures]]
 puts "cts: tree as built $tree_figures"

@@ -79,6 +79,7 @@ proc extract_corners {} {
   foreach corner {SS FF} {
     read_spef -corner $corner $results/5_eco.spef
   }
+  reread_constraints
 }
 
 # Slew, setup and hold misses, with the SDC's case analysis in place

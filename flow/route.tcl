@@ -96,6 +96,7 @@ proc route_passes {name {passes {trunk leaf signal}}} {
 if {$step eq "repair"} {
   set figures [route_passes overflow]
   estimate_parasitics -global_routing
+  reread_constraints
   puts "global route, before repair: [corner_timing_figures]"
 
   unset_case_analysis [get_ports scan_en]
@@ -119,6 +120,7 @@ if {$step eq "repair"} {
   set_case_analysis 0 [get_ports scan_en]
 
   estimate_parasitics -global_routing
+  reread_constraints
   file mkdir $results/reports
   report_stage_timing 5_global_route
   set figures [dict merge $figures [utilization_figures] [corner_timing_figures] [clock_latency_figures] \
@@ -179,6 +181,7 @@ if {[llength $detoured] > 0} {
 puts "route: [llength $detoured] detoured nets routed again, [llength [detoured_nets]] left"
 
 estimate_parasitics -global_routing
+reread_constraints
 report_stage_timing 5_route_global
 set figures [dict merge [read_figures 5_global_route] [corner_timing_figures] \
                [dict create overflow_clock [dict get $clock_figures overflow] detoured_nets [llength $detoured] \

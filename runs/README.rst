@@ -477,6 +477,19 @@ placement parasitics, because its routed views did not exist yet.
      - 0
      - 51.0
      - 2,925
+   * - P37
+     - output_port
+     - P36c with every stage reading the SDC again after loading parasitics (output_port_closure.rst,
+       The SDC read again with the parasitics)
+     - final; sign-off's slack, clocks and electrical run on it; clock slew 3 pins over 60 ps
+       (worst 72.2 ps)
+     - +27.2 (ECO and final stage; sign-off +27.2, outputs +32.7)
+     - 0
+     - +11.5 (ECO and final stage; sign-off +11.9)
+     - 0
+     - 0
+     - 51.0
+     - 2,928
    * - P27
      - output_port
      - P26's tree database, derates 0.45 on M2 and 0.35 on M3 as well

@@ -644,3 +644,59 @@ hold budgets had therefore counted from a register about 19 ps away from sign-of
 partition the ECO stage's hold and sign-off's agreed (+11.5 ps). From the commit after S5, each
 stage reads the SDC again once it has loaded new parasitics (tree, global route, ECO), so
 that repair works on sign-off's budgets (P37, below).
+
+The SDC read again with the parasitics (P37)
+--------------------------------------------
+
+P37 ran the flow of the commit after S5's records from S4's placement to the final stage:
+P36c's clock tree, and each stage reading the SDC again once it has loaded new parasitics
+(``reread_constraints`` after the tree's estimate, after each global-route estimate and after
+the ECO stage's extraction). A whole sign-off of P37 was not run; sign-off's ``slack``,
+``clocks`` and ``electrical`` were run on its final database (``signoff run --only``, with the
+build folder linked to P37's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S5
+     - P36c
+     - P37
+   * - setup after the ECO round, ECO stage / final stage (ps)
+     - +11.3 / +11.3
+     - +25.3 / +27.3
+     - +27.2 / +27.2
+   * - hold after the ECO round, ECO stage / final stage (ps)
+     - +11.5 / +11.5
+     - +12.4 / -6.9
+     - +11.5 / +11.5
+   * - sign-off setup, outputs, hold (ps)
+     - +18.8, +11.3, +11.5
+     - not run
+     - +27.2, +32.7, +11.9
+   * - sign-off port skew (ps, at most 50)
+     - 39.6
+     - not run
+     - 40.8
+   * - sign-off data slew, pins over 100 ps at SS / TT / FF
+     - 53 / 3 / 1
+     - not run
+     - 71 / 3 / 0
+   * - own clock slew, pins over 60 ps at SS (worst)
+     - 12 (80.7 ps)
+     - 3 (76.9 ps)
+     - 3 (72.2 ps at the link gate)
+   * - clock skew at SS, final stage (ps)
+     - 61.4
+     - 68.8
+     - 66.2
+   * - own trunk layers (trunk nets, leaf nets off their layers)
+     - 7 with 64.8 um, 6 with 55.8 um
+     - not run
+     - 10 with 79.0 um, 6 with 58.3 um
+
+With the SDC read again, the ECO stage's hold and the final stage's agree, and sign-off's
+setup, hold and port skew are met. The clock slew check still fails on the link gate's clock
+pin (72.2 ps) and the two upper bank clock pins (60.5 ps). The data slew class moved the other
+way (71 pins at SS against 53), within the spread that routing every wire again gives (46 to
+74 pins in S4, P32, P35, S5, P37).

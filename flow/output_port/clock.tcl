@@ -32,7 +32,10 @@ set root [add_clock_buffer clk_root BUFx16f_ASAP7_75t_SL {6.0 129.6} [port_net c
 set upper [add_clock_buffer clk_upper $trunk_cell {14.0 118.0} $root]
 set north [add_clock_buffer clk_north $trunk_cell {32.0 124.2} $upper]
 set west [add_clock_buffer clk_west $trunk_cell {12.0 95.0} $upper]
-set south [add_clock_buffer clk_south BUFx16f_ASAP7_75t_SL {38.0 56.0} $root]
+# The south branch buffer lay 105 um of wire from the root, and its input read 85 ps of slew at SS
+# in run S4, against 60. A repeater halfway along that run feeds it.
+set south_feed [add_clock_buffer clk_south_feed $trunk_cell {22.0 92.0} $root]
+set south [add_clock_buffer clk_south BUFx16f_ASAP7_75t_SL {38.0 56.0} $south_feed]
 set banks [add_clock_buffer clk_banks $trunk_cell {40.0 100.0} $root]
 
 # The west tap served 256 registers in one 36 um band, and the tree builder hung 16 buffers on
@@ -63,6 +66,8 @@ puts "clock: clk registers [share_clock_pins $registers $taps]"
 # by the depth of the leaf tree, so every bank input has that much hold margin, where the view
 # asks for 50 ps. Each clock pin loads 25 fF. A buffer a bank, all four on one branch net,
 # made a 220 um star and 150 ps of slew at the far bank's buffer in run P16.
+# A BUFx12f there gave 62 ps at its output and up to 70.8 ps at the far bank pin in run S4; a
+# BUFx24 gave 60.5 ps at the pin in run P37.
 set clock_hangs {}
 set columns {}
 foreach name $bank_clock_pins {
@@ -75,7 +80,7 @@ foreach x [lsort -real [dict keys $columns]] column {west east} {
     error "expected two bank clock pins at x = $x, found [llength $pins]"
   }
   set middle [expr {([lindex $pins 0 1] + [lindex $pins 1 1]) / 2}]
-  set net [add_clock_buffer clk_bank_$column $trunk_cell [list [expr {$x - 2.5}] $middle] $banks]
+  set net [add_clock_buffer clk_bank_$column BUFx24_ASAP7_75t_SL [list [expr {$x - 2.5}] $middle] $banks]
   foreach pin $pins {
     lappend clock_hangs [list [lindex $pin 0] [$net getName]]
   }

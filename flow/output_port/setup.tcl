@@ -59,7 +59,9 @@ set scan_leaf_weight 5.0
 set clock_trunk_layers [dict get $grade::clock_trunk_layers output_port]
 set clock_wire_layer M5
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_root_buffer BUFx12f_ASAP7_75t_SL
+# The tree builder hung all 16 buffers below the north-west tap on the tap tree's first buffer
+# (61 to 62.5 ps at their inputs at SS in run S5 with a BUFx12f, 52.8 ps with a BUFx16f in P36c)
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set sink_cluster_size 16
 set sink_cluster_diameter 40
 

@@ -97,6 +97,31 @@ the round routed differently. The data slew misses rose at both levels (53
 and 31 pins at SS, against 46 and 13), since the round adds more buffers and
 routes every wire again.
 
+### After S5
+
+Two flow changes follow S5; no `make signoff` has run with them yet, and
+the figures above remain S5's.
+
+- Every stage that loads new parasitics reads the SDC again. The SDC counts
+  the port budgets from the register at the mean clock arrival, which it
+  picks as it is read. The ECO stage read it before its extraction, so its
+  input hold budgets counted from a register about 19 ps away from
+  sign-off's: in P36c it reported hold +12.4 ps where the same database, read
+  again, gave -6.9 ps. With the change (P37) the ECO stage and the final
+  stage both read +11.5 ps, and sign-off's `slack` passed on P37's partition
+  (setup +27.2 ps, outputs +32.7 ps, hold +11.9 ps, port skew 40.8 ps).
+- The partition's clock tree has a repeater halfway along the 105 um run from
+  the root to the south branch buffer, BUFx24 bank column buffers, and
+  BUFx16f as the first buffer of every tap tree. In P37 the own clock slew
+  check fell from 12 pins over 60 ps (S5, worst 80.7 ps) to 3: the link
+  gate's clock pin (72.2 ps), at the far end of the south branch buffer's
+  119 um net, and two bank clock pins (60.5 ps). The data slew misses were
+  71 pins at SS, against 53 in S5.
+
+The records are runs/output_port_closure.rst (Partition clock slew, The SDC
+read again with the parasitics) and runs/routing_unit_closure.rst (The M4
+spot in S4's top).
+
 ### Open
 
 - Data slew at both levels (53 partition pins, 31 at the top, at SS). The
@@ -108,7 +133,10 @@ routes every wire again.
   (T32). Three different attempts have not closed it.
 - Clock slew at every tree pin, partition: 12 pins over 60 ps at SS in S5,
   worst 80.7 ps at `clk_south/A` at the end of 105 um of trunk, and the bank
-  clock pins and their branch at 61 to 70 ps (after S5, below).
+  clock pins and their branch at 61 to 70 ps. With the tree changed after S5
+  (P37), 3 pins remain: the link gate's clock pin at 72.2 ps, which needs a
+  repeater of its own on the south branch buffer's 119 um net, and two bank
+  clock pins at 60.5 ps.
 - Clock wire off the trunk and leaf layers at both levels (figures above).
   The detailed router leaves the guides near pins.
 - The router's account of its own result and a fresh check of the same
