@@ -490,6 +490,28 @@ placement parasitics, because its routed views did not exist yet.
      - 0
      - 51.0
      - 2,928
+   * - P38
+     - output_port
+     - P37's ECO round with repair's maximum wire length at 100 um
+     - ECO, stopped in detailed route: repair changed the same 433 cells and 834 nets as P37
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+   * - P39
+     - output_port
+     - P37's tree database, BUFx2 and BUFx3 kept out of repair_design
+     - ECO stage's start (routed, extracted): 272 slew misses (P37: 37), stopped
+     - -8.9 (extracted)
+     - -18.1
+     - +4.0
+     - 0
+     - 0
+     -
+     - 2,895 at global route
    * - P27
      - output_port
      - P26's tree database, derates 0.45 on M2 and 0.35 on M3 as well
@@ -691,7 +713,7 @@ The records:
 * ``routing_unit_route.rst``: the top's clock trees, the routing passes and the routed runs
 * ``output_port_eco.rst``: the ECO stage on extracted parasitics and its trial (P17)
 * ``first_full_pass.rst``: the whole sign-off of both levels on P16 and T11
-* ``output_port_closure.rst``: the partition's closure runs P18 to P37, E1, E2, S1, and the
+* ``output_port_closure.rst``: the partition's closure runs P18 to P39, E1, E2, S1, and the
   partitions of S4 and S5
 * ``routing_unit_closure.rst``: the top's closure runs T21 to T27, the routed run T30, the
   release run S2, runs S4 and S5, and the router-check probe T32

@@ -700,3 +700,20 @@ setup, hold and port skew are met. The clock slew check still fails on the link 
 pin (72.2 ps) and the two upper bank clock pins (60.5 ps). The data slew class moved the other
 way (71 pins at SS against 53), within the spread that routing every wire again gives (46 to
 74 pins in S4, P32, P35, S5, P37).
+
+Data slew probes after S5 (P38, P39)
+------------------------------------
+
+The data slew misses of P37 were mostly repeater chains that repair had built at global route:
+``wire18228/A`` (132.8 ps at SS), ``wire19479/A`` (127.6 ps) and ``wire19467/A`` (125.2 ps) are
+each driven by a BUFx3 in LVT over a two-pin net of about 50 um. Two probes, each stopped once
+its figure was known; neither change was kept.
+
+* P38 ran P37's ECO round with ``repair_design -max_wire_length 100``. Repair changed the same
+  433 cells and 834 nets as in P37 (184 buffers in 148 nets), so no wire was longer than that;
+  the round was stopped in its detailed route, since it would have repeated P37.
+* P39 ran P37's tree database again from the global-route repair with BUFx2 and BUFx3 kept
+  out of repair_design, at global route and in the ECO round. Repair inserted 494 buffers in
+  299 nets (P37: 579 in 338) and setup at global route came to +6.7 ps (P37: +9.8 ps), but the
+  routed database had 272 slew misses before the ECO round, against 37 in P37. It was stopped
+  there: fewer, larger buffers left longer runs on the drivers in front of them.

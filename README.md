@@ -130,7 +130,11 @@ spot in S4's top).
   after it. A wider repair margin (P33) left 30 misses but lost 32 ps of
   setup, and a round that keeps the unchanged wires (P34) ended with 44
   router markers, which a fresh session finds in a routed database anyway
-  (T32). Three different attempts have not closed it.
+  (T32). Three different attempts have not closed it. Most misses are
+  repeater chains of BUFx3 cells in LVT that repair built at global route,
+  each driving about 50 um; a shorter maximum wire length changed nothing
+  (P38), and keeping BUFx2 and BUFx3 out of repair left 272 misses on the
+  routed database instead of 37 (P39).
 - Clock slew at every tree pin, partition: 12 pins over 60 ps at SS in S5,
   worst 80.7 ps at `clk_south/A` at the end of 105 um of trunk, and the bank
   clock pins and their branch at 61 to 70 ps. With the tree changed after S5
