@@ -24,13 +24,13 @@ The design is **not signed off**. The latest complete run is S5: one
 build folder and no step outside `make`, which built both levels from RTL to
 GDS, ran the whole sign-off of each and every own check, in 2 hours 49
 minutes. Neither level reads SIGNOFF PASS, and one class stands between
-each level and a pass: the data slew limit. The partition passes 27 checks,
-`slack` among them: setup is met on every endpoint (+18.8 ps, outputs
-+11.3 ps) and hold by +11.5 ps. It misses the slew limit on 53 pins at SS
-(worst 146.2 ps), 3 at TT and 1 at FF. The top passes 26 checks, `drc`,
-`lvs`, `equiv`, `rtl`, `gatesim`, `clocks`, `ir` and `mutants` among them;
-its setup (+25.4 ps, link outputs +9.2 ps), hold (+10.6 ps) and routing are
-met. It misses the slew limit on 31 pins at SS (worst 193.2 ps), 3 at TT and
+each level and a pass: the data slew limit. In the record runs on S5's
+build, the partition passes 27 checks, `slack` among them: setup is met on
+every endpoint (+18.8 ps, outputs +11.3 ps) and hold by +11.5 ps. It misses
+the slew limit on 53 pins at SS (worst 146.2 ps), 3 at TT and 1 at FF. The
+top passes 27 checks, `drc`, `lvs`, `equiv`, `rtl`, `gatesim`, `clocks`,
+`ir`, `mutants`, `routing` and `slack` among them; its setup (+25.4 ps, link
+outputs +9.2 ps), hold (+10.6 ps) and routing are met. It misses the slew limit on 31 pins at SS (worst 193.2 ps), 3 at TT and
 3 at FF, and `levels` waits for a passing partition. Flat timing across both
 levels is met (setup +18.0 ps at SS, hold +10.6 ps at FF). Every miss
 stands in [signoff/pending](signoff/pending) with its figure and cause. In
