@@ -15,7 +15,7 @@ set_thread_count $::env(THREADS)
 # Defaults, for a level whose setup names none
 set eco_defaults [dict create eco_rounds 1 eco_slew_margin 10 eco_setup_margin $setup_margin \
                     eco_hold_margin $hold_margin eco_hold_cell HB1xp67_ASAP7_75t_R eco_hold_setup_room 50 \
-                    eco_route_all 0]
+                    eco_route_all 0 eco_route_slew_margin 0 eco_swap_slew_margin 10 eco_swap_hold_room 5]
 dict for {name value} $eco_defaults {
   if {![info exists $name]} {
     set $name $value
@@ -155,6 +155,98 @@ proc changed_nets {before_nets before_cells} {
   return [dict keys $changed]
 }
 
+# A resized register or clock gate would move a pin of a routed clock net, so it takes its old
+# master back
+proc restore_clocked_masters {before_cells} {
+  set restored {}
+  foreach name [changed_cells $before_cells] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {![dict exists $before_cells $name]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $before_cells $name] 0]]
+        lappend restored $name
+        break
+      }
+    }
+  }
+  if {[llength $restored] > 0} {
+    puts "eco: [llength $restored] clocked cells keep their master: [lrange $restored 0 9]"
+  }
+}
+
+# Only new and resized cells are legalized, every other cell is locked meanwhile. Returns the
+# names of the new and resized cells.
+proc legalize_changed {before_cells} {
+  set changed [changed_cells $before_cells]
+  set changed_names [dict create {*}[concat {*}[lmap name $changed {list $name 1}]]]
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $changed_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  return $changed
+}
+
+# The SLVT twin of a cell, where the kit has one with the same outline and the same pin
+# shapes, so that it takes the cell's place and wires as they are
+proc slvt_twin {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> base]} {
+    return NULL
+  }
+  set twin [[ord::get_db] findMaster ${base}SL]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    return NULL
+  }
+  foreach mterm [$master getMTerms] {
+    set other [$twin findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return NULL
+    }
+    set shapes [lmap box [[lindex [$mterm getMPins] 0] getGeometry] {
+      list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    set other_shapes [lmap box [[lindex [$other getMPins] 0] getGeometry] {
+      list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    if {[lsort $shapes] ne [lsort $other_shapes]} {
+      return NULL
+    }
+  }
+  return $twin
+}
+
+# Pins over the data slew limit less a margin (percent) at either corner
+proc slew_miss_pins {margin} {
+  set limit [expr {$grade::max_transition_data * 1e-12 * (1.0 - $margin / 100.0)}]
+  set pins {}
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew ne "INF" && [sta::time_ui_sta $slew] > $limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The global router keeps the report file's name as the string it was given, and the
+# incremental route that ends with overflow writes to it later: at the top (run T33) it
+# wrote to the text of a since-freed string and stopped the stage (ODB-0269). Each name
+# is therefore held in a variable for the whole session.
+proc congestion_report {path} {
+  global congestion_reports
+  if {![info exists congestion_reports($path)]} {
+    set congestion_reports($path) $path
+  }
+  return $congestion_reports($path)
+}
+
 proc destroy_wires {names} {
   set block [ord::get_db_block]
   set count 0
@@ -225,40 +317,9 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
   }
   set_dont_use [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
 
-  # A resized register or clock gate would move a pin of a routed clock net, so it takes its
-  # old master back
-  set restored {}
-  foreach name [changed_cells $before_cells] {
-    set inst [[ord::get_db_block] findInst $name]
-    if {![dict exists $before_cells $name]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $before_cells $name] 0]]
-        lappend restored $name
-        break
-      }
-    }
-  }
-  if {[llength $restored] > 0} {
-    puts "eco: [llength $restored] clocked cells keep their master: [lrange $restored 0 9]"
-  }
+  restore_clocked_masters $before_cells
 
-  # Only new and resized cells are legalized, every other cell is locked meanwhile
-  set changed [changed_cells $before_cells]
-  set changed_names [dict create {*}[concat {*}[lmap name $changed {list $name 1}]]]
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $changed_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
+  set changed [legalize_changed $before_cells]
   check_placement -verbose
   global_connect
 
@@ -307,10 +368,58 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
   # The overflow goes into the figures and the detailed router's markers are gated.
   utl::teeStringBegin
   global_route -allow_congestion -congestion_iterations $route_iterations -verbose \
-    -congestion_report_file $results/reports/5_eco.congestion_$round.rpt
+    -congestion_report_file [congestion_report $results/reports/5_eco.congestion_$round.rpt]
   set route_figures [overflow_figures [utl::teeStringEnd]]
   dict set route_figures detoured_nets [llength [detoured_nets]]
   puts "eco: round $round, global route $route_figures"
+  # Routed again whole, the level takes other detours than at the route stage, and the slews
+  # on them are seen only by the next extraction: on P37's partition the round's guides gave
+  # 28 slew misses at global-route parasitics and the extracted round 74, where the routed
+  # database before the round had 37. So the round repairs slew once more on its own global
+  # route, with the changed nets routed incrementally, before the wires are routed in detail.
+  if {$eco_route_all && $eco_route_slew_margin > 0} {
+    estimate_parasitics -global_routing
+    reread_constraints
+    unset_case_analysis [get_ports scan_en]
+    set slew_before [sta::max_slew_violation_count]
+    set guide_cells [cell_snapshot]
+    global_route -start_incremental -congestion_report_file [congestion_report $results/reports/5_eco.congestion_${round}_slew.rpt]
+    repair_design -slew_margin $eco_route_slew_margin
+    # Slew repair knows no timing: at the top (run T34) it put two more BUFx3 repeaters on a
+    # link output path, which then missed setup by 7.6 ps. It also resizes a weak driver first,
+    # and so made plain buffers of delay cells that drive long wires: on P37's partition (run
+    # P40) two input ports' hold paths went from 11.5 ps to 1.7 ps at FF that way. Setup and
+    # hold are therefore repaired again here, on the same parasitics, as at the route stage.
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,sizeup,swap,buffer"
+    unset_dont_use [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
+    repair_timing -hold -hold_margin $eco_hold_margin
+    set_dont_use [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
+    restore_clocked_masters $guide_cells
+    set guide_changed [legalize_changed $guide_cells]
+    check_placement -verbose
+    global_connect
+    utl::teeStringBegin
+    global_route -end_incremental -allow_congestion -congestion_iterations $route_iterations -verbose \
+      -congestion_report_file [congestion_report $results/reports/5_eco.congestion_${round}_slew.rpt]
+    set slew_route_figures [overflow_figures [utl::teeStringEnd]]
+    set missed {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1 &&
+          [llength [$net getGuides]] == 0} {
+        lappend missed [$net getName]
+      }
+    }
+    fail_on "nets without guides after the round's slew repair" $missed
+    estimate_parasitics -global_routing
+    reread_constraints
+    unset_case_analysis [get_ports scan_en]
+    puts "eco: round $round, slew repair on its global route: [llength $guide_changed] cells new or\
+      resized, slew misses $slew_before to [sta::max_slew_violation_count], overflow\
+      [dict get $slew_route_figures overflow]"
+    dict set route_figures overflow [expr {[dict get $route_figures overflow] + [dict get $slew_route_figures overflow]}]
+    set changed [concat $changed $guide_changed]
+    set_case_analysis 0 [get_ports scan_en]
+  }
   if {$eco_route_all} {
     # Every net keeps its guides and loses its wire, and the router routes the whole level
     # again. At the top the router given the kept wires broke them (3,068 times "checkConnectivity
@@ -361,6 +470,75 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
   }
 }
 
+# Slew misses left on the extracted wires: each driver takes the SLVT twin of its cell, which
+# keeps its place, outline and pins and so every wire and all parasitics but its own pins'.
+# The final stage's extraction, of the database read back, differed from this session's by a
+# few ps (a register's scan hop at 103.2 ps there and under 100 ps here, run P40), so the
+# swaps aim eco_swap_slew_margin percent under the limit.
+# A twin that brings a hold path through the cell within eco_swap_hold_room ps of a miss, with
+# the scan enable free, takes its old cell back. This session's database has lost the wires'
+# patches to extraction, so the swaps go to 5_eco.swaps and the final stage makes them on the
+# database written before it.
+set swapped {}
+unset_case_analysis [get_ports scan_en]
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set drivers {}
+  foreach pin [slew_miss_pins $eco_swap_slew_margin] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set inst [sta::sta_to_db_inst $cell]
+      dict set drivers [$inst getName] [list $cell $inst]
+    }
+  }
+  set count 0
+  dict for {name objects} $drivers {
+    lassign $objects cell inst
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
+    set twin [slvt_twin [$inst getMaster]]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    lappend swapped [list $cell $inst [[$inst getMaster] getName]]
+    replace_cell $cell [lindex [get_lib_cells */[$twin getName]] 0]
+    incr count
+  }
+  if {$count == 0} {
+    break
+  }
+}
+set reverted 0
+foreach entry $swapped {
+  lassign $entry cell inst master
+  set worst INF
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {$worst ne "INF" && $worst < $eco_swap_hold_room} {
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    incr reverted
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+if {[llength $swapped] > 0} {
+  set figures [dict merge $figures [eco_figures]]
+  puts "eco: [llength $swapped] slew drivers given their SLVT twin, $reverted of them back for hold: $figures"
+  lappend history [list swap $figures]
+}
+set handle [open $results/5_eco.swaps w]
+foreach entry $swapped {
+  lassign $entry cell inst master
+  if {[[$inst getMaster] getName] ne $master} {
+    puts $handle [list [$inst getName] $master [[$inst getMaster] getName]]
+  }
+}
+close $handle
+dict set figures slvt_swaps [expr {[llength $swapped] - $reverted}]
+
 foreach object [concat $clock_nets $tree_cells] {
   $object setDoNotTouch 0
 }
@@ -372,7 +550,7 @@ foreach entry $history {
 }
 close $handle
 set figures [dict merge $figures [utilization_figures] [clock_latency_figures] [clock_slew_figures] \
-               [dict create eco_rounds [expr {[llength $history] - 1}]]]
+               [dict create eco_rounds [llength [lsearch -all -regexp [lmap entry $history {lindex $entry 0}] {^[1-9]}]]]]
 puts "eco: $figures"
 write_figures 5_eco $figures
 if {[llength $history] == 1} {

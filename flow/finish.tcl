@@ -12,6 +12,30 @@ set_thread_count $::env(THREADS)
 read_platform_corners {SS FF}
 read_db $results/5_eco.odb
 
+# The ECO stage's threshold swaps, each onto a twin with the same outline and pins
+if {![file exists $results/5_eco.swaps]} {
+  error "$results/5_eco.swaps is missing"
+}
+set handle [open $results/5_eco.swaps]
+set swaps 0
+foreach line [split [read $handle] \n] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[llength $line] != 3} {
+    error "5_eco.swaps: cannot read \"$line\""
+  }
+  lassign $line name from to
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from || [[ord::get_db] findMaster $to] eq "NULL"} {
+    error "5_eco.swaps: $name is not a $from, or $to is unknown"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $to]
+  incr swaps
+}
+close $handle
+puts "final: $swaps threshold swaps of the ECO stage made"
+
 # The filler needs cells of each threshold flavour, since each row segment keeps its implant
 set fillers {}
 foreach name $fill_cells {

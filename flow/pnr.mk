@@ -62,7 +62,7 @@ $(foreach level,$(LEVELS),eco-$(level)): eco-%: route-%
 
 # The GDS is streamed by klayout inside the stage, from the DEF written before extraction
 $(foreach level,$(LEVELS),final-$(level)): final-%: eco-%
-	$(STAGE) $(BUILD)/$*/6_final.stamp $(BUILD)/$*/5_eco.odb $(PLATFORM_FILES) $(FLOW_LIB) $(BACK_END_LIB) \
+	$(STAGE) $(BUILD)/$*/6_final.stamp $(BUILD)/$*/5_eco.odb $(BUILD)/$*/5_eco.swaps $(PLATFORM_FILES) $(FLOW_LIB) $(BACK_END_LIB) \
 	  $(call level_files,$*) flow/finish.tcl scripts/layout_picture.py \
 	  $(if $(filter routing_unit,$*),$(partition_views) $(BUILD)/output_port/views/output_port.gds) -- \
 	  $(call run_openroad,$*,6_final,PYTHON_EXE=$(PYTHON_EXE)) flow/finish.tcl

@@ -15,3 +15,9 @@ set eco_route_all 1
 # (run P35) setup came to +11.3 ps and hold to +11.5 ps.
 set eco_setup_margin 25
 set eco_hold_margin 15
+
+# Routed again whole, the partition takes other detours than at the route stage, and the round
+# repairs slew once more on its own global route before the detailed route, aiming 20% under the
+# limit. On a copy of P37's routed partition, slew misses after the round went from 74 (P37)
+# to 16 with 15% (P40) and to 8 with 20% (P41), with setup at +26.0 and +25.9 ps.
+set eco_route_slew_margin 20

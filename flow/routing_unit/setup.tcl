@@ -149,6 +149,10 @@ set eco_route_all 1
 # hold after a round aimed 10 and 8 ps over), so the round's repair aims further over
 set eco_setup_margin 25
 set eco_hold_margin 15
+# The round repairs slew once more on its own global route, 20% under the limit, as in the
+# partition: on a copy of S5's routed top (run T34) slew misses after the round came to 7,
+# against 31 at sign-off in S5
+set eco_route_slew_margin 20
 
 # Finish. Neither the register files nor the partition's banks have a layout in the kit.
 set gds_allow_empty {fake.*}
