@@ -512,6 +512,80 @@ placement parasitics, because its routed views did not exist yet.
      - 0
      -
      - 2,895 at global route
+   * - S6
+     - both
+     - one make signoff THREADS=6 on a clean clone of 14472b9 (output_port_closure.rst and
+       routing_unit_closure.rst, Run S6)
+     - whole sign-off of both levels and own checks; not signed off (top setup, data slew)
+     - partition +27.2 on registers, +32.7 on outputs; top -12.8 (sign-off)
+     - partition 0, top -275.9
+     - partition +11.9, top +11.6
+     - 0
+     - partition 0, top 0 (sign-off's check: clean)
+     - partition 51.0, top 78.4 (ECO stage)
+     - partition 2,928, top 5,548
+   * - P40
+     - output_port
+     - P37's routed database, the ECO round repairing slew 15% under the limit on its own
+       global route, then SLVT twins for the drivers of the misses left (output_port_closure.rst,
+       The round's own global route)
+     - final; slew misses 16 after the round, 12 after the swaps (2 drivers)
+     - +26.0
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 51.1
+     - 2,936
+   * - P41
+     - output_port
+     - P40 at 20% under the limit
+     - final; slew misses 8 after the round, 4 after the swaps (2 drivers); 1 input pin over 100
+       ps at the final stage
+     - +25.9
+     - 0
+     - -1.7
+     - 0
+     - 0
+     - 51.2
+     - 2,954
+   * - P42
+     - output_port
+     - from P37's placement: P41 with hold repair after slew repair, a repeater beside the link
+       gate and a buffer beside each bank clock pin
+     - ECO round (its swap step stopped by an edited script), final stage without swaps;
+       sign-off's electrical 4 pins over at SS; own clock slew 2 pins over 60 ps
+     - +12.6 (sign-off +12.6)
+     - 0
+     - +13.7 (sign-off +14.3)
+     - 0
+     - 0
+     -
+     -
+   * - T33
+     - routing_unit
+     - S5's routed top and partition views, the ECO round repairing slew 15% under the limit on
+       its own global route (routing_unit_closure.rst, The ECO round's own global route at the top)
+     - stopped at the end of the incremental route by ODB-0269 (a freed report file name)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - T34
+     - routing_unit
+     - T33 at 20%, hold repair after slew repair, report names held for the session
+     - final; slew misses 7 after the round, 6 after 30 swaps; 4 input pins over 100 ps at the
+       final stage
+     - -7.6
+     - -20.1
+     - +10.6
+     - 0
+     - 0
+     - 78.5
+     - 5,578
    * - P27
      - output_port
      - P26's tree database, derates 0.45 on M2 and 0.35 on M3 as well
@@ -713,18 +787,18 @@ The records:
 * ``routing_unit_route.rst``: the top's clock trees, the routing passes and the routed runs
 * ``output_port_eco.rst``: the ECO stage on extracted parasitics and its trial (P17)
 * ``first_full_pass.rst``: the whole sign-off of both levels on P16 and T11
-* ``output_port_closure.rst``: the partition's closure runs P18 to P39, E1, E2, S1, and the
-  partitions of S4 and S5
+* ``output_port_closure.rst``: the partition's closure runs P18 to P42, E1, E2, S1, and the
+  partitions of S4, S5 and S6
 * ``routing_unit_closure.rst``: the top's closure runs T21 to T27, the routed run T30, the
-  release run S2, runs S4 and S5, and the router-check probe T32
+  release run S2, runs S4 to S6, the router-check probe T32 and the ECO probes T33 to T35
 * ``routing_unit_power.rst``: the top's grid fed at the bump pads
 * ``scan_restitch.rst``: top-level scan ports and the chains stitched by clock leaf
 * ``mutants.rst``: mutant survivors at both levels, the grant-table case and the ring run's
   register coverage
 * ``handoff.rst``: what the hand-off holds and how it was checked
 
-``s2/``, ``s4/`` and ``s5/`` hold excerpts of those runs' sign-off, own checks and hand-off
-manifest, and ``s4/`` and ``s5/`` those runs' pictures.
+``s2/``, ``s4/``, ``s5/`` and ``s6/`` hold excerpts of those runs' sign-off, own checks and
+hand-off manifest, and ``s4/`` to ``s6/`` those runs' pictures.
 ``output_port.png`` and ``routing_unit.png`` show the routed layouts of run S2, M3 to M7
 only (M3 green, M4 orange, M5 purple, M6 blue, M7 yellow), drawn from the GDS by
 ``scripts/layout_picture.py``.

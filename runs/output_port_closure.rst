@@ -717,3 +717,107 @@ its figure was known; neither change was kept.
   299 nets (P37: 579 in 338) and setup at global route came to +6.7 ps (P37: +9.8 ps), but the
   routed database had 272 slew misses before the ECO round, against 37 in P37. It was stopped
   there: fewer, larger buffers left longer runs on the drivers in front of them.
+
+Run S6's partition
+------------------
+
+S6 was one ``make signoff THREADS=6`` on a clean clone of ``14472b9``, the first whole run of
+the flow with the SDC read again after each load of parasitics and with the partition clock
+tree of P37. The partition repeated P37 exactly, from the global route (-37.3 ps before
+repair) through the routed database (-17.4 ps, 3 setup and 37 slew misses) to the ECO round
+(+27.2 ps, hold +11.5 ps, 433 cells and 834 nets changed, 74 slew misses). The whole sign-off
+inside ``make signoff``::
+
+    SIGNOFF OPEN output_port (not signed off): 28 passed; open: electrical
+
+Setup +27.2 ps on registers (``rst_local_n`` to the write pick's grant table), +32.7 ps on
+the outputs (``src_west_request`` to ``src_east_grant``), hold +11.9 ps at FF, port skew 40.8
+ps, static drop 0.24% (VDD) and 0.37% (VSS), power 35.5 mW at TT. ``electrical`` is open on
+71 pins over 100 ps at SS (worst 132.8 ps at ``wire18228/A``) and 3 at TT, none at FF. Own
+checks: scan shift 12 of 12 chains, four-state check 7 of 7 outputs, chain check and targets
+pass (SLVT 8.2%); clock slew 3 pins over 60 ps at SS (worst 72.2 ps at the link gate); trunk
+layers 10 trunk nets with 79.0 um off M5/M6 and 6 leaf nets with 58.3 um off M2 to M4.
+Excerpts are in ``s6/``.
+
+The round's own global route (P40, P41, P42)
+--------------------------------------------
+
+Where the misses come from. In P37's final database (the same as S6's partition) the worst
+misses are repeater nets whose routed length is about twice their pins' span:
+``wire18228/A`` (132.8 ps at SS) is driven by a BUFx3 across 52.8 um between pins, but its
+wire runs 123 um, 68 um of it on M6 along the bottom of the western bank column, because the
+round's global route sent it west to x = 23 um and back round the column (M6 is the only
+horizontal layer across the column, see setup.tcl). The other class is capture registers
+(SDFHx1 and SDFHx2) driving a functional load and their scan successor 25 to 35 um away,
+between 100 and 126 ps. Repair never saw either: the routed database before the round had
+37 misses, the round mended those on extracted wires, and then routed every net again from a
+fresh global route, whose detours lie elsewhere. Read with global-route parasitics, the
+round's own guides already gave 28 slew misses (``estimate_parasitics -global_routing`` on
+P37's final database), and the extracted slew was on average 1.07 times the estimate, 0.9 to
+1.2 for most pins and up to 1.5 for a few.
+
+The change (commit ``2be189d``): the round repairs once more on its own global route, before
+any wire is routed in detail. Slew is repaired 20% under the limit, then setup and hold as at
+the route stage, the new and resized cells are legalized with every other cell held, and the
+changed nets are routed incrementally. After the round, the drivers of the pins still within
+10% of the limit take their SLVT twin, which has the same outline and pin shapes (checked on
+the LEF), so no wire changes; a twin that brings a hold path through the cell within 5 ps of a
+miss goes back. The ECO session's database has lost the wires' patches to extraction, so the
+swaps go to ``5_eco.swaps`` and the final stage makes them on the database written before
+extraction.
+
+Each probe ran on a copy of P37's databases; figures at SS and FF, ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - slew misses on the round's guides, before / after repair
+     - after the round: setup, hold, slew misses
+     - after the swaps
+   * - P37
+     - none
+     - 28 (counted afterwards) / -
+     - +27.2, +11.5, 74
+     - -
+   * - P40
+     - slew repair 15% under the limit on the round's global route
+     - 23 / 0 (83 cells)
+     - +26.0, +1.7, 16
+     - 12 (2 drivers)
+   * - P41
+     - the same at 20%
+     - 23 / 0 (320 cells)
+     - +25.9, -1.7, 8
+     - 4 (2 drivers)
+   * - P42
+     - P41 with hold repair after it, from P37's placement with the clock changes below
+     - 15 / 0 (283 cells)
+     - +12.6, +13.7, 4
+     - not run
+
+In P40 and P41 slew repair had resized delay cells that drive long wires into plain BUFx2
+cells (``hold23398`` on ``src_west_cell[201]`` to ``u_crossbar.capture[457]``), and hold fell
+from +11.5 ps to +1.7 ps and -1.7 ps; the hold repair after it (P42) brought it back to +13.7
+ps. The swap count of P40 and P41 was low because the stage looked the drivers up by their
+timing names, which the database writes with escaped brackets, so no register was found;
+drivers are now taken from the timing graph's own objects. Run on P41's final database, the
+corrected swap step took 30 drivers to SLVT (five capture registers among them) with none
+back for hold.
+
+Sign-off's ``slack``, ``clocks`` and ``electrical`` on P42's final database (``signoff run
+--only``, build folder linked to P42's): setup +12.6 ps, hold +14.3 ps, port skew 41.6 ps at
+SS, and 4 slew pins over 100 ps at SS (worst 108.4 ps at ``wire19476/A``), none at TT or FF,
+against 71, 3 and 0 in S6. P42's ECO stage stopped after its round, since its script file was
+edited while it ran (STA-0341, incomplete command), so its final stage ran without swaps.
+
+P42 also carried two clock changes, which are not in ``2be189d``: a repeater (``clk_link_feed``,
+BUFx12f) beside the link gate, fed from the south branch buffer, and a BUFx12f beside each bank
+clock pin instead of one buffer a column. The own clock slew check on P42 read the link gate's
+pin within the limit (the repeater's input 56.7 ps) and the western bank buffers' inputs at
+51.7 ps, but the eastern column's at 76.9 and 67.4 ps, since the bank branch now drives four
+buffer inputs across both columns, 98 um to the farthest: 2 pins over 60 ps against 3 in S6.
+The link registers are clocked about 9 ps later (skew at SS 78.6 ps at the tree stage, 69.6
+ps in P37), and the port skew stayed within its limit (41.6 ps). A feed for the eastern column
+is the next step for this check.

@@ -634,3 +634,81 @@ targets pass (SLVT 6.0%), clock slew passes (worst 55.1 ps). Flat timing passes:
 394.8 ps at SS, 47.7 ps and 262.3 ps at FF. Trunk layers: 72 trunk nets with 905.2 um off
 M6/M7 and 63 leaf nets with 545.1 um off M2 to M4 (S4: 722.8 um and 548.1 um). Excerpts are
 in ``s5/``.
+
+Run S6
+------
+
+S6's top came from the same ``make signoff`` as its partition (output_port_closure.rst, Run
+S6's partition), read through views of a partition whose clock tree and ECO budgets had
+changed after S5. Figures by stage (setup at SS, hold at FF, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - TNS
+     - hold
+     - other
+   * - global route, before repair
+     - -27.0
+     - -1,646.4
+     - -2.0
+     -
+   * - routed, extracted (ECO stage's start)
+     - -16.7
+     - -1,353.6
+     - +4.1
+     - 147 setup and 21 slew misses
+   * - after the ECO round
+     - -12.8
+     - -275.9
+     - +11.6
+     - 441 cells and 852 nets changed, 40,867 signal nets routed globally again (8
+       detoured), clean, 53 setup and 35 slew misses
+
+The whole sign-off inside ``make signoff``::
+
+    SIGNOFF FAIL routing_unit (not signed off): 26 passed; failed: slack, record;
+    open: electrical, levels
+
+Setup misses by 12.8 ps on 51 of 18,764 endpoints (TNS -275.9 ps): the arbitration loop from
+``request[8]`` through the east partition's ``src_west_grant`` arc (252.9 ps in S6's view) and
+the head select to ``head_cell[489]``. The link outputs meet setup (+19.7 ps), hold is met
+(+11.6 ps at FF). ``record`` fails because that setup figure lies more than 20 ps from the
+recorded S5 figure (+9.2 ps). ``electrical`` is open on 35 pins over 100 ps at SS (worst
+132.4 ps at ``wire44855/A``), 3 at TT and 3 at FF (``u_port_east/src_west_cell[166]``);
+``levels`` waits for the partition. ``drc`` (1,720 s), ``lvs``, ``equiv``, ``rtl``,
+``gatesim`` (24 of 24), ``bench`` (16 of 16), ``mutants``, ``clocks`` (port skew 22.3 ps) and
+``ir`` (1.23% VDD, 1.16% VSS) pass; power 312.4 mW at TT on the workload.
+
+Own checks: scan shift 64 of 64 chains, four-state check 9 of 9 outputs, chain check and
+targets pass (SLVT 5.5%), clock slew passes (worst 49.3 ps). Flat timing fails on the same
+setup paths (-12.7 ps at SS, TNS -269.8 ps); hold passes at every corner, skew 92.8 ps and
+insertion 405.0 ps at SS. Trunk layers: 67 trunk nets with 894.8 um off M6/M7 and 71 leaf
+nets with 620.6 um off M2 to M4. Excerpts are in ``s6/``.
+
+The ECO round's own global route at the top (T33, T34, T35)
+-----------------------------------------------------------
+
+The partition's change of the ECO round (output_port_closure.rst, The round's own global
+route) was tried on copies of S5's routed top, read with S5's partition views, so that the
+figures compare with S5's round (+15.2 ps, hold +10.6 ps, 31 slew misses):
+
+* T33 (15% under the limit) stopped at the end of the incremental route, where the global
+  router, finding overflow, wrote its congestion markers to a file name given by a string
+  already freed (``ODB-0269 Unable to open ^Total\s+\d+... to write markers``: the text was the
+  pattern that the stage had compiled since). The stage now keeps every report name it gives
+  the router in a variable for the session, and the end of the incremental route may leave
+  overflow, which the detailed router then meets (figures: overflow).
+* T34 (20%, with hold repair after slew repair): repair found 40 slew misses on the round's
+  guides (19 over the limit itself), changed 251 cells, and the incremental route ended with
+  no overflow. After the detailed route (clean) and extraction: 7 slew misses, hold +12.8 ps,
+  but setup -7.6 ps on 3 endpoints. The worst was the link output ``u_port_west/link_cell[169]``
+  to ``west_out_cell[169]``, on which slew repair had put two more BUFx3 repeaters
+  (``wire50079``, ``wire50080``). The swaps then took 30 drivers to SLVT (hold +10.6 ps) and
+  left 6 misses; on the final database 4 input pins stayed over 100 ps: two partition pins
+  ``u_port_south/ring_in_data[3]`` and ``[5]`` (107.4 and 115.9 ps) and two output buffer
+  inputs driven by a BUFx2 in SLVT over 66 um of M2 and M3.
+* T35 is T34 with setup repair after slew repair (the order of the route stage), the form in
+  commit ``2be189d``.

@@ -9,7 +9,7 @@ The four links carry 1.024 Tb/s at 1.0 GHz. It is built on ASAP7 for the
 long-life grade, in two levels: the top `routing_unit` and the partition
 `output_port`, which is placed four times.
 
-![Top level routed (run S5): four partition copies in the quadrants, register files and input ports in the cross arms](runs/s5/routing_unit.png)
+![Top level routed (run S6): four partition copies in the quadrants, register files and input ports in the cross arms](runs/s6/routing_unit.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the pins and the cell
 format are in [doc/interface.rst](doc/interface.rst), the register ring in
@@ -19,134 +19,136 @@ above in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. The latest complete run is S5: one
-`make signoff THREADS=6` on a clean clone of commit `761c16d`, with an empty
+The design is **not signed off**. The latest complete run is S6: one
+`make signoff THREADS=6` on a clean clone of commit `14472b9`, with an empty
 build folder and no step outside `make`, which built both levels from RTL to
-GDS, ran the whole sign-off of each and every own check, in 2 hours 49
-minutes. Neither level reads SIGNOFF PASS, and one class stands between
-each level and a pass: the data slew limit. In the record runs on S5's
-build, the partition passes 27 checks, `slack` among them: setup is met on
-every endpoint (+18.8 ps, outputs +11.3 ps) and hold by +11.5 ps. It misses
-the slew limit on 53 pins at SS (worst 146.2 ps), 3 at TT and 1 at FF. The
-top passes 27 checks, `drc`, `lvs`, `equiv`, `rtl`, `gatesim`, `clocks`,
-`ir`, `mutants`, `routing` and `slack` among them; its setup (+25.4 ps, link
-outputs +9.2 ps), hold (+10.6 ps) and routing are met. It misses the slew limit on 31 pins at SS (worst 193.2 ps), 3 at TT and
-3 at FF, and `levels` waits for a passing partition. Flat timing across both
-levels is met (setup +18.0 ps at SS, hold +10.6 ps at FF). Every miss
-stands in [signoff/pending](signoff/pending) with its figure and cause. In
-S5's own `make signoff` both levels read FAIL, because the pending list was
-still S4's and S5 had closed four of its rows (the partition's output setup,
-the top's setup, hold and M4 spacing spot), and a row under which nothing
-fails fails the verdict. The list was then brought up to date from S5, and
-the record runs read it (Run S5, below).
+GDS, ran the whole sign-off of each and every own check, in 2 hours 41
+minutes. The partition reads SIGNOFF OPEN: it passes 28 checks, `slack`,
+`clocks`, `drc` and `record` among them (setup +27.2 ps, outputs +32.7 ps,
+hold +11.9 ps), and misses only the data slew limit, on 71 pins at SS (worst
+132.8 ps) and 3 at TT. The top reads SIGNOFF FAIL: it passes 26 checks,
+`drc`, `lvs`, `equiv`, `rtl`, `gatesim`, `clocks`, `ir`, `mutants` and
+`routing` among them, but misses setup by 12.8 ps on 51 endpoints of the
+arbitration loop (S5: met by 25.4 ps), misses the slew limit on 35 pins at
+SS, 3 at TT and 3 at FF, `record` fails on the setup figure, and `levels`
+waits for a passing partition. Flat timing across both levels misses the
+same setup paths (-12.7 ps) and meets hold. The open slew items stand in
+[signoff/pending](signoff/pending) with their figures and causes; the top's
+setup miss has no pending row and fails the verdict.
+
+The flow changed after S6 (commit `2be189d`, below, "After S6"): on copies
+of S6's partition databases the data slew misses at sign-off fell from 71
+to 4 pins at SS. No whole run of that commit is recorded here.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at least 1,024 Gb/s | 1,024 Gb/s | bench `workload`, S5 |
-| latency, pin to pin | at most 12 cycles | 8 cycles | bench `latency`, S5 |
-| bench runs | all pass | 16 of 16 at both levels on RTL, 24 of 24 on each level's final netlist (gatesim) | S5 |
-| coverage (lines, branches) | 90% | 100% and 100% at both levels | S5 |
-| mutants | 85% of 30 and 70% of 20 in control logic | partition 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20 | S5 |
-| setup at SS, partition | no negative slack | +18.8 ps on registers, +11.3 ps on outputs | S5 |
-| hold at FF, partition | no negative slack | +11.5 ps | S5 |
-| data slew, partition | at most 100 ps | 53 pins over at SS (worst 146.2 ps), 3 at TT, 1 at FF | S5 |
-| clock slew at every tree pin, partition | at most 60 ps | 12 pins over at SS, worst 80.7 ps at `clk_south/A` | `make clock-slew-output_port`, S5 |
-| port skew, partition | within 50 ps of the mean | 39.6 ps | sign-off `clocks`, S5 |
-| static IR drop, partition | 0.5% (its share of 3%) | VDD 0.22%, VSS 0.34% (2.4 mV) | sign-off `ir`, S5 |
-| DRC, LVS, routing, placement, grid, partition | clean | clean | S5 |
-| clock trunk layers, partition | trunks on M5/M6, leaves on M2 to M4 | 7 trunk nets with 64.8 um off, 6 leaf nets with 55.8 um off | `make clock-trunks-output_port`, S5 |
-| scan shift and four-state reset, partition | every chain, every control output known | 12 of 12 chains, 7 of 7 outputs | `make scan-shift-output_port`, `make xcheck-output_port`, S5 |
-| setup at SS, top | no negative slack | +25.4 ps on registers, +9.2 ps on the link outputs | S5 |
-| hold at FF, top | no negative slack | +10.6 ps | S5 |
-| data slew, top | at most 100 ps | 31 pins over at SS (worst 193.2 ps), 3 at TT, 3 at FF | S5 |
-| clock slew at every tree pin, top | at most 60 ps | worst 55.1 ps (clk) and 46.3 ps (ring_clk) at SS | `make clock-slew-routing_unit`, S5 |
-| port skew, top | within 50 ps of the mean | 20.2 ps | sign-off `clocks`, S5 |
-| static IR drop, top | 2.5% (its share of 3%) | VDD 1.22% (8.56 mV), VSS 1.16% (8.09 mV), fed at the 6 x 6 bump pads of each rail | sign-off `ir`, S5 |
-| skew through the hierarchy | at most 100 ps | 77.0 ps at SS, 47.7 ps at FF | `make flat-timing`, S5 |
-| insertion through the hierarchy | at most 595 ps | 394.8 ps at SS | `make flat-timing`, S5 |
-| flat timing across both levels | no negative slack | setup +18.0 ps at SS, hold +10.6 ps at FF | `make flat-timing`, S5 |
-| clock trunk layers, top | trunks on M6/M7, leaves on M2 to M4 | 72 trunk nets with 905.2 um off, 63 leaf nets with 545.1 um off | `make clock-trunks-routing_unit`, S5 |
-| equivalence and RTL, top | proved | pass | S5 |
-| DRC, LVS, top | clean | clean (DRC 0 beyond the stock block's classes, 1,687 s) | S5 |
-| routing, top | clean | clean | sign-off `routing`, S5 |
-| scan shift and four-state reset, top | every chain, every control output known | 64 of 64 chains, 9 of 9 outputs | `make scan-shift-routing_unit`, `make xcheck-routing_unit`, S5 |
-| power, estimate | none set | top 312.1 mW at TT on the workload, partition alone 35.4 mW | sign-off `power`, S5 |
-| SLVT share | at most 35% | partition 8.1%, top 6.0% of cells | `make targets-LEVEL`, S5 |
-| partition start utilization | 46% | 46.3% (137.16 um square) | `make targets-output_port`, S5 |
-| die | square, fixed at RTL freeze | 330.48 um, partition 137.16 um (goals in the locked limits) | sign-off `goals`, S5 |
+| throughput | at least 1,024 Gb/s | 1,024 Gb/s | bench `workload`, S6 |
+| latency, pin to pin | at most 12 cycles | 8 cycles | bench `latency`, S6 |
+| bench runs | all pass | 16 of 16 at both levels on RTL, 24 of 24 on each level's final netlist (gatesim) | S6 |
+| coverage (lines, branches) | 90% | 100% and 100% at both levels | S6 |
+| mutants | 85% of 30 and 70% of 20 in control logic | partition 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20 | S6 |
+| setup at SS, partition | no negative slack | +27.2 ps on registers, +32.7 ps on outputs | S6 |
+| hold at FF, partition | no negative slack | +11.9 ps | S6 |
+| data slew, partition | at most 100 ps | 71 pins over at SS (worst 132.8 ps), 3 at TT, 0 at FF | S6 |
+| clock slew at every tree pin, partition | at most 60 ps | 3 pins over at SS, worst 72.2 ps at the link gate's clock pin | `make clock-slew-output_port`, S6 |
+| port skew, partition | within 50 ps of the mean | 40.8 ps | sign-off `clocks`, S6 |
+| static IR drop, partition | 0.5% (its share of 3%) | VDD 0.24%, VSS 0.37% (2.6 mV) | sign-off `ir`, S6 |
+| DRC, LVS, routing, placement, grid, partition | clean | clean | S6 |
+| clock trunk layers, partition | trunks on M5/M6, leaves on M2 to M4 | 10 trunk nets with 79.0 um off, 6 leaf nets with 58.3 um off | `make clock-trunks-output_port`, S6 |
+| scan shift and four-state reset, partition | every chain, every control output known | 12 of 12 chains, 7 of 7 outputs | `make scan-shift-output_port`, `make xcheck-output_port`, S6 |
+| setup at SS, top | no negative slack | **-12.8 ps** on 51 endpoints (arbitration loop); link outputs +19.7 ps | S6 |
+| hold at FF, top | no negative slack | +11.6 ps | S6 |
+| data slew, top | at most 100 ps | 35 pins over at SS (worst 132.4 ps), 3 at TT, 3 at FF | S6 |
+| clock slew at every tree pin, top | at most 60 ps | worst 49.3 ps (clk) and 41.1 ps (ring_clk) at SS | `make clock-slew-routing_unit`, S6 |
+| port skew, top | within 50 ps of the mean | 22.3 ps | sign-off `clocks`, S6 |
+| static IR drop, top | 2.5% (its share of 3%) | VDD 1.23% (8.58 mV), VSS 1.16% (8.10 mV), fed at the 6 x 6 bump pads of each rail | sign-off `ir`, S6 |
+| skew through the hierarchy | at most 100 ps | 92.8 ps at SS, 59.5 ps at FF | `make flat-timing`, S6 |
+| insertion through the hierarchy | at most 595 ps | 405.0 ps at SS | `make flat-timing`, S6 |
+| flat timing across both levels | no negative slack | **setup -12.7 ps at SS**; hold met at every corner | `make flat-timing`, S6 |
+| clock trunk layers, top | trunks on M6/M7, leaves on M2 to M4 | 67 trunk nets with 894.8 um off, 71 leaf nets with 620.6 um off | `make clock-trunks-routing_unit`, S6 |
+| equivalence and RTL, top | proved | pass | S6 |
+| DRC, LVS, top | clean | clean (DRC 0 beyond the stock block's classes, 1,720 s) | S6 |
+| routing, top | clean | clean | sign-off `routing`, S6 |
+| scan shift and four-state reset, top | every chain, every control output known | 64 of 64 chains, 9 of 9 outputs | `make scan-shift-routing_unit`, `make xcheck-routing_unit`, S6 |
+| power, estimate | none set | top 312.4 mW at TT on the workload, partition alone 35.5 mW | sign-off `power`, S6 |
+| SLVT share | at most 35% | partition 8.2%, top 5.5% of cells | `make targets-LEVEL`, S6 |
+| partition start utilization | 46% | 46.3% (137.16 um square) | `make targets-output_port`, S6 |
+| die | square, fixed at RTL freeze | 330.48 um, partition 137.16 um (goals in the locked limits) | sign-off `goals`, S6 |
 | cells | about 98,000 | 78,438 at synthesis (SPEEDUP 3) | runs/cell_counts.rst |
-| plain channels | at most 12 um | 9.96 to 10.03 um (edge channels; the 36.17 um arms hold register files) | `make targets-routing_unit`, S5 |
+| plain channels | at most 12 um | 9.96 to 10.03 um (edge channels; the 36.17 um arms hold register files) | `make targets-routing_unit`, S6 |
 | SRAMs | 32 | 32 (16 regfiles, 16 banks) | synthesis |
 
-S5 is described below; its records are runs/output_port_closure.rst,
-runs/routing_unit_closure.rst and runs/s5/. Timing through the SRAMs is an
+S6 is described below; its records are runs/output_port_closure.rst,
+runs/routing_unit_closure.rst and runs/s6/. Timing through the SRAMs is an
 estimate, because the kit has typical views only for them (10% derate), and
 the SRAMs have no layout in the kit, so DRC and LVS see their abstracts only.
 Power and IR drop rest on the same views and are estimates too.
 
-### What S5 changed
+### What S6 changed
 
-S5 is the first whole run with the ECO round's repair aimed 25 ps over for
-setup and 15 ps for hold (commit `761c16d`), where S4's aimed 10 and 8.
-The partition's round went from -20.8 ps to +11.3 ps of setup, as on the
-copy of S4's database (P35), and the top's from -10.4 ps to +15.2 ps with
-hold at +10.6 ps. Sign-off then found setup and hold met at both levels and
-flat timing met across them, where S4 missed setup at both levels and hold
-at the top. The top's M4 spacing spot of S4 is not in S5's layout, which
-the round routed differently. The data slew misses rose at both levels (53
-and 31 pins at SS, against 46 and 13), since the round adds more buffers and
-routes every wire again.
+S6 is the first whole run in which every stage reads the SDC again once it
+has loaded new parasitics, and of the partition clock tree with a repeater on
+the south branch, BUFx24 bank column buffers and BUFx16f first buffers of the
+tap trees (commit `bd11241`). The partition's ECO stage and its final stage now
+agree on hold, and the partition passes `slack` with more room than in S5
+(setup +27.2 ps against +18.8 ps, outputs +32.7 ps against +11.3 ps); its own
+clock slew check fell from 12 pins over 60 ps to 3. At the top, the new
+partition views moved the arbitration loop through the partition's grant arc,
+and the top's ECO round ended 12.8 ps short of setup where S5's met it by
+25.4 ps; the cause at the top is not yet read further than the worst path
+(runs/routing_unit_closure.rst, Run S6).
 
-### After S5
+### After S6
 
-Two flow changes follow S5; no `make signoff` has run with them yet, and
-the figures above remain S5's.
+Commit `2be189d` changes the ECO round; no `make signoff` result of it is
+recorded here.
 
-- Every stage that loads new parasitics reads the SDC again. The SDC counts
-  the port budgets from the register at the mean clock arrival, which it
-  picks as it is read. The ECO stage read it before its extraction, so its
-  input hold budgets counted from a register about 19 ps away from
-  sign-off's: in P36c it reported hold +12.4 ps where the same database, read
-  again, gave -6.9 ps. With the change (P37) the ECO stage and the final
-  stage both read +11.5 ps, and sign-off's `slack` passed on P37's partition
-  (setup +27.2 ps, outputs +32.7 ps, hold +11.9 ps, port skew 40.8 ps).
-- The partition's clock tree has a repeater halfway along the 105 um run from
-  the root to the south branch buffer, BUFx24 bank column buffers, and
-  BUFx16f as the first buffer of every tap tree. In P37 the own clock slew
-  check fell from 12 pins over 60 ps (S5, worst 80.7 ps) to 3: the link
-  gate's clock pin (72.2 ps), at the far end of the south branch buffer's
-  119 um net, and two bank clock pins (60.5 ps). The data slew misses were
-  71 pins at SS, against 53 in S5.
+- Most data slew misses were nets that the round's own global route had sent
+  round the bank columns: `wire18228` runs 123 um for 52.8 um between its
+  pins. The routed database before the round had 37 misses; the round mended
+  those and then routed every net again from a fresh global route, whose
+  detours lie elsewhere (74 misses after it). The round now repairs slew (20%
+  under the limit), then setup and hold, on its own global route before the
+  detailed route, with the changed nets routed incrementally. On copies of
+  S6's partition (P37's databases) the misses after the round went from 74 to
+  8 (P41), and sign-off's `electrical` on P42 counted 4 pins over at SS, none
+  at TT or FF (S6: 71, 3, 0), with `slack` and `clocks` passing.
+- After the round, the drivers of the pins still within 10% of the limit take
+  their SLVT twin, which has the same outline and pin shapes, so that no wire
+  changes; a twin that brings a hold path within 5 ps of a miss goes back.
+  The final stage makes the swaps, listed in `5_eco.swaps`.
+- On a copy of S5's top (T34) the same round left 6 slew misses (S5: 31), but
+  slew repair put two repeaters on a link output, which then missed setup by
+  7.6 ps; setup repair now follows slew repair (T35).
 
-The records are runs/output_port_closure.rst (Partition clock slew, The SDC
-read again with the parasitics) and runs/routing_unit_closure.rst (The M4
-spot in S4's top).
+The records are runs/output_port_closure.rst (The round's own global route)
+and runs/routing_unit_closure.rst (The ECO round's own global route at the
+top).
 
 ### Open
 
-- Data slew at both levels (53 partition pins, 31 at the top, at SS). The
-  ECO round mends the misses it sees, then routes every wire again and makes
-  about as many new ones: at the top 8 misses before the round became 31
-  after it. A wider repair margin (P33) left 30 misses but lost 32 ps of
-  setup, and a round that keeps the unchanged wires (P34) ended with 44
-  router markers, which a fresh session finds in a routed database anyway
-  (T32). Three different attempts have not closed it. Most misses are
-  repeater chains of BUFx3 cells in LVT that repair built at global route,
-  each driving about 50 um; a shorter maximum wire length changed nothing
-  (P38), and keeping BUFx2 and BUFx3 out of repair left 272 misses on the
-  routed database instead of 37 (P39).
-- Clock slew at every tree pin, partition: 12 pins over 60 ps at SS in S5,
-  worst 80.7 ps at `clk_south/A` at the end of 105 um of trunk, and the bank
-  clock pins and their branch at 61 to 70 ps. With the tree changed after S5
-  (P37), 3 pins remain: the link gate's clock pin at 72.2 ps, which needs a
-  repeater of its own on the south branch buffer's 119 um net, and two bank
-  clock pins at 60.5 ps.
+- Setup at the top: the arbitration loop (`request` through a partition's
+  `src_west_grant` arc and the head select to `head_cell`) misses by 12.8 ps
+  in S6, with the partition views of the changed partition flow.
+- Data slew at both levels (S6: 71 partition pins, 35 at the top, at SS).
+  The round's slew repair on its own global route (after S6) leaves a few:
+  pins on repeater nets whose detailed route came out longer than their
+  guides, and at the top two partition input pins and two output buffer
+  inputs driven over 66 um of M2 and M3. It stays in signoff/pending.
+- Clock slew at every tree pin, partition: 3 pins over 60 ps in S6, the link
+  gate's clock pin (72.2 ps) at the far end of the south branch buffer's 119
+  um net and two bank clock pins (60.5 ps). A repeater beside the link gate
+  brought that pin within the limit in P42, where a buffer beside each bank
+  clock pin left the eastern column's buffer inputs at 76.9 ps: the bank
+  branch needs its own answer.
 - Clock wire off the trunk and leaf layers at both levels (figures above).
   The detailed router leaves the guides near pins.
 - The router's account of its own result and a fresh check of the same
   wires disagree by tens to hundreds of markers (T32). Sign-off found one
-  such spot in S4's top and none in S5.
-- `levels` at the top fails while the partition has no passing whole run.
+  such spot in S4's top and none in S5 or S6.
+- `levels` at the top fails while the partition has no passing whole run;
+  `record` at the top fails while its setup figure is more than 20 ps from
+  the recorded one.
 - A marker that outlasts the detailed router in a crowded spot stops the
   route stage: routing the nets around it again, with every other wire kept,
   did not converge (S1, runs/output_port_closure.rst).
@@ -166,25 +168,25 @@ spot in S4's top).
   inverted is renewed more often and valid one ring cycle sooner after a
   reset, inside the read-age and first-copy bounds.
 
-## Run S5
+## Run S6
 
-S5 ran in a fresh clone of `761c16d` with `build` linked to an empty folder,
-as one `make signoff THREADS=6`, in 2 hours 49 minutes (the partition to its
-views in 53 minutes, the top to the hand-off in 73, both sign-offs in 36
-and the own checks in 7). No step ran outside `make` and no database came
-from elsewhere. The record runs below read the same build with the pending
-list brought up to date from S5.
+S6 ran in a fresh clone of `14472b9` with `build` linked to an empty folder,
+as one `make signoff THREADS=6`, in 2 hours 41 minutes (the partition to its views
+in 49 minutes, the top to the hand-off in 67, both sign-offs and the own
+checks in 44). No step ran outside
+`make` and no database came from elsewhere. No record run was made on S6:
+runs/signoff.csv still holds S5's figures.
 
 | run | partition `output_port` | top `routing_unit` |
 |---|---|---|
-| `make signoff` (S5) | SIGNOFF FAIL: 27 passed; failed: slack (only S4's row for the output miss, which S5 closed); open: electrical | SIGNOFF FAIL: 26 passed, `drc` among them; failed: routing, slack (only S4's rows, which S5 closed); open: electrical, levels |
-| `signoff run --record` (S5, writes runs/signoff.csv) | SIGNOFF OPEN: 27 passed; open: electrical (`record` is not judged in a record run) | SIGNOFF OPEN: 27 passed, `drc` among them (941 s); open: electrical, levels (`record` not judged) |
-| own checks | scan shift 12 of 12 chains, four-state check 7 of 7 outputs, chain check, targets pass; clock slew and trunk layers fail (above) | scan shift 64 of 64 chains, four-state check 9 of 9 outputs, chain check, clock slew, flat timing, targets pass; trunk layers fail (above) |
+| `make signoff` (S6) | SIGNOFF OPEN: 28 passed, `record` among them; open: electrical | SIGNOFF FAIL: 26 passed, `drc` among them; failed: slack, record; open: electrical, levels |
+| own checks | scan shift 12 of 12 chains, four-state check 7 of 7 outputs, chain check, targets pass; clock slew and trunk layers fail (above) | scan shift 64 of 64 chains, four-state check 9 of 9 outputs, chain check, clock slew, targets pass; flat timing (setup) and trunk layers fail (above) |
 
 The hand-off (`make handoff`, part of `make signoff`) wrote 28 files into
-`build/handoff` with its manifest (runs/s5/handoff_manifest.txt). The
-pictures runs/s5/output_port.png and runs/s5/routing_unit.png are S5's
-final-stage pictures.
+`build/handoff` with its manifest (runs/s6/handoff_manifest.txt). The
+pictures runs/s6/output_port.png and runs/s6/routing_unit.png are S6's
+final-stage pictures. S5, the run before, met setup and hold at both levels
+and missed only the data slew limit (runs/s5/).
 
 ## Release 1.0
 
@@ -199,9 +201,7 @@ limit on 10 pins. The release runs read FAIL at both levels on those open
 items. The release records are runs/s2/, runs/output_port.png and
 runs/routing_unit.png, and the S2 sections of the closure records. S4 is not
 a release: it closes the partition's setup nearly but misses setup and hold
-at the top, where S2 met both. S5 is not a release either, since it is not
-signed off; it meets setup and hold at both levels and misses the data slew
-limit at both.
+at the top, where S2 met both. S5 and S6 are not releases either, since neither is signed off.
 
 ## RTL freeze
 
