@@ -586,6 +586,18 @@ placement parasitics, because its routed views did not exist yet.
      - 0
      - 78.5
      - 5,578
+   * - T35
+     - routing_unit
+     - T34 with setup repair after slew repair, as in commit 2be189d
+     - final; slew misses 7 after the round, 4 after 35 swaps; 2 input pins over 100 ps at the
+       final stage (two ring nets between partitions)
+     - +31.9
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 78.5
+     - 5,595
    * - P27
      - output_port
      - P26's tree database, derates 0.45 on M2 and 0.35 on M3 as well

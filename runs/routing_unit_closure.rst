@@ -711,4 +711,11 @@ figures compare with S5's round (+15.2 ps, hold +10.6 ps, 31 slew misses):
   ``u_port_south/ring_in_data[3]`` and ``[5]`` (107.4 and 115.9 ps) and two output buffer
   inputs driven by a BUFx2 in SLVT over 66 um of M2 and M3.
 * T35 is T34 with setup repair after slew repair (the order of the route stage), the form in
-  commit ``2be189d``.
+  commit ``2be189d``. Repair on the round's guides changed 596 cells. After the round: setup
+  +31.9 ps (S5's round: +15.2 ps), hold +13.8 ps, 7 slew misses, no router violation; the
+  swaps took 35 drivers to SLVT (hold +10.3 ps) and left 4 misses. On the final database 2
+  pins stay over 100 ps at SS: ``u_port_south/ring_in_data[5]`` and ``[3]`` (116.0 and 107.4
+  ps). Each is a ring net from the west partition's ``ring_out_data`` output straight down the
+  west channel to the south partition, with no buffer on it (the output pin itself reads 112.9
+  ps), and no cell of the top drives it, so no swap reaches it. Why repair leaves these nets
+  unbuffered was not read further.

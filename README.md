@@ -119,7 +119,12 @@ recorded here.
   The final stage makes the swaps, listed in `5_eco.swaps`.
 - On a copy of S5's top (T34) the same round left 6 slew misses (S5: 31), but
   slew repair put two repeaters on a link output, which then missed setup by
-  7.6 ps; setup repair now follows slew repair (T35).
+  7.6 ps. With setup repair after slew repair (T35, the form in `2be189d`)
+  the round met setup by 31.9 ps and hold by 10.3 ps after the swaps, and 2
+  pins stayed over the slew limit on the final database: two ring nets that
+  run from the west partition's outputs straight down the west channel to the
+  south partition with no buffer, which repair leaves alone for a reason not
+  yet found.
 
 The records are runs/output_port_closure.rst (The round's own global route)
 and runs/routing_unit_closure.rst (The ECO round's own global route at the
@@ -132,9 +137,9 @@ top).
   in S6, with the partition views of the changed partition flow.
 - Data slew at both levels (S6: 71 partition pins, 35 at the top, at SS).
   The round's slew repair on its own global route (after S6) leaves a few:
-  pins on repeater nets whose detailed route came out longer than their
-  guides, and at the top two partition input pins and two output buffer
-  inputs driven over 66 um of M2 and M3. It stays in signoff/pending.
+  in the partition, pins on repeater nets whose detailed route came out
+  longer than their guides (4 at SS in P42, before any swap); at the top, two
+  unbuffered ring nets between partitions (T35). It stays in signoff/pending.
 - Clock slew at every tree pin, partition: 3 pins over 60 ps in S6, the link
   gate's clock pin (72.2 ps) at the far end of the south branch buffer's 119
   um net and two bank clock pins (60.5 ps). A repeater beside the link gate
