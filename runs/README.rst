@@ -598,6 +598,20 @@ placement parasitics, because its routed views did not exist yet.
      - 0
      - 78.5
      - 5,595
+   * - S7
+     - both
+     - one make signoff THREADS=6 on a clean clone of 2be189d: the ECO round's repair on its own
+       global route and the SLVT swaps (output_port_closure.rst and routing_unit_closure.rst,
+       Run S7)
+     - whole sign-off of both levels and own checks; not signed off (top setup on two credit
+       inputs, 1 slew pin at each level)
+     - partition +34.2 on registers, +31.6 on outputs; top -26.0 (sign-off)
+     - partition 0, top -49.1
+     - partition +8.9, top +12.5
+     - 0
+     - partition 0, top 0 (sign-off's check: clean)
+     - partition 51.2, top 78.5 (ECO stage)
+     - partition 2,955, top 5,600
    * - P27
      - output_port
      - P26's tree database, derates 0.45 on M2 and 0.35 on M3 as well
@@ -800,17 +814,17 @@ The records:
 * ``output_port_eco.rst``: the ECO stage on extracted parasitics and its trial (P17)
 * ``first_full_pass.rst``: the whole sign-off of both levels on P16 and T11
 * ``output_port_closure.rst``: the partition's closure runs P18 to P42, E1, E2, S1, and the
-  partitions of S4, S5 and S6
+  partitions of S4 to S7
 * ``routing_unit_closure.rst``: the top's closure runs T21 to T27, the routed run T30, the
-  release run S2, runs S4 to S6, the router-check probe T32 and the ECO probes T33 to T35
+  release run S2, runs S4 to S7, the router-check probe T32 and the ECO probes T33 to T35
 * ``routing_unit_power.rst``: the top's grid fed at the bump pads
 * ``scan_restitch.rst``: top-level scan ports and the chains stitched by clock leaf
 * ``mutants.rst``: mutant survivors at both levels, the grant-table case and the ring run's
   register coverage
 * ``handoff.rst``: what the hand-off holds and how it was checked
 
-``s2/``, ``s4/``, ``s5/`` and ``s6/`` hold excerpts of those runs' sign-off, own checks and
-hand-off manifest, and ``s4/`` to ``s6/`` those runs' pictures.
+``s2/`` and ``s4/`` to ``s7/`` hold excerpts of those runs' sign-off, own checks and hand-off
+manifest, and ``s4/`` to ``s7/`` those runs' pictures.
 ``output_port.png`` and ``routing_unit.png`` show the routed layouts of run S2, M3 to M7
 only (M3 green, M4 orange, M5 purple, M6 blue, M7 yellow), drawn from the GDS by
 ``scripts/layout_picture.py``.

@@ -821,3 +821,64 @@ buffer inputs across both columns, 98 um to the farthest: 2 pins over 60 ps agai
 The link registers are clocked about 9 ps later (skew at SS 78.6 ps at the tree stage, 69.6
 ps in P37), and the port skew stayed within its limit (41.6 ps). A feed for the eastern column
 is the next step for this check.
+
+Run S7's partition
+------------------
+
+S7 was one ``make signoff THREADS=6`` on a clean clone of ``2be189d``, the first whole run
+with the ECO round's repair on its own global route and the SLVT swaps after it. Up to the
+routed database the partition repeated S6 exactly. Figures by stage (setup at SS, hold at FF,
+ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - TNS
+     - hold
+     - other
+   * - global route, before repair
+     - -37.3
+     - -218.0
+     - +5.1
+     -
+   * - routed, extracted (ECO stage's start)
+     - -17.4
+     - -47.9
+     - +3.4
+     - 3 setup and 37 slew misses
+   * - the round's global route, repaired
+     -
+     -
+     -
+     - 23 slew misses on its guides before repair, none after; 367 cells new or resized
+   * - after the ECO round
+     - +31.6
+     - 0
+     - +11.9
+     - 800 cells and 834 nets changed, no net detoured, clean after 11 passes, 9 slew misses
+   * - after the swaps
+     - +31.6
+     - 0
+     - +8.9
+     - 41 drivers to SLVT, none back for hold, 4 slew misses (any pin, either corner)
+
+The whole sign-off inside ``make signoff``::
+
+    SIGNOFF FAIL output_port (not signed off): 27 passed; failed: record; open: electrical
+
+Setup +34.2 ps on registers, +31.6 ps on the outputs (``src_west_request`` to
+``src_east_grant``), hold +8.9 ps at FF (``u_crossbar.capture[955]`` to the scan input of
+``capture[696]``, a capture register that the swaps took to SLVT), port skew 40.8 ps.
+``electrical`` is open on 1 pin over 100 ps at SS, ``wire19308/A`` at 106.7 ps, and none at
+TT or FF (S6: 71, 3, 0). That pin is the input of a repeater driven by a BUFx3 already in SLVT
+across 47.1 um between pins, whose wire runs 86 um, 43 um of it on M4: the same net was the
+last miss in P40 and P41. ``record`` failed only because setup, +31.6 ps on the
+outputs, now lies more than 20 ps above the recorded S5 figure (+11.3 ps); the record run on
+the same build read SIGNOFF OPEN, 27 passed, open: electrical. Static drop 0.24% (VDD) and
+0.38% (VSS), power 35.6 mW at TT, mutants 27 of 30 and 20 of 20. Own checks: scan shift 12
+of 12 chains, four-state check 7 of 7 outputs, chain check and targets pass (SLVT 8.4%);
+clock slew 3 pins over 60 ps at SS (worst 73.8 ps at the link gate, the bank pins at 60.5
+and 60.4 ps), since S7 kept S6's clock tree; trunk layers 10 trunk nets with 78.6 um off
+M5/M6 and 5 leaf nets with 53.5 um off M2 to M4. Excerpts are in ``s7/``.

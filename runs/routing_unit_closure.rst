@@ -719,3 +719,83 @@ figures compare with S5's round (+15.2 ps, hold +10.6 ps, 31 slew misses):
   west channel to the south partition, with no buffer on it (the output pin itself reads 112.9
   ps), and no cell of the top drives it, so no swap reaches it. Why repair leaves these nets
   unbuffered was not read further.
+
+Run S7
+------
+
+S7's top came from the same ``make signoff`` as its partition (output_port_closure.rst, Run
+S7's partition), read through that partition's views. Figures by stage (setup at SS, hold at
+FF, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - TNS
+     - hold
+     - other
+   * - global route, before repair
+     - -19.0
+     - -1,091.7
+     - -16.0
+     -
+   * - global route, after repair
+     - +10.9
+     - 0
+     - +6.9
+     - 47,211 cells, utilization 78.4%, one overflow in the trunk pass
+   * - routed, extracted (ECO stage's start)
+     - -11.0
+     - -340.6
+     - +5.2
+     - 79 setup and 18 slew misses
+   * - the round's global route, repaired
+     -
+     -
+     -
+     - 12 slew misses on its guides before repair, 1 after; 745 cells new or resized
+   * - after the ECO round
+     - -26.1
+     - -49.2
+     - +12.0
+     - 1,191 cells and 860 nets changed, 40,942 signal nets routed globally again (4
+       detoured), clean, 2 setup and 2 slew misses
+   * - after the swaps
+     - -26.1
+     - -49.2
+     - +12.0
+     - 35 drivers to SLVT, none back for hold, 1 slew miss
+
+The two setup misses are new, and the round made them: ``south_out_credit`` and
+``north_out_credit`` run from their input ports through a delay cell (``hold50033`` and
+``hold50030``, HB4xp67, 109.6 ps at SS) and an input buffer to the partitions' ``link_credit``
+pins, -26.1 and -23.1 ps. The delay cells came from one of the round's two hold repairs
+(on the extracted wires or on its own global route; which one was not traced), each of which
+leaves setup at or above zero on the parasitics it reads, and the paths lost that room after
+the detailed route. The arbitration loop, S6's miss, met setup.
+
+The whole sign-off inside ``make signoff``::
+
+    SIGNOFF FAIL routing_unit (not signed off): 26 passed; failed: slack, record;
+    open: electrical, levels
+
+``slack`` fails on those two inputs (-26.0 ps, 2 of 18,764 endpoints, -49.1 ps in all); the
+link outputs meet setup by +48.8 ps and hold is met (+12.5 ps at FF). ``record`` fails on the
+setup figure, more than 20 ps from the recorded S5 one. ``electrical`` is open on 1 pin over
+100 ps at SS, ``wire38911/A`` at 109.7 ps, and none at TT or FF (S6: 35, 3 and 3); ``levels``
+waits for the partition. ``drc`` (1,792 s), ``lvs``, ``equiv``, ``rtl``, ``gatesim`` (24 of
+24), ``bench`` (16 of 16), ``mutants`` (28 of 30 and 20 of 20), ``clocks`` (port skew 19.6
+ps) and ``ir`` (1.23% VDD, 1.16% VSS) pass; power 312.7 mW at TT on the workload. The record
+run on the same build read SIGNOFF FAIL, 26 passed, failed: slack, open: electrical and
+levels, and wrote the top's rows of runs/signoff.csv.
+
+Own checks: scan shift 64 of 64 chains, four-state check 9 of 9 outputs, chain check and
+targets pass (SLVT 6.2%), clock slew passes (worst 45.2 ps). Flat timing fails on the same two
+inputs (-26.3 ps at SS, TNS -52.4 ps); hold passes at every corner, skew 93.5 ps and
+insertion 407.9 ps at SS. Trunk layers: 66 trunk nets with 961.7 um off M6/M7 and 65 leaf
+nets with 560.8 um off M2 to M4. Excerpts are in ``s7/``.
+
+The next step for the two inputs is a setup margin in the round's hold repair, so that a
+delay cell goes only where setup keeps room for the change that the detailed route brings (up
+to about 25 ps here); it was not tried.

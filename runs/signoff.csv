@@ -1,31 +1,31 @@
 name,figure,value
 output_port,bench_latency_cycles,8
 output_port,bench_throughput_gbps,1024
-output_port,cell_area_um2,2934.27
+output_port,cell_area_um2,2954.88
 output_port,core_area_um2,17933.4
 output_port,die_area_um2,18812.9
 output_port,excepted_endpoints,2016
 output_port,exceptions,14
-output_port,hold_slack_ns,0.011451
+output_port,hold_slack_ns,0.008889
 output_port,max_delays_ns,1
 output_port,period_ns,1
-output_port,power_mw,35.4293
-output_port,setup_slack_ns,0.011258
+output_port,power_mw,35.5553
+output_port,setup_slack_ns,0.031632
 output_port,synth_cells,14461
 output_port,timed_endpoints,11071
-output_port,wire_length_um,298094
+output_port,wire_length_um,297419
 routing_unit,bench_latency_cycles,8
 routing_unit,bench_throughput_gbps,1024
-routing_unit,cell_area_um2,5556.74
+routing_unit,cell_area_um2,5599.73
 routing_unit,core_area_um2,107794
 routing_unit,die_area_um2,109217
 routing_unit,excepted_endpoints,3954
 routing_unit,exceptions,18
-routing_unit,hold_slack_ns,0.010552
+routing_unit,hold_slack_ns,0.012468
 routing_unit,max_delays_ns,1
 routing_unit,period_ns,1
-routing_unit,power_mw,312.145
-routing_unit,setup_slack_ns,0.009168
+routing_unit,power_mw,312.742
+routing_unit,setup_slack_ns,-0.026027
 routing_unit,synth_cells,20467
 routing_unit,timed_endpoints,37689
-routing_unit,wire_length_um,578586
+routing_unit,wire_length_um,578526

@@ -9,7 +9,7 @@ The four links carry 1.024 Tb/s at 1.0 GHz. It is built on ASAP7 for the
 long-life grade, in two levels: the top `routing_unit` and the partition
 `output_port`, which is placed four times.
 
-![Top level routed (run S6): four partition copies in the quadrants, register files and input ports in the cross arms](runs/s6/routing_unit.png)
+![Top level routed (run S7): four partition copies in the quadrants, register files and input ports in the cross arms](runs/s7/routing_unit.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the pins and the cell
 format are in [doc/interface.rst](doc/interface.rst), the register ring in
@@ -19,141 +19,122 @@ above in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. The latest complete run is S6: one
-`make signoff THREADS=6` on a clean clone of commit `14472b9`, with an empty
+The design is **not signed off**. The latest complete run is S7: one
+`make signoff THREADS=6` on a clean clone of commit `2be189d`, with an empty
 build folder and no step outside `make`, which built both levels from RTL to
-GDS, ran the whole sign-off of each and every own check, in 2 hours 41
-minutes. The partition reads SIGNOFF OPEN: it passes 28 checks, `slack`,
-`clocks`, `drc` and `record` among them (setup +27.2 ps, outputs +32.7 ps,
-hold +11.9 ps), and misses only the data slew limit, on 71 pins at SS (worst
-132.8 ps) and 3 at TT. The top reads SIGNOFF FAIL: it passes 26 checks,
-`drc`, `lvs`, `equiv`, `rtl`, `gatesim`, `clocks`, `ir`, `mutants` and
-`routing` among them, but misses setup by 12.8 ps on 51 endpoints of the
-arbitration loop (S5: met by 25.4 ps), misses the slew limit on 35 pins at
-SS, 3 at TT and 3 at FF, `record` fails on the setup figure, and `levels`
-waits for a passing partition. Flat timing across both levels misses the
-same setup paths (-12.7 ps) and meets hold. The open slew items stand in
+GDS, ran the whole sign-off of each and every own check, in 2 hours 54
+minutes.
+The partition misses SIGNOFF PASS by one pin: it passes 27 checks, `slack`,
+`clocks`, `drc`, `lvs` and `ir` among them (setup +34.2 ps, outputs +31.6
+ps, hold +8.9 ps), and the data slew limit is missed on 1 pin at SS (106.7
+ps at `wire19308/A`, none at TT or FF; S6: 71, 3 and 0). `record` fails
+there only because setup is now more than 20 ps better than the recorded
+figure; the record runs on S7's build brought runs/signoff.csv up to date
+(Run S7, below). The top reads SIGNOFF FAIL: it passes 26
+checks, `drc`, `lvs`, `equiv`, `rtl`, `gatesim`, `clocks`, `ir`, `mutants`
+and `routing` among them, meets hold (+12.5 ps) and the link outputs (+48.8
+ps), but misses setup by 26.0 ps on 2 endpoints, the credit inputs
+`south_out_credit` and `north_out_credit` into the partitions' `link_credit`
+pins, and the slew limit on 1 pin at SS (109.7 ps at `wire38911/A`; S6: 35,
+3 and 3); `record` fails on the setup figure, and `levels` waits for a
+passing partition. Flat timing across both levels misses the same two paths
+(-26.3 ps) and meets hold. The open slew items stand in
 [signoff/pending](signoff/pending) with their figures and causes; the top's
 setup miss has no pending row and fails the verdict.
 
-The flow changed after S6 (commit `2be189d`, below, "After S6"): on copies
-of S6's partition databases the data slew misses at sign-off fell from 71
-to 4 pins at SS. No whole run of that commit is recorded here.
-
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at least 1,024 Gb/s | 1,024 Gb/s | bench `workload`, S6 |
-| latency, pin to pin | at most 12 cycles | 8 cycles | bench `latency`, S6 |
-| bench runs | all pass | 16 of 16 at both levels on RTL, 24 of 24 on each level's final netlist (gatesim) | S6 |
-| coverage (lines, branches) | 90% | 100% and 100% at both levels | S6 |
-| mutants | 85% of 30 and 70% of 20 in control logic | partition 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20 | S6 |
-| setup at SS, partition | no negative slack | +27.2 ps on registers, +32.7 ps on outputs | S6 |
-| hold at FF, partition | no negative slack | +11.9 ps | S6 |
-| data slew, partition | at most 100 ps | 71 pins over at SS (worst 132.8 ps), 3 at TT, 0 at FF | S6 |
-| clock slew at every tree pin, partition | at most 60 ps | 3 pins over at SS, worst 72.2 ps at the link gate's clock pin | `make clock-slew-output_port`, S6 |
-| port skew, partition | within 50 ps of the mean | 40.8 ps | sign-off `clocks`, S6 |
-| static IR drop, partition | 0.5% (its share of 3%) | VDD 0.24%, VSS 0.37% (2.6 mV) | sign-off `ir`, S6 |
-| DRC, LVS, routing, placement, grid, partition | clean | clean | S6 |
-| clock trunk layers, partition | trunks on M5/M6, leaves on M2 to M4 | 10 trunk nets with 79.0 um off, 6 leaf nets with 58.3 um off | `make clock-trunks-output_port`, S6 |
-| scan shift and four-state reset, partition | every chain, every control output known | 12 of 12 chains, 7 of 7 outputs | `make scan-shift-output_port`, `make xcheck-output_port`, S6 |
-| setup at SS, top | no negative slack | **-12.8 ps** on 51 endpoints (arbitration loop); link outputs +19.7 ps | S6 |
-| hold at FF, top | no negative slack | +11.6 ps | S6 |
-| data slew, top | at most 100 ps | 35 pins over at SS (worst 132.4 ps), 3 at TT, 3 at FF | S6 |
-| clock slew at every tree pin, top | at most 60 ps | worst 49.3 ps (clk) and 41.1 ps (ring_clk) at SS | `make clock-slew-routing_unit`, S6 |
-| port skew, top | within 50 ps of the mean | 22.3 ps | sign-off `clocks`, S6 |
-| static IR drop, top | 2.5% (its share of 3%) | VDD 1.23% (8.58 mV), VSS 1.16% (8.10 mV), fed at the 6 x 6 bump pads of each rail | sign-off `ir`, S6 |
-| skew through the hierarchy | at most 100 ps | 92.8 ps at SS, 59.5 ps at FF | `make flat-timing`, S6 |
-| insertion through the hierarchy | at most 595 ps | 405.0 ps at SS | `make flat-timing`, S6 |
-| flat timing across both levels | no negative slack | **setup -12.7 ps at SS**; hold met at every corner | `make flat-timing`, S6 |
-| clock trunk layers, top | trunks on M6/M7, leaves on M2 to M4 | 67 trunk nets with 894.8 um off, 71 leaf nets with 620.6 um off | `make clock-trunks-routing_unit`, S6 |
-| equivalence and RTL, top | proved | pass | S6 |
-| DRC, LVS, top | clean | clean (DRC 0 beyond the stock block's classes, 1,720 s) | S6 |
-| routing, top | clean | clean | sign-off `routing`, S6 |
-| scan shift and four-state reset, top | every chain, every control output known | 64 of 64 chains, 9 of 9 outputs | `make scan-shift-routing_unit`, `make xcheck-routing_unit`, S6 |
-| power, estimate | none set | top 312.4 mW at TT on the workload, partition alone 35.5 mW | sign-off `power`, S6 |
-| SLVT share | at most 35% | partition 8.2%, top 5.5% of cells | `make targets-LEVEL`, S6 |
-| partition start utilization | 46% | 46.3% (137.16 um square) | `make targets-output_port`, S6 |
-| die | square, fixed at RTL freeze | 330.48 um, partition 137.16 um (goals in the locked limits) | sign-off `goals`, S6 |
+| throughput | at least 1,024 Gb/s | 1,024 Gb/s | bench `workload`, S7 |
+| latency, pin to pin | at most 12 cycles | 8 cycles | bench `latency`, S7 |
+| bench runs | all pass | 16 of 16 at both levels on RTL, 24 of 24 on each level's final netlist (gatesim) | S7 |
+| coverage (lines, branches) | 90% | 100% and 100% at both levels | S7 |
+| mutants | 85% of 30 and 70% of 20 in control logic | partition 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20 | S7 |
+| setup at SS, partition | no negative slack | +34.2 ps on registers, +31.6 ps on outputs | S7 |
+| hold at FF, partition | no negative slack | +8.9 ps | S7 |
+| data slew, partition | at most 100 ps | 1 pin over at SS (106.7 ps), 0 at TT, 0 at FF | S7 |
+| clock slew at every tree pin, partition | at most 60 ps | 3 pins over at SS, worst 73.8 ps at the link gate's clock pin; two bank clock pins at 60.5 ps | `make clock-slew-output_port`, S7 |
+| port skew, partition | within 50 ps of the mean | 40.8 ps | sign-off `clocks`, S7 |
+| static IR drop, partition | 0.5% (its share of 3%) | VDD 0.24%, VSS 0.38% (2.6 mV) | sign-off `ir`, S7 |
+| DRC, LVS, routing, placement, grid, partition | clean | clean | S7 |
+| clock trunk layers, partition | trunks on M5/M6, leaves on M2 to M4 | 10 trunk nets with 78.6 um off, 5 leaf nets with 53.5 um off | `make clock-trunks-output_port`, S7 |
+| scan shift and four-state reset, partition | every chain, every control output known | 12 of 12 chains, 7 of 7 outputs | `make scan-shift-output_port`, `make xcheck-output_port`, S7 |
+| setup at SS, top | no negative slack | **-26.0 ps** on 2 endpoints (credit inputs to the partitions' `link_credit`); link outputs +48.8 ps | S7 |
+| hold at FF, top | no negative slack | +12.5 ps | S7 |
+| data slew, top | at most 100 ps | 1 pin over at SS (109.7 ps), 0 at TT, 0 at FF | S7 |
+| clock slew at every tree pin, top | at most 60 ps | worst 45.2 ps (clk) and 49.2 ps (ring_clk) at SS | `make clock-slew-routing_unit`, S7 |
+| port skew, top | within 50 ps of the mean | 19.6 ps | sign-off `clocks`, S7 |
+| static IR drop, top | 2.5% (its share of 3%) | VDD 1.23% (8.59 mV), VSS 1.16% (8.10 mV), fed at the 6 x 6 bump pads of each rail | sign-off `ir`, S7 |
+| skew through the hierarchy | at most 100 ps | 93.5 ps at SS, 62.4 ps at FF | `make flat-timing`, S7 |
+| insertion through the hierarchy | at most 595 ps | 407.9 ps at SS | `make flat-timing`, S7 |
+| flat timing across both levels | no negative slack | **setup -26.3 ps at SS** (the same two paths); hold met at every corner | `make flat-timing`, S7 |
+| clock trunk layers, top | trunks on M6/M7, leaves on M2 to M4 | 66 trunk nets with 961.7 um off, 65 leaf nets with 560.8 um off | `make clock-trunks-routing_unit`, S7 |
+| equivalence and RTL, top | proved | pass | S7 |
+| DRC, LVS, top | clean | clean (DRC 0 beyond the stock block's classes, 1,792 s) | S7 |
+| routing, top | clean | clean | sign-off `routing`, S7 |
+| scan shift and four-state reset, top | every chain, every control output known | 64 of 64 chains, 9 of 9 outputs | `make scan-shift-routing_unit`, `make xcheck-routing_unit`, S7 |
+| power, estimate | none set | top 312.7 mW at TT on the workload, partition alone 35.6 mW | sign-off `power`, S7 |
+| SLVT share | at most 35% | partition 8.4%, top 6.2% of cells | `make targets-LEVEL`, S7 |
+| partition start utilization | 46% | 46.3% (137.16 um square) | `make targets-output_port`, S7 |
+| die | square, fixed at RTL freeze | 330.48 um, partition 137.16 um (goals in the locked limits) | sign-off `goals`, S7 |
 | cells | about 98,000 | 78,438 at synthesis (SPEEDUP 3) | runs/cell_counts.rst |
-| plain channels | at most 12 um | 9.96 to 10.03 um (edge channels; the 36.17 um arms hold register files) | `make targets-routing_unit`, S6 |
+| plain channels | at most 12 um | 9.96 to 10.03 um (edge channels; the 36.17 um arms hold register files) | `make targets-routing_unit`, S7 |
 | SRAMs | 32 | 32 (16 regfiles, 16 banks) | synthesis |
 
-S6 is described below; its records are runs/output_port_closure.rst,
-runs/routing_unit_closure.rst and runs/s6/. Timing through the SRAMs is an
+S7 is described below; its records are runs/output_port_closure.rst,
+runs/routing_unit_closure.rst and runs/s7/. Timing through the SRAMs is an
 estimate, because the kit has typical views only for them (10% derate), and
 the SRAMs have no layout in the kit, so DRC and LVS see their abstracts only.
 Power and IR drop rest on the same views and are estimates too.
 
-### What S6 changed
+### What S7 changed
 
-S6 is the first whole run in which every stage reads the SDC again once it
-has loaded new parasitics, and of the partition clock tree with a repeater on
-the south branch, BUFx24 bank column buffers and BUFx16f first buffers of the
-tap trees (commit `bd11241`). The partition's ECO stage and its final stage now
-agree on hold, and the partition passes `slack` with more room than in S5
-(setup +27.2 ps against +18.8 ps, outputs +32.7 ps against +11.3 ps); its own
-clock slew check fell from 12 pins over 60 ps to 3. At the top, the new
-partition views moved the arbitration loop through the partition's grant arc,
-and the top's ECO round ended 12.8 ps short of setup where S5's met it by
-25.4 ps; the cause at the top is not yet read further than the worst path
-(runs/routing_unit_closure.rst, Run S6).
+S7 is the first whole run of commit `2be189d`. Most data slew misses had
+been nets that the ECO round's own global route sent round the bank columns
+(`wire18228` ran 123 um for 52.8 um between its pins): the round mended the
+misses it saw on extracted wires and then routed every net again from a
+fresh global route, whose detours lie elsewhere. The round now repairs slew
+(20% under the limit), then setup and hold, on its own global route before
+the detailed route, with the changed nets routed incrementally, and after
+the round the drivers of the pins still within 10% of the limit take their
+SLVT twin, which has the same outline and pin shapes, so that no wire
+changes (the final stage makes the swaps listed in `5_eco.swaps`).
 
-### After S6
+In the partition the misses after the round fell from 74 (S6) to 9, and to
+4 after 41 swaps; sign-off counts 1 pin at SS and none at TT or FF, against
+71, 3 and 0 in S6, with setup +34.2 ps and hold +8.9 ps. At the top the
+round left 2 slew misses and 1 after 35 swaps (S6: 35), and met the
+arbitration loop that S6 missed, but two credit inputs now miss setup by
+up to 26.1 ps through delay cells of the round's hold repair
+(runs/routing_unit_closure.rst, Run S7).
 
-Commit `2be189d` changes the ECO round; no `make signoff` result of it is
-recorded here.
-
-- Most data slew misses were nets that the round's own global route had sent
-  round the bank columns: `wire18228` runs 123 um for 52.8 um between its
-  pins. The routed database before the round had 37 misses; the round mended
-  those and then routed every net again from a fresh global route, whose
-  detours lie elsewhere (74 misses after it). The round now repairs slew (20%
-  under the limit), then setup and hold, on its own global route before the
-  detailed route, with the changed nets routed incrementally. On copies of
-  S6's partition (P37's databases) the misses after the round went from 74 to
-  8 (P41), and sign-off's `electrical` on P42 counted 4 pins over at SS, none
-  at TT or FF (S6: 71, 3, 0), with `slack` and `clocks` passing.
-- After the round, the drivers of the pins still within 10% of the limit take
-  their SLVT twin, which has the same outline and pin shapes, so that no wire
-  changes; a twin that brings a hold path within 5 ps of a miss goes back.
-  The final stage makes the swaps, listed in `5_eco.swaps`.
-- On a copy of S5's top (T34) the same round left 6 slew misses (S5: 31), but
-  slew repair put two repeaters on a link output, which then missed setup by
-  7.6 ps. With setup repair after slew repair (T35, the form in `2be189d`)
-  the round met setup by 31.9 ps and hold by 10.3 ps after the swaps, and 2
-  pins stayed over the slew limit on the final database: two ring nets that
-  run from the west partition's outputs straight down the west channel to the
-  south partition with no buffer, which repair leaves alone for a reason not
-  yet found.
-
-The records are runs/output_port_closure.rst (The round's own global route)
-and runs/routing_unit_closure.rst (The ECO round's own global route at the
-top).
+The records of the change and of the probes behind it are
+runs/output_port_closure.rst (The round's own global route, Run S6's
+partition, Run S7's partition) and runs/routing_unit_closure.rst (Run S6,
+The ECO round's own global route at the top, Run S7).
 
 ### Open
 
-- Setup at the top: the arbitration loop (`request` through a partition's
-  `src_west_grant` arc and the head select to `head_cell`) misses by 12.8 ps
-  in S6, with the partition views of the changed partition flow.
-- Data slew at both levels (S6: 71 partition pins, 35 at the top, at SS).
-  The round's slew repair on its own global route (after S6) leaves a few:
-  in the partition, pins on repeater nets whose detailed route came out
-  longer than their guides (4 at SS in P42, before any swap); at the top, two
-  unbuffered ring nets between partitions (T35). It stays in signoff/pending.
-- Clock slew at every tree pin, partition: 3 pins over 60 ps in S6, the link
-  gate's clock pin (72.2 ps) at the far end of the south branch buffer's 119
-  um net and two bank clock pins (60.5 ps). A repeater beside the link gate
-  brought that pin within the limit in P42, where a buffer beside each bank
-  clock pin left the eastern column's buffer inputs at 76.9 ps: the bank
-  branch needs its own answer.
+- Setup at the top: in S7 the inputs `south_out_credit` and
+  `north_out_credit` to the partitions' `link_credit` pins (-26.1 and -23.1
+  ps at SS), through an HB4xp67 delay cell (109.6 ps) that the round's hold
+  repair put there with setup room at the parasitics it read, lost after the
+  detailed route. In S6 the arbitration loop missed by 12.8 ps instead.
+- Data slew: 1 pin in the partition (`wire19308/A`, 106.7 ps at SS: a
+  repeater net routed 86 um for 47.1 um between pins, the last miss in P40
+  and P41 too) and 1 at the top (`wire38911/A`, 109.7 ps at SS). It stays in
+  signoff/pending.
+- Clock slew at every tree pin, partition: 3 pins over 60 ps in S7, the link gate's clock pin
+  (73.8 ps) at the far end of the south branch buffer's 119 um net and two
+  bank clock pins (60.5 and 60.4 ps). A
+  repeater beside the link gate brought that pin within the limit in P42,
+  where a buffer beside each bank clock pin left the eastern column's buffer
+  inputs at 76.9 ps: the bank branch needs its own answer.
 - Clock wire off the trunk and leaf layers at both levels (figures above).
   The detailed router leaves the guides near pins.
 - The router's account of its own result and a fresh check of the same
   wires disagree by tens to hundreds of markers (T32). Sign-off found one
-  such spot in S4's top and none in S5 or S6.
-- `levels` at the top fails while the partition has no passing whole run;
-  `record` at the top fails while its setup figure is more than 20 ps from
-  the recorded one.
+  such spot in S4's top and none in S5 to S7.
+- `levels` at the top fails while the partition has no passing whole run.
 - A marker that outlasts the detailed router in a crowded spot stops the
   route stage: routing the nets around it again, with every other wire kept,
   did not converge (S1, runs/output_port_closure.rst).
@@ -173,25 +154,27 @@ top).
   inverted is renewed more often and valid one ring cycle sooner after a
   reset, inside the read-age and first-copy bounds.
 
-## Run S6
+## Run S7
 
-S6 ran in a fresh clone of `14472b9` with `build` linked to an empty folder,
-as one `make signoff THREADS=6`, in 2 hours 41 minutes (the partition to its views
-in 49 minutes, the top to the hand-off in 67, both sign-offs and the own
-checks in 44). No step ran outside
-`make` and no database came from elsewhere. No record run was made on S6:
-runs/signoff.csv still holds S5's figures.
+S7 ran in a fresh clone of `2be189d` with `build` linked to an empty folder,
+as one `make signoff THREADS=6`, in 2 hours 54 minutes (the partition to its views
+in 57 minutes, the top to the hand-off in 71, both sign-offs and the own
+checks in 46). No step ran outside
+`make` and no database came from elsewhere. The record runs on the same build,
+with the same pending list, then wrote runs/signoff.csv.
 
 | run | partition `output_port` | top `routing_unit` |
 |---|---|---|
-| `make signoff` (S6) | SIGNOFF OPEN: 28 passed, `record` among them; open: electrical | SIGNOFF FAIL: 26 passed, `drc` among them; failed: slack, record; open: electrical, levels |
+| `make signoff` (S7) | SIGNOFF FAIL: 27 passed; failed: record (setup 20.4 ps better than recorded); open: electrical | SIGNOFF FAIL: 26 passed, `drc` among them; failed: slack, record; open: electrical, levels |
+| `signoff run --record` (S7, writes runs/signoff.csv) | SIGNOFF OPEN: 27 passed; open: electrical (`record` is not judged in a record run) | SIGNOFF FAIL: 26 passed; failed: slack; open: electrical, levels (`record` not judged) |
 | own checks | scan shift 12 of 12 chains, four-state check 7 of 7 outputs, chain check, targets pass; clock slew and trunk layers fail (above) | scan shift 64 of 64 chains, four-state check 9 of 9 outputs, chain check, clock slew, targets pass; flat timing (setup) and trunk layers fail (above) |
 
 The hand-off (`make handoff`, part of `make signoff`) wrote 28 files into
-`build/handoff` with its manifest (runs/s6/handoff_manifest.txt). The
-pictures runs/s6/output_port.png and runs/s6/routing_unit.png are S6's
-final-stage pictures. S5, the run before, met setup and hold at both levels
-and missed only the data slew limit (runs/s5/).
+`build/handoff` with its manifest (runs/s7/handoff_manifest.txt). The
+pictures runs/s7/output_port.png and runs/s7/routing_unit.png are S7's
+final-stage pictures. S6, the run before, is described in the closure
+records and runs/s6/: its partition read SIGNOFF OPEN on 71 slew pins and
+its top missed setup on the arbitration loop by 12.8 ps.
 
 ## Release 1.0
 
@@ -206,7 +189,7 @@ limit on 10 pins. The release runs read FAIL at both levels on those open
 items. The release records are runs/s2/, runs/output_port.png and
 runs/routing_unit.png, and the S2 sections of the closure records. S4 is not
 a release: it closes the partition's setup nearly but misses setup and hold
-at the top, where S2 met both. S5 and S6 are not releases either, since neither is signed off.
+at the top, where S2 met both. S5 to S7 are not releases either, since none is signed off.
 
 ## RTL freeze
 
