@@ -264,6 +264,55 @@ proc destroy_wires {names} {
   return $count
 }
 
+# Guides of the clock nets, to be given back after a global route that routed them too
+proc clock_guides {} {
+  set saved {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+                        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    dict set saved [$net getName] $guides
+  }
+  return $saved
+}
+
+proc restore_clock_guides {saved} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set count 0
+  dict for {name guides} $saved {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "clock net $name is gone"
+    }
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via xl yl xh yh congested term jumper
+      set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+      set created [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer \
+                     [odb::Rect x $xl $yl $xh $yh] $congested]
+      $created setIsConnectedToTerm $term
+      $created setIsJumper $jumper
+      incr count
+    }
+  }
+  return $count
+}
+
+# The clock range of the global router: a partition's clock pin lies just below the top's
+# trunk layers, as in the route stage
+set trunk_level [[[ord::get_db_tech] findLayer [lindex $clock_trunk_layers 0]] getRoutingLevel]
+set below_trunks [[[ord::get_db_tech] findRoutingLayer [expr {$trunk_level - 1}]] getName]
+set eco_clock_range [expr {[llength $block_lefs] > 0 ? "$below_trunks-[lindex $clock_trunk_layers end]" : [join $clock_trunk_layers -]}]
+
 extract_corners
 set figures [eco_figures]
 puts "eco: routed database $figures"
@@ -297,8 +346,10 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,sizeup,swap,buffer"
+  # Hold repair leaves setup the round's margin, since the detailed route moves a path by up
+  # to about 20 ps.
   unset_dont_use [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 
   # Hold repair can give up on an endpoint (RSZ-0064), as it did on an input port's path into a
   # late register. Such a pin gets one delay cell of its own when setup leaves room for it.
@@ -339,18 +390,25 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
   # set eco_route_all and be routed again whole from its guides. Routed on their own, the
   # changed nets see no other net's usage in the global router: right for a few hundred nets.
   set destroyed [destroy_wires $nets]
-  # A level routed again whole is routed globally again whole, signal nets only: the clock
-  # nets keep the guides of the route stage. The global router passes over every net that
-  # still has a wire, so each signal net loses its wire and guides first. Routed alone, the
-  # changed nets saw none of the other nets' usage and got staircase guides up to M6 (19 of
-  # 450 nets over twice their pins' half-perimeter in run P29, whose slew misses after the
-  # round were on the new buffers' nets, up to 264 ps); routed with all signal nets, none
-  # was detoured and the usage equalled the route stage's (26%, run P32).
+  # A level routed again whole is routed globally again whole. The global router passes over
+  # every net that still has a wire, so each net loses its wire and guides first. Routed
+  # alone, the changed nets saw none of the other nets' usage and got staircase guides up to
+  # M6 (19 of 450 nets over twice their pins' half-perimeter in run P29, whose slew misses
+  # after the round were on the new buffers' nets, up to 264 ps); routed with all signal nets,
+  # none was detoured and the usage equalled the route stage's (26%, run P32).
+  # The clock nets are routed with them, so that the round's repair on global-route parasitics
+  # sees the clock wires: left out, they had no parasitics there, and the top's clock arrivals
+  # read 30 to 40% early (the south partition's clock pin 84.3 ps at SS against 143.5 ps
+  # extracted, a port register 280.9 against 393.3 ps, run T36). Hold repair then put a delay
+  # cell on each of two credit inputs, which missed setup by 26 ps once routed (run S7). The
+  # clock nets take back the guides of the route stage before the detailed route, so their
+  # layers stay those of the route stage's clock passes.
   set route_names $nets
   if {$eco_route_all} {
     set route_names {}
+    set saved_clock_guides [clock_guides]
     foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getITermCount] + [$net getBTermCount] > 1} {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1} {
         lappend route_names [$net getName]
         if {[$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
@@ -359,7 +417,8 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
         $net clearGuides
       }
     }
-    puts "eco: round $round, [llength $route_names] signal nets routed globally again"
+    puts "eco: round $round, [llength $route_names] nets routed globally again"
+    set_routing_layers -signal [join $routing_layers -] -clock $eco_clock_range
   }
   set_signal_adjustment $route_layer_adjustment
   set_nets_to_route [join $route_names " "]
@@ -392,7 +451,7 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
     # hold are therefore repaired again here, on the same parasitics, as at the route stage.
     repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,sizeup,swap,buffer"
     unset_dont_use [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
     set_dont_use [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
     restore_clocked_masters $guide_cells
     set guide_changed [legalize_changed $guide_cells]
@@ -421,6 +480,9 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
     set_case_analysis 0 [get_ports scan_en]
   }
   if {$eco_route_all} {
+    puts "eco: round $round, [restore_clock_guides $saved_clock_guides] guides of\
+      [dict size $saved_clock_guides] clock nets given back"
+    set_routing_layers -signal [join $routing_layers -] -clock [join $clock_trunk_layers -]
     # Every net keeps its guides and loses its wire, and the router routes the whole level
     # again. At the top the router given the kept wires broke them (3,068 times "checkConnectivity
     # break" and 2,004,782 violations in T30 and E3).

@@ -131,6 +131,11 @@ if {$step eq "repair"} {
   # The clock passes may keep the overflow at trunk buffer pins described above, the signal
   # nets none
   gate_overflow $figures {signal repair}
+  # The slack floor is checked here, where every net has global-route parasitics. The route
+  # step's global router holds routes of the clock nets only, so there the signal nets have no
+  # wire parasitics (run S7: setup +58.4 ps and hold -28.7 ps in the partition, against +9.8
+  # and +8.0 ps here).
+  gate_slack_floor $figures $route_slack_floor
   exit
 }
 
@@ -180,6 +185,9 @@ if {[llength $detoured] > 0} {
 }
 puts "route: [llength $detoured] detoured nets routed again, [llength [detoured_nets]] left"
 
+# The signal nets keep the repair stage's guides, but only the nets routed in this session
+# have global-route parasitics, so this report's signal wires are empty and its setup figure
+# optimistic: the repair stage's report holds the figures of the global route.
 estimate_parasitics -global_routing
 reread_constraints
 report_stage_timing 5_route_global
@@ -187,7 +195,6 @@ set figures [dict merge [read_figures 5_global_route] [corner_timing_figures] \
                [dict create overflow_clock [dict get $clock_figures overflow] detoured_nets [llength $detoured] \
                   overflow_detoured [dict get $detour_figures overflow]] [clock_guide_figures]]
 puts "clock route: $figures"
-gate_slack_floor $figures $route_slack_floor
 
 # The kit's LEF has no antenna rules, so the check can only come out clean
 check_antennas -report_file $results/reports/5_route.antenna.rpt

@@ -37,6 +37,9 @@ set west [add_clock_buffer clk_west $trunk_cell {12.0 95.0} $upper]
 set south_feed [add_clock_buffer clk_south_feed $trunk_cell {22.0 92.0} $root]
 set south [add_clock_buffer clk_south BUFx16f_ASAP7_75t_SL {38.0 56.0} $south_feed]
 set banks [add_clock_buffer clk_banks $trunk_cell {40.0 100.0} $root]
+# The link gate stands at the south-east corner, 119 um of wire from the south branch buffer,
+# and its clock pin read 72.2 ps at SS in run P37, against 60. A repeater near it feeds it.
+set link_feed [add_clock_buffer clk_link_feed $trunk_cell {88.0 14.0} $south]
 
 # The west tap served 256 registers in one 36 um band, and the tree builder hung 16 buffers on
 # its first net (88 ps at their inputs in run P16). It is split into an upper and a lower tap.
@@ -58,16 +61,21 @@ foreach iterm $clk_pins {
     lappend registers $iterm
   }
 }
-puts "clock: clk gates [share_clock_pins $gates [list [list $north 32.0 124.2] [list $west 12.0 95.0] [list $south 38.0 56.0]]]"
+puts "clock: clk gates [share_clock_pins $gates [list [list $north 32.0 124.2] [list $west 12.0 95.0] [list $south 38.0 56.0] \
+                                                   [list $link_feed 88.0 14.0]]]"
 puts "clock: clk registers [share_clock_pins $registers $taps]"
 
-# Each bank column has a buffer on the west side of its two clock pins, which lie at the top
-# left corners of the banks, fed from the branch. The banks are clocked ahead of the registers
-# by the depth of the leaf tree, so every bank input has that much hold margin, where the view
-# asks for 50 ps. Each clock pin loads 25 fF. A buffer a bank, all four on one branch net,
-# made a 220 um star and 150 ps of slew at the far bank's buffer in run P16.
-# A BUFx12f there gave 62 ps at its output and up to 70.8 ps at the far bank pin in run S4; a
-# BUFx24 gave 60.5 ps at the pin in run P37.
+# Each bank column has a buffer between its two clock pins, fed from the branch, and each
+# clock pin a buffer of its own beside it on its west side; the pins lie at the top left
+# corners of the banks, 47.5 um apart. The banks are clocked ahead of the registers by the
+# depth of the leaf tree, so every bank input has that much hold margin, where the view asks
+# for 50 ps. Each clock pin loads 25 fF. A buffer a bank, all four on one branch net, made a
+# 220 um star and 150 ps of slew at the far bank's buffer in run P16, and 76.9 ps at the
+# eastern buffers' inputs with the branch buffer nearer (run P42). One buffer a column driving
+# both pins gave up to 70.8 ps at the far pin with a BUFx12f (run S4) and 60.5 ps with a
+# BUFx24 (runs P37 and S7), over about 24 um of wire to each pin: that wire is a leaf net,
+# held to M2 to M4, and ran on M3 in S7, where the eastern column's ran on M5 (52.5 ps). With
+# a buffer beside each pin the column net is a trunk on M5 and M6, and the leaf nets are short.
 set clock_hangs {}
 set columns {}
 foreach name $bank_clock_pins {
@@ -80,9 +88,11 @@ foreach x [lsort -real [dict keys $columns]] column {west east} {
     error "expected two bank clock pins at x = $x, found [llength $pins]"
   }
   set middle [expr {([lindex $pins 0 1] + [lindex $pins 1 1]) / 2}]
-  set net [add_clock_buffer clk_bank_$column BUFx24_ASAP7_75t_SL [list [expr {$x - 2.5}] $middle] $banks]
-  foreach pin $pins {
-    lappend clock_hangs [list [lindex $pin 0] [$net getName]]
+  set column_net [add_clock_buffer clk_bank_$column $trunk_cell [list [expr {$x - 2.5}] $middle] $banks]
+  foreach pin [lsort -real -index 1 $pins] row {lower upper} {
+    lassign $pin name y
+    set net [add_clock_buffer clk_bank_${column}_$row $trunk_cell [list [expr {$x - 2.5}] $y] $column_net]
+    lappend clock_hangs [list $name [$net getName]]
   }
 }
 
@@ -96,4 +106,4 @@ foreach iterm $ring_pins {
 }
 
 set tree_nets [concat [lmap tap $taps {lindex $tap 0}] [list $ring_tap] \
-                 [gated_clock_nets [list $north $west $south $ring_tap]]]
+                 [gated_clock_nets [list $north $west $south $link_feed $ring_tap]]]

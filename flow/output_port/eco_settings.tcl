@@ -19,5 +19,7 @@ set eco_hold_margin 15
 # Routed again whole, the partition takes other detours than at the route stage, and the round
 # repairs slew once more on its own global route before the detailed route, aiming 20% under the
 # limit. On a copy of P37's routed partition, slew misses after the round went from 74 (P37)
-# to 16 with 15% (P40) and to 8 with 20% (P41), with setup at +26.0 and +25.9 ps.
-set eco_route_slew_margin 20
+# to 16 with 15% (P40) and to 8 with 20% (P41), with setup at +26.0 and +25.9 ps. Run S7's
+# partition had 9 after the round with 20%, and 1 at sign-off after the SLVT swaps, on a net
+# that the detailed route took 86 um for 47.1 um between pins: the margin is 30%.
+set eco_route_slew_margin 30

@@ -146,13 +146,18 @@ set eco_rounds 1
 set eco_route_all 1
 
 # Routing every wire again moves a path by up to about 20 ps (S4: -9.3 ps setup and -5.5 ps
-# hold after a round aimed 10 and 8 ps over), so the round's repair aims further over
-set eco_setup_margin 25
+# hold after a round aimed 10 and 8 ps over), so the round's repair aims further over. With
+# the clock wires in the round's global route, the arbitration loop lost 25 ps from the
+# round's global route (+25.7 ps) to its detailed route (+0.7 ps) on a copy of S7's top (run
+# T37), so setup aims 40 ps over.
+set eco_setup_margin 40
 set eco_hold_margin 15
-# The round repairs slew once more on its own global route, 20% under the limit, as in the
-# partition: on a copy of S5's routed top (run T34) slew misses after the round came to 7,
-# against 31 at sign-off in S5
-set eco_route_slew_margin 20
+# The round repairs slew once more on its own global route, under the limit by this margin, as
+# in the partition: on a copy of S5's routed top (run T34) slew misses after the round came
+# to 7 with 20%, against 31 at sign-off in S5. T37 kept one pin over, 104.6 ps at SS, on a
+# BUFx2 repeater net routed 66.7 um for 47.4 um between pins; the partition at 30% (run P43)
+# kept none.
+set eco_route_slew_margin 30
 
 # Finish. Neither the register files nor the partition's banks have a layout in the kit.
 set gds_allow_empty {fake.*}
