@@ -612,6 +612,47 @@ placement parasitics, because its routed views did not exist yet.
      - partition 0, top 0 (sign-off's check: clean)
      - partition 51.2, top 78.5 (ECO stage)
      - partition 2,955, top 5,600
+   * - T36
+     - routing_unit
+     - S7's routed top and partition views, the round's hold repair with the setup margin,
+       the credit paths reported at each repair (routing_unit_closure.rst, Clock wires in the
+       ECO round's global route)
+     - stopped in the detailed route: on the round's global route the clock nets had no
+       parasitics, and a delay cell went on each of two credit inputs again
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - T37
+     - routing_unit
+     - T36 with the clock nets in the round's global route and their guides given back
+       before the detailed route
+     - final, sign-off's slack, electrical and clocks; 1 pin over 100 ps at SS
+     - +0.7 (sign-off +0.7)
+     - 0
+     - +12.1 (sign-off +12.1)
+     - 0
+     - 0
+     - 78.5
+     - 5,586
+   * - P43
+     - output_port
+     - from S7's placement: the clock wires in the round's global route, a repeater beside the
+       link gate, a buffer beside each bank clock pin below the column buffer, slew margin 30%
+       on the round's global route (output_port_closure.rst, Clock wires in the round's global
+       route, link and bank clock buffers)
+     - final and views, sign-off's slack, electrical and clocks, record run; no slew pin, own
+       clock slew within 60 ps
+     - +14.3 (sign-off +14.3)
+     - 0
+     - +9.2 (sign-off +10.4)
+     - 0
+     - 0
+     - 51.6
+     - 3,021
    * - P27
      - output_port
      - P26's tree database, derates 0.45 on M2 and 0.35 on M3 as well
@@ -813,10 +854,10 @@ The records:
 * ``routing_unit_route.rst``: the top's clock trees, the routing passes and the routed runs
 * ``output_port_eco.rst``: the ECO stage on extracted parasitics and its trial (P17)
 * ``first_full_pass.rst``: the whole sign-off of both levels on P16 and T11
-* ``output_port_closure.rst``: the partition's closure runs P18 to P42, E1, E2, S1, and the
+* ``output_port_closure.rst``: the partition's closure runs P18 to P43, E1, E2, S1, and the
   partitions of S4 to S7
 * ``routing_unit_closure.rst``: the top's closure runs T21 to T27, the routed run T30, the
-  release run S2, runs S4 to S7, the router-check probe T32 and the ECO probes T33 to T35
+  release run S2, runs S4 to S7, the router-check probe T32 and the ECO probes T33 to T37
 * ``routing_unit_power.rst``: the top's grid fed at the bump pads
 * ``scan_restitch.rst``: top-level scan ports and the chains stitched by clock leaf
 * ``mutants.rst``: mutant survivors at both levels, the grant-table case and the ring run's

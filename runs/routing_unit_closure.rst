@@ -799,3 +799,55 @@ nets with 560.8 um off M2 to M4. Excerpts are in ``s7/``.
 The next step for the two inputs is a setup margin in the round's hold repair, so that a
 delay cell goes only where setup keeps room for the change that the detailed route brings (up
 to about 25 ps here); it was not tried.
+
+Clock wires in the ECO round's global route (T36, T37)
+------------------------------------------------------
+
+T36 ran the ECO stage on a copy of S7's routed top with the partition views of S7, the round's
+hold repairs given the round's setup margin (``-setup_margin 25``), and the credit paths
+reported before and after each repair. ``south_out_credit`` to ``u_port_south/link_credit``,
+ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read at
+     - setup (SS)
+     - hold (FF)
+     - clock arrivals at SS: launch reference register, partition clock pin
+   * - routed database, extracted
+     - +83.4
+     - +26.2
+     - 393.3, 143.5
+   * - the round's global route, before its hold repair
+     - +133.2
+     - +8.6
+     - 280.9, 84.3
+   * - the same, after its hold repair
+     - +23.4
+     - +52.1
+     - one HB4xp67 delay cell on the path
+
+The round's global route read every clock arrival 30 to 40% early: the clock nets kept the
+route stage's guides, but the session's global router held no route for them, and a net
+without one gets no wire parasitics (the partition's record, Clock wires in the round's
+global route). The launch reference register of the input budget sits deep in a gated tree,
+the partition's clock pin near the root, so the input paths read 53 ps more setup and less
+hold than extracted: hold repair put a delay cell on the path, within its setup margin on
+paper, and S7 missed setup by 26 ps there once routed. The setup margin of the hold repair
+alone does not mend this, and T36 was stopped in its detailed route.
+
+T37: T36 with the clock nets routed in the round's global route and given back the route
+stage's guides before the detailed route (commit ``76dfcd4``), margins as in S7 (setup 25 ps,
+slew 20%). On the round's global route setup read +4.2 ps before repair (S7: -51.3 ps on
+``west_out_cell``) and +25.7 ps after 38 cells resized (S7: 931 resized and 17 buffers, -8.8
+ps left), hold repair 111 buffers on 107 endpoints (S7: 31 on 30), and no delay cell on the
+credit inputs. After the round: setup +0.7 ps on the arbitration loop (``request[8]`` through
+``u_port_east/src_west_grant`` to ``head_cell[449]``), hold +12.1 ps, 1 slew miss, 30 SLVT
+swaps. Sign-off's ``slack`` passed (42 of 42 items, setup +0.677 ps, hold +12.1 ps at FF),
+``clocks`` passed, and ``electrical`` kept 1 pin over 100 ps at SS: ``wire38911/A`` at 104.6
+ps, the input of a BUFx6f driven by a BUFx2 repeater in SLVT across 47.4 um between pins,
+routed 66.7 um (S7: the same pin at 109.7 ps).
+
+The loop lost 25 ps from the round's global route to its detailed route, so the top's round
+now aims setup 40 ps over, and its slew repair 30% under the limit, as the partition's (P43).

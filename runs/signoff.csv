@@ -1,19 +1,19 @@
 name,figure,value
 output_port,bench_latency_cycles,8
 output_port,bench_throughput_gbps,1024
-output_port,cell_area_um2,2954.88
+output_port,cell_area_um2,3021.44
 output_port,core_area_um2,17933.4
 output_port,die_area_um2,18812.9
 output_port,excepted_endpoints,2016
 output_port,exceptions,14
-output_port,hold_slack_ns,0.008889
+output_port,hold_slack_ns,0.010397
 output_port,max_delays_ns,1
 output_port,period_ns,1
-output_port,power_mw,35.5553
-output_port,setup_slack_ns,0.031632
+output_port,power_mw,35.6537
+output_port,setup_slack_ns,0.014303
 output_port,synth_cells,14461
 output_port,timed_endpoints,11071
-output_port,wire_length_um,297419
+output_port,wire_length_um,298219
 routing_unit,bench_latency_cycles,8
 routing_unit,bench_throughput_gbps,1024
 routing_unit,cell_area_um2,5599.73
