@@ -638,6 +638,32 @@ placement parasitics, because its routed views did not exist yet.
      - 0
      - 78.5
      - 5,586
+   * - T38
+     - routing_unit
+     - T37 with the top's round aiming setup 40 ps over and slew 30% under the limit (commit
+       76dfcd4)
+     - final, sign-off's slack, electrical and clocks; 2 pins over 100 ps at SS on one ring hop
+       between partitions
+     - +19.9 (sign-off +19.9)
+     - 0
+     - +7.1 (sign-off +7.4)
+     - 0
+     - 0
+     - 78.5
+     - 5,660
+   * - T39
+     - routing_unit
+     - from the floorplan on P43's partition views, stage scripts of ccb5b22 and a repeater on
+       each ring hop between partitions (routing_unit_closure.rst, Ring hops between
+       partitions)
+     - final, sign-off's slack, electrical and clocks, record run; no slew pin
+     - +8.3 (sign-off +8.3)
+     - 0
+     - +9.6 (sign-off +10.1)
+     - 0
+     - 0
+     - 78.5
+     - 5,652
    * - P43
      - output_port
      - from S7's placement: the clock wires in the round's global route, a repeater beside the
@@ -857,7 +883,8 @@ The records:
 * ``output_port_closure.rst``: the partition's closure runs P18 to P43, E1, E2, S1, and the
   partitions of S4 to S7
 * ``routing_unit_closure.rst``: the top's closure runs T21 to T27, the routed run T30, the
-  release run S2, runs S4 to S7, the router-check probe T32 and the ECO probes T33 to T37
+  release run S2, runs S4 to S7, the router-check probe T32, the ECO probes T33 to T38 and the ring-hop
+  probe T39
 * ``routing_unit_power.rst``: the top's grid fed at the bump pads
 * ``scan_restitch.rst``: top-level scan ports and the chains stitched by clock leaf
 * ``mutants.rst``: mutant survivors at both levels, the grant-table case and the ring run's

@@ -800,8 +800,8 @@ The next step for the two inputs is a setup margin in the round's hold repair, s
 delay cell goes only where setup keeps room for the change that the detailed route brings (up
 to about 25 ps here); it was not tried.
 
-Clock wires in the ECO round's global route (T36, T37)
-------------------------------------------------------
+Clock wires in the ECO round's global route (T36 to T38)
+-------------------------------------------------------
 
 T36 ran the ECO stage on a copy of S7's routed top with the partition views of S7, the round's
 hold repairs given the round's setup margin (``-setup_margin 25``), and the credit paths
@@ -851,3 +851,73 @@ routed 66.7 um (S7: the same pin at 109.7 ps).
 
 The loop lost 25 ps from the round's global route to its detailed route, so the top's round
 now aims setup 40 ps over, and its slew repair 30% under the limit, as the partition's (P43).
+
+T38: T37 with those margins (commit ``76dfcd4``). The round's first repair changed 614 cells
+(T37: 446); on its global route slew repair found 791 pins over 70 ps and put 895 buffers on
+589 nets (16 misses on its guides to 2), and setup repair came to +26.9 ps against the 40 ps
+aim (``u_port_east/link_credit``), hold repair 152 buffers. After the round: setup +19.9 ps,
+hold +7.1 ps, 2 slew misses, 1 SLVT swap. Sign-off's ``slack`` passed (setup +19.9 ps on the
+arbitration loop, ``request[11]`` to ``head_cell[32]``; hold +7.4 ps at FF, ``scan_in_top[5]``
+to ``u_ring_node.u_snapshot.snapshot[23]/SI``), and ``electrical`` kept 2 pins over 100 ps at
+SS, both on one ring hop between partitions: ``u_port_west/ring_out_data[3]`` (101.4 ps) to
+``u_port_south/ring_in_data[3]`` (103.9 ps), 51.3 um on M7 with no top cell on it, 15.4 fF
+against the 10 fF of the partition's SDC (T35 missed on the same hop). Such a net gets a
+repeater at its middle in the top's placement stage since T39.
+
+Ring hops between partitions (T39)
+----------------------------------
+
+Three ring hops run from one partition's ring outputs straight to the next one's ring inputs
+(17 nets each), with no top cell on them; the fourth leaves and enters through the top's ring
+ports and their bend buffers. Repair left these nets as they were, and the partition's output
+drivers are sized for the 10 fF of the partition's SDC: the west-to-south hop is 51.3 um of
+M7 and loads 15.4 fF, and in T38 its bit 3 read 101.4 ps at the driving pin and 103.9 ps at
+the far one (T35 missed on bits 3 and 5 of the same hop). The top's placement stage now puts
+a BUFx4f repeater at the middle of every net that runs from a partition's ring output to
+another partition's ring input (51 nets), so that each run is about half as long; the stage
+stops if it finds none.
+
+T39 ran the top from its floorplan to the final stage with the stage scripts of commit
+``ccb5b22`` and the repeaters, on P43's partition views (the views of the partition that run
+S8 rebuilt bit for bit, see below), each stage by the same command as ``make``. Figures at SS
+and FF, ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS
+     - hold WNS
+     - notes
+   * - routed database before the round
+     - -18.3
+     - 0.0
+     - 100 setup and 8 slew misses
+   * - the round's global route, repaired
+     - +40.2
+     -
+     - 768 pins over 70 ps on its guides: 866 buffers on 567 nets and 235 cells resized,
+       then 8 slew misses to 1; setup repair 557 cells, hold repair 130 buffers
+   * - after the ECO round
+     - +8.3
+     - +9.6
+     - 2,180 cells and 1,509 nets changed, 1 net detoured, clean, no slew miss
+   * - after the swaps
+     - +8.3
+     - +9.6
+     - 1 driver to SLVT
+
+Sign-off's ``slack``, ``electrical`` and ``clocks`` on T39's final database passed: setup
++8.3 ps, hold +10.1 ps at FF, no slew pin over 100 ps at any corner. The arbitration loop lost
+32 ps from the round's global route to its detailed route here (25 ps in T37).
+
+A whole sign-off run with ``--record`` on T39's build (``signoff run
+signoff/routing_unit.toml --record -j 6``), with the build's ``signoff/output_port`` folder
+linked to P43's record run so that ``levels`` read the partition's verdict on the same GDS
+and RTL, read SIGNOFF PASS, 29 passed (``record`` is not judged in a record run): ``drc``
+(1,797 s), ``lvs``, ``equiv``, ``rtl``, ``gatesim`` (24 of 24), ``bench`` (16 of 16),
+``mutants`` (28 of 30 and 20 of 20), ``clocks`` (port skew 15.4 ps), ``ir`` (1.23%, 8.61 mV)
+and ``levels`` among them; power 313.2 mW at TT on the workload. Its figures are the top's
+rows of runs/signoff.csv, since they are the figures that a whole run of the stage scripts
+with the repeaters gives if it repeats T39, as S8 repeated P43 (below). The lines are in
+``t39/``. T39 is a probe on copies, not a clean run: the own checks did not run on it.

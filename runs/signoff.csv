@@ -16,16 +16,16 @@ output_port,timed_endpoints,11071
 output_port,wire_length_um,298219
 routing_unit,bench_latency_cycles,8
 routing_unit,bench_throughput_gbps,1024
-routing_unit,cell_area_um2,5599.73
+routing_unit,cell_area_um2,5652.17
 routing_unit,core_area_um2,107794
 routing_unit,die_area_um2,109217
 routing_unit,excepted_endpoints,3954
 routing_unit,exceptions,18
-routing_unit,hold_slack_ns,0.012468
+routing_unit,hold_slack_ns,0.010119
 routing_unit,max_delays_ns,1
 routing_unit,period_ns,1
-routing_unit,power_mw,312.742
-routing_unit,setup_slack_ns,-0.026027
+routing_unit,power_mw,313.155
+routing_unit,setup_slack_ns,0.008276
 routing_unit,synth_cells,20467
 routing_unit,timed_endpoints,37689
-routing_unit,wire_length_um,578526
+routing_unit,wire_length_um,577080

@@ -337,6 +337,37 @@ foreach port [port_names ring_rst_n ring_in_valid ring_in_data* ring_out_valid r
 }
 puts "ring: $bent bend buffers at [lmap bend $ring_bends {format {(%.2f, %.2f)} {*}$bend}]"
 
+# Ring hops between partitions: a net from one partition's ring output straight to the next
+# one's ring input, 51 um on M7 along the arm for the west to south hop, with no top cell.
+# Repair left such nets unbuffered, and the partition's output, sized for the 10 fF of its
+# SDC, drove the 15.4 fF of that hop with 101.4 ps of slew at SS, 103.9 ps at the far pin
+# (T38; T35 missed on the same hop). A repeater at the middle of each such net halves the run.
+set hops 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getBTermCount] > 0 || [$net getITermCount] != 2} {
+    continue
+  }
+  set ends {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
+      lappend ends [[$iterm getMTerm] getName]
+    }
+  }
+  if {[llength $ends] != 2 || ![string match ring_* [lindex $ends 0]] || ![string match ring_* [lindex $ends 1]]} {
+    continue
+  }
+  lassign [net_pin_location $net driver] from
+  lassign [net_pin_location $net load] to
+  set middle [list [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [$net getName]] -location $middle \
+    -buffer_name ring_hop -net_name ring_hop_net
+  incr hops
+}
+if {$hops == 0} {
+  error "ring: no net runs from one partition's ring output to another's ring input"
+}
+puts "ring: $hops hop repeaters between partitions"
+
 # Drivers of the east and west output links beside the partition's link pins. Those links run
 # 50 to 70 um round the partition's outer corner to their own die edge. With only the port
 # buffer at the die pin, repair strung two small repeaters along the run, which took 161 ps
