@@ -612,6 +612,20 @@ placement parasitics, because its routed views did not exist yet.
      - partition 0, top 0 (sign-off's check: clean)
      - partition 51.2, top 78.5 (ECO stage)
      - partition 2,955, top 5,600
+   * - S8
+     - both
+     - one make signoff THREADS=6 on a clean clone of ccb5b22: the clock wires in the ECO round's
+       global route, link and bank clock buffers, round margins (output_port_closure.rst, Run
+       S8's partition; routing_unit_closure.rst, Run S8)
+     - whole sign-off of both levels and own checks; partition signed off, top failing record
+       only (S7's setup figure), trunk layers at both levels
+     - partition +14.3, top +18.2 (sign-off)
+     - 0
+     - partition +10.4, top +6.5
+     - 0
+     - partition 0, top 0 (sign-off's check: clean)
+     - partition 51.6, top 78.5 (ECO stage)
+     - partition 3,021, top 5,664
    * - T36
      - routing_unit
      - S7's routed top and partition views, the round's hold repair with the setup margin,
@@ -881,9 +895,9 @@ The records:
 * ``output_port_eco.rst``: the ECO stage on extracted parasitics and its trial (P17)
 * ``first_full_pass.rst``: the whole sign-off of both levels on P16 and T11
 * ``output_port_closure.rst``: the partition's closure runs P18 to P43, E1, E2, S1, and the
-  partitions of S4 to S7
+  partitions of S4 to S8
 * ``routing_unit_closure.rst``: the top's closure runs T21 to T27, the routed run T30, the
-  release run S2, runs S4 to S7, the router-check probe T32, the ECO probes T33 to T38 and the ring-hop
+  release run S2, runs S4 to S8, the router-check probe T32, the ECO probes T33 to T38 and the ring-hop
   probe T39
 * ``routing_unit_power.rst``: the top's grid fed at the bump pads
 * ``scan_restitch.rst``: top-level scan ports and the chains stitched by clock leaf
@@ -891,8 +905,9 @@ The records:
   register coverage
 * ``handoff.rst``: what the hand-off holds and how it was checked
 
-``s2/`` and ``s4/`` to ``s7/`` hold excerpts of those runs' sign-off, own checks and hand-off
-manifest, and ``s4/`` to ``s7/`` those runs' pictures.
+``s2/`` and ``s4/`` to ``s8/`` hold excerpts of those runs' sign-off, own checks and hand-off
+manifest, and ``s4/`` to ``s8/`` those runs' pictures; ``p43/`` and ``t39/`` the lines of those
+probes' record runs.
 ``output_port.png`` and ``routing_unit.png`` show the routed layouts of run S2, M3 to M7
 only (M3 green, M4 orange, M5 purple, M6 blue, M7 yellow), drawn from the GDS by
 ``scripts/layout_picture.py``.

@@ -963,3 +963,21 @@ A whole sign-off run with ``--record`` on P43's build (``signoff run signoff/out
 ``drc``, ``lvs``, ``ir``, ``mutants``, ``gatesim`` (24 of 24) and ``bench`` (16 of 16) among
 them; its figures went into runs/signoff.csv ahead of the next whole run, since cell area
 had grown 2.3% over S7's record (the check allows 2%). The lines are in ``p43/``.
+
+Run S8's partition
+------------------
+
+S8 is one ``make signoff THREADS=6`` in a fresh clone of commit ``ccb5b22`` with an empty build
+folder. Its partition repeated P43 bit for bit: the databases of placement, the tree stage,
+repair, route, the ECO stage and the final stage, and the three timing views and the LEF, have
+the same checksums as P43's, and the final SPEF differs only in its date line.
+
+The whole sign-off inside ``make signoff``::
+
+    SIGNOFF PASS output_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +14.3 ps, hold +10.4 ps at FF, no slew pin over 100 ps at any corner, port skew 41.9
+ps, static drop 0.23% (VDD) and 0.37% (VSS), power 35.7 mW at TT, mutants 27 of 30 and 20 of
+20, ``drc`` (520 s), ``lvs``, ``equiv``, ``rtl``, ``gatesim`` (24 of 24), ``bench`` (16 of
+16) and ``record`` (17 of 17 figures within 2% of P43's record) among the passes. This is the
+first whole run in which the partition is signed off.

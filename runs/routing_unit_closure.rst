@@ -921,3 +921,56 @@ and ``levels`` among them; power 313.2 mW at TT on the workload. Its figures are
 rows of runs/signoff.csv, since they are the figures that a whole run of the stage scripts
 with the repeaters gives if it repeats T39, as S8 repeated P43 (below). The lines are in
 ``t39/``. T39 is a probe on copies, not a clean run: the own checks did not run on it.
+
+Run S8
+------
+
+S8 is one ``make signoff THREADS=6`` in a fresh clone of commit ``ccb5b22`` with an empty build
+folder, in 3 hours 37 minutes (slower than S7, since probe T39 and other runs shared the machine). Its partition repeated P43 bit for bit (the partition's
+record, Run S8's partition); its top has no ring-hop repeaters, which came after it. Figures
+at SS and FF, ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS
+     - hold WNS
+     - notes
+   * - global route, before repair
+     - -9.1
+     - -5.1
+     -
+   * - routed database before the round
+     - -35.2
+     - -0.1
+     - 188 setup, 1 hold and 28 slew misses
+   * - after the ECO round
+     - +18.3
+     - +6.4
+     - 2,073 cells and 1,264 nets changed, clean, no slew miss
+   * - after the swaps
+     - +18.3
+     - +6.4
+     - 6 drivers to SLVT
+
+The whole sign-off inside ``make signoff``::
+
+    SIGNOFF FAIL routing_unit (not signed off): 29 passed; failed: record; not applicable:
+    frozen, antenna, rebuilt, faults
+
+``record`` fails on setup alone: +18.2 ps, against the -26.0 ps of S7 that commit ``ccb5b22``
+held as the record; the other 16 figures lie within 2%. Every other check passes: ``slack``
+(setup +18.2 ps on the east link outputs, hold +6.5 ps at FF, ``scan_in_top[5]`` to
+``u_ring_node.u_snapshot.snapshot[31]/SI``), ``electrical`` (no slew pin over 100 ps at any
+corner; the west-to-south ring hop stayed under the limit here), ``clocks`` (port skew 14.2
+ps), ``ir`` (1.23% VDD, 1.16% VSS), ``drc`` (1,877 s), ``lvs``, ``equiv``, ``rtl``,
+``gatesim`` (24 of 24), ``bench`` (16 of 16), ``mutants`` (28 of 30 and 20 of 20) and
+``levels`` (the partition's PASS in the same run); power 313.2 mW at TT on the workload.
+
+Own checks: scan shift 64 of 64 chains, four-state check 9 of 9 outputs, chain check and
+targets pass (SLVT 6.0%), clock slew passes (worst 48.9 ps on ``clk``, 39.7 ps on
+``ring_clk``). Flat timing across both levels passes at every corner and mode: setup and hold
+met, skew 93.3 ps and insertion 418.5 ps at SS (65.0 and 285.3 ps at FF). Trunk layers fail:
+77 trunk nets with 865.3 um off M6/M7 and 67 leaf nets with 591.5 um off M2 to M4.
+Excerpts and pictures are in ``s8/``.

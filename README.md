@@ -9,7 +9,7 @@ The four links carry 1.024 Tb/s at 1.0 GHz. It is built on ASAP7 for the
 long-life grade, in two levels: the top `routing_unit` and the partition
 `output_port`, which is placed four times.
 
-![Top level routed (run S7): four partition copies in the quadrants, register files and input ports in the cross arms](runs/s7/routing_unit.png)
+![Top level routed (run S8): four partition copies in the quadrants, register files and input ports in the cross arms](runs/s8/routing_unit.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the pins and the cell
 format are in [doc/interface.rst](doc/interface.rst), the register ring in
@@ -19,122 +19,121 @@ above in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. The latest complete run is S7: one
-`make signoff THREADS=6` on a clean clone of commit `2be189d`, with an empty
-build folder and no step outside `make`, which built both levels from RTL to
-GDS, ran the whole sign-off of each and every own check, in 2 hours 54
-minutes.
-The partition misses SIGNOFF PASS by one pin: it passes 27 checks, `slack`,
-`clocks`, `drc`, `lvs` and `ir` among them (setup +34.2 ps, outputs +31.6
-ps, hold +8.9 ps), and the data slew limit is missed on 1 pin at SS (106.7
-ps at `wire19308/A`, none at TT or FF; S6: 71, 3 and 0). `record` fails
-there only because setup is now more than 20 ps better than the recorded
-figure; the record runs on S7's build brought runs/signoff.csv up to date
-(Run S7, below). The top reads SIGNOFF FAIL: it passes 26
-checks, `drc`, `lvs`, `equiv`, `rtl`, `gatesim`, `clocks`, `ir`, `mutants`
-and `routing` among them, meets hold (+12.5 ps) and the link outputs (+48.8
-ps), but misses setup by 26.0 ps on 2 endpoints, the credit inputs
-`south_out_credit` and `north_out_credit` into the partitions' `link_credit`
-pins, and the slew limit on 1 pin at SS (109.7 ps at `wire38911/A`; S6: 35,
-3 and 3); `record` fails on the setup figure, and `levels` waits for a
-passing partition. Flat timing across both levels misses the same two paths
-(-26.3 ps) and meets hold. The open slew items stand in
-[signoff/pending](signoff/pending) with their figures and causes; the top's
-setup miss has no pending row and fails the verdict.
+The design is **not signed off**: no single run has yet read SIGNOFF PASS at
+both levels with every own check passing. The latest complete run is S8:
+one `make signoff THREADS=6` on a clean clone of commit `ccb5b22`, with an
+empty build folder and no step outside `make`, which built both levels from
+RTL to GDS, ran the whole sign-off of each and every own check, in 3 hours
+37 minutes.
+
+The partition `output_port` reads **SIGNOFF PASS** in S8, its first: 29
+checks pass, `slack` (setup +14.3 ps, hold +10.4 ps), `electrical` (no slew
+pin over 100 ps at any corner), `clocks` (port skew 41.9 ps), `drc`, `lvs`,
+`ir` and `record` among them. The top `routing_unit` reads SIGNOFF FAIL on
+`record` alone: its setup, now +18.2 ps, lies more than 20 ps from the
+-26.0 ps of S7 that commit `ccb5b22` held as the record; its other 29
+checks pass, `slack` (setup +18.2 ps, hold +6.5 ps), `electrical` (no slew
+pin), `drc`, `lvs`, `equiv`, `levels` and `mutants` among them. Flat timing
+across both levels meets setup and hold at every corner, with skew 93.3 ps
+and insertion 418.5 ps at SS. Every own check passes except the clock trunk
+layers at both levels, which stand in [signoff/pending](signoff/pending)
+with their figures and cause.
+
+After S8, commit `ec3a1ef` puts a repeater on each ring hop between two
+partitions in the top's placement stage, since one such hop (51.3 um on M7
+with no top cell) missed the slew limit by 3.9 ps in probe T38 (it stayed
+under the limit in S8). T39, the top built by those stage scripts on the
+partition views that S8 rebuilt, met setup (+8.3 ps) and hold (+10.1 ps)
+with no slew pin, and its record run read SIGNOFF PASS (29 passed; `levels`
+read the partition's record run P43, which S8's partition repeated bit for
+bit). runs/signoff.csv holds P43's and T39's figures, so that a whole run
+of `ec3a1ef` that repeats them passes `record`. T39 ran on copies, not as
+one clean run, and the own checks did not run on it: no whole run of
+`ec3a1ef` has completed yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at least 1,024 Gb/s | 1,024 Gb/s | bench `workload`, S7 |
-| latency, pin to pin | at most 12 cycles | 8 cycles | bench `latency`, S7 |
-| bench runs | all pass | 16 of 16 at both levels on RTL, 24 of 24 on each level's final netlist (gatesim) | S7 |
-| coverage (lines, branches) | 90% | 100% and 100% at both levels | S7 |
-| mutants | 85% of 30 and 70% of 20 in control logic | partition 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20 | S7 |
-| setup at SS, partition | no negative slack | +34.2 ps on registers, +31.6 ps on outputs | S7 |
-| hold at FF, partition | no negative slack | +8.9 ps | S7 |
-| data slew, partition | at most 100 ps | 1 pin over at SS (106.7 ps), 0 at TT, 0 at FF | S7 |
-| clock slew at every tree pin, partition | at most 60 ps | 3 pins over at SS, worst 73.8 ps at the link gate's clock pin; two bank clock pins at 60.5 ps | `make clock-slew-output_port`, S7 |
-| port skew, partition | within 50 ps of the mean | 40.8 ps | sign-off `clocks`, S7 |
-| static IR drop, partition | 0.5% (its share of 3%) | VDD 0.24%, VSS 0.38% (2.6 mV) | sign-off `ir`, S7 |
-| DRC, LVS, routing, placement, grid, partition | clean | clean | S7 |
-| clock trunk layers, partition | trunks on M5/M6, leaves on M2 to M4 | 10 trunk nets with 78.6 um off, 5 leaf nets with 53.5 um off | `make clock-trunks-output_port`, S7 |
-| scan shift and four-state reset, partition | every chain, every control output known | 12 of 12 chains, 7 of 7 outputs | `make scan-shift-output_port`, `make xcheck-output_port`, S7 |
-| setup at SS, top | no negative slack | **-26.0 ps** on 2 endpoints (credit inputs to the partitions' `link_credit`); link outputs +48.8 ps | S7 |
-| hold at FF, top | no negative slack | +12.5 ps | S7 |
-| data slew, top | at most 100 ps | 1 pin over at SS (109.7 ps), 0 at TT, 0 at FF | S7 |
-| clock slew at every tree pin, top | at most 60 ps | worst 45.2 ps (clk) and 49.2 ps (ring_clk) at SS | `make clock-slew-routing_unit`, S7 |
-| port skew, top | within 50 ps of the mean | 19.6 ps | sign-off `clocks`, S7 |
-| static IR drop, top | 2.5% (its share of 3%) | VDD 1.23% (8.59 mV), VSS 1.16% (8.10 mV), fed at the 6 x 6 bump pads of each rail | sign-off `ir`, S7 |
-| skew through the hierarchy | at most 100 ps | 93.5 ps at SS, 62.4 ps at FF | `make flat-timing`, S7 |
-| insertion through the hierarchy | at most 595 ps | 407.9 ps at SS | `make flat-timing`, S7 |
-| flat timing across both levels | no negative slack | **setup -26.3 ps at SS** (the same two paths); hold met at every corner | `make flat-timing`, S7 |
-| clock trunk layers, top | trunks on M6/M7, leaves on M2 to M4 | 66 trunk nets with 961.7 um off, 65 leaf nets with 560.8 um off | `make clock-trunks-routing_unit`, S7 |
-| equivalence and RTL, top | proved | pass | S7 |
-| DRC, LVS, top | clean | clean (DRC 0 beyond the stock block's classes, 1,792 s) | S7 |
-| routing, top | clean | clean | sign-off `routing`, S7 |
-| scan shift and four-state reset, top | every chain, every control output known | 64 of 64 chains, 9 of 9 outputs | `make scan-shift-routing_unit`, `make xcheck-routing_unit`, S7 |
-| power, estimate | none set | top 312.7 mW at TT on the workload, partition alone 35.6 mW | sign-off `power`, S7 |
-| SLVT share | at most 35% | partition 8.4%, top 6.2% of cells | `make targets-LEVEL`, S7 |
-| partition start utilization | 46% | 46.3% (137.16 um square) | `make targets-output_port`, S7 |
-| die | square, fixed at RTL freeze | 330.48 um, partition 137.16 um (goals in the locked limits) | sign-off `goals`, S7 |
+| throughput | at least 1,024 Gb/s | 1,024 Gb/s | bench `workload`, S8 |
+| latency, pin to pin | at most 12 cycles | 8 cycles | bench `latency`, S8 |
+| bench runs | all pass | 16 of 16 at both levels on RTL, 24 of 24 on each level's final netlist (gatesim) | S8 |
+| coverage (lines, branches) | 90% | 100% and 100% at both levels | S8 |
+| mutants | 85% of 30 and 70% of 20 in control logic | partition 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20 | S8 |
+| setup at SS, partition | no negative slack | +14.3 ps | S8 |
+| hold at FF, partition | no negative slack | +10.4 ps | S8 |
+| data slew, partition | at most 100 ps | 0 pins over at SS, TT and FF | S8 |
+| clock slew at every tree pin, partition | at most 60 ps | worst 55.6 ps (clk) and 51.2 ps (ring_clk) at SS | `make clock-slew-output_port`, S8 |
+| port skew, partition | within 50 ps of the mean | 41.9 ps | sign-off `clocks`, S8 |
+| static IR drop, partition | 0.5% (its share of 3%) | VDD 0.23%, VSS 0.37% (2.57 mV) | sign-off `ir`, S8 |
+| DRC, LVS, routing, placement, grid, partition | clean | clean | S8 |
+| clock trunk layers, partition | trunks on M5/M6, leaves on M2 to M4 | **10 trunk nets with 71.7 um off, 3 leaf nets with 4.5 um off** | `make clock-trunks-output_port`, S8 |
+| scan shift and four-state reset, partition | every chain, every control output known | 12 of 12 chains, 7 of 7 outputs | `make scan-shift-output_port`, `make xcheck-output_port`, S8 |
+| setup at SS, top | no negative slack | +18.2 ps (east link outputs) | S8 |
+| hold at FF, top | no negative slack | +6.5 ps | S8 |
+| data slew, top | at most 100 ps | 0 pins over at SS, TT and FF | S8 |
+| clock slew at every tree pin, top | at most 60 ps | worst 48.9 ps (clk) and 39.7 ps (ring_clk) at SS | `make clock-slew-routing_unit`, S8 |
+| port skew, top | within 50 ps of the mean | 14.2 ps | sign-off `clocks`, S8 |
+| static IR drop, top | 2.5% (its share of 3%) | VDD 1.23% (8.61 mV), VSS 1.16% (8.10 mV), fed at the 6 x 6 bump pads of each rail | sign-off `ir`, S8 |
+| skew through the hierarchy | at most 100 ps | 93.3 ps at SS, 65.0 ps at FF | `make flat-timing`, S8 |
+| insertion through the hierarchy | at most 595 ps | 418.5 ps at SS | `make flat-timing`, S8 |
+| flat timing across both levels | no negative slack | setup and hold met at every corner and mode | `make flat-timing`, S8 |
+| clock trunk layers, top | trunks on M6/M7, leaves on M2 to M4 | **77 trunk nets with 865.3 um off, 67 leaf nets with 591.5 um off** | `make clock-trunks-routing_unit`, S8 |
+| equivalence and RTL, top | proved | pass | S8 |
+| DRC, LVS, top | clean | clean (DRC 0 beyond the stock block's classes, 1,877 s) | S8 |
+| routing, top | clean | clean | sign-off `routing`, S8 |
+| scan shift and four-state reset, top | every chain, every control output known | 64 of 64 chains, 9 of 9 outputs | `make scan-shift-routing_unit`, `make xcheck-routing_unit`, S8 |
+| power, estimate | none set | top 313.2 mW at TT on the workload, partition alone 35.7 mW | sign-off `power`, S8 |
+| SLVT share | at most 35% | partition 8.1%, top 6.0% of cells | `make targets-LEVEL`, S8 |
+| partition start utilization | 46% | 46.3% (137.16 um square) | `make targets-output_port`, S8 |
+| die | square, fixed at RTL freeze | 330.48 um, partition 137.16 um (goals in the locked limits) | sign-off `goals`, S8 |
 | cells | about 98,000 | 78,438 at synthesis (SPEEDUP 3) | runs/cell_counts.rst |
-| plain channels | at most 12 um | 9.96 to 10.03 um (edge channels; the 36.17 um arms hold register files) | `make targets-routing_unit`, S7 |
+| plain channels | at most 12 um | 9.96 to 10.03 um (edge channels; the 36.17 um arms hold register files) | `make targets-routing_unit`, S8 |
 | SRAMs | 32 | 32 (16 regfiles, 16 banks) | synthesis |
 
-S7 is described below; its records are runs/output_port_closure.rst,
-runs/routing_unit_closure.rst and runs/s7/. Timing through the SRAMs is an
+S8 is described below; its records are runs/output_port_closure.rst,
+runs/routing_unit_closure.rst and runs/s8/. Timing through the SRAMs is an
 estimate, because the kit has typical views only for them (10% derate), and
 the SRAMs have no layout in the kit, so DRC and LVS see their abstracts only.
 Power and IR drop rest on the same views and are estimates too.
 
-### What S7 changed
+### What S8 changed
 
-S7 is the first whole run of commit `2be189d`. Most data slew misses had
-been nets that the ECO round's own global route sent round the bank columns
-(`wire18228` ran 123 um for 52.8 um between its pins): the round mended the
-misses it saw on extracted wires and then routed every net again from a
-fresh global route, whose detours lie elsewhere. The round now repairs slew
-(20% under the limit), then setup and hold, on its own global route before
-the detailed route, with the changed nets routed incrementally, and after
-the round the drivers of the pins still within 10% of the limit take their
-SLVT twin, which has the same outline and pin shapes, so that no wire
-changes (the final stage makes the swaps listed in `5_eco.swaps`).
+S8 is the first whole run of commit `ccb5b22`. The ECO round repairs on
+its own global route before the detailed route, and until this commit the
+clock nets had no routes in that session's global router, so the repair
+saw no clock wires: the top's clock arrivals read 30 to 40% early there,
+and hold repair put a delay cell on each of the two credit inputs that S7
+missed by 26 ps (T36). The round now routes the clock nets with the signal
+nets and gives them back the route stage's guides before the detailed
+route, and its hold repair keeps the round's setup margin. The round aims
+setup 40 ps over at the top (the arbitration loop lost 25 ps from the
+round's global route to its detailed route in T37) and slew 30% under the
+limit at both levels (P43, T38). In the partition a repeater beside the
+link gate and a buffer beside each bank clock pin bring every clock pin
+within 60 ps (S7: 73.8 ps). The route stages' slack floor is now checked
+after repair, where every net has global-route parasitics.
 
-In the partition the misses after the round fell from 74 (S6) to 9, and to
-4 after 41 swaps; sign-off counts 1 pin at SS and none at TT or FF, against
-71, 3 and 0 in S6, with setup +34.2 ps and hold +8.9 ps. At the top the
-round left 2 slew misses and 1 after 35 swaps (S6: 35), and met the
-arbitration loop that S6 missed, but two credit inputs now miss setup by
-up to 26.1 ps through delay cells of the round's hold repair
-(runs/routing_unit_closure.rst, Run S7).
-
-The records of the change and of the probes behind it are
-runs/output_port_closure.rst (The round's own global route, Run S6's
-partition, Run S7's partition) and runs/routing_unit_closure.rst (Run S6,
-The ECO round's own global route at the top, Run S7).
+The records are runs/output_port_closure.rst (Clock wires in the round's
+global route, link and bank clock buffers; Run S8's partition) and
+runs/routing_unit_closure.rst (Clock wires in the ECO round's global route;
+Ring hops between partitions; Run S8).
 
 ### Open
 
-- Setup at the top: in S7 the inputs `south_out_credit` and
-  `north_out_credit` to the partitions' `link_credit` pins (-26.1 and -23.1
-  ps at SS), through an HB4xp67 delay cell (109.6 ps) that the round's hold
-  repair put there with setup room at the parasitics it read, lost after the
-  detailed route. In S6 the arbitration loop missed by 12.8 ps instead.
-- Data slew: 1 pin in the partition (`wire19308/A`, 106.7 ps at SS: a
-  repeater net routed 86 um for 47.1 um between pins, the last miss in P40
-  and P41 too) and 1 at the top (`wire38911/A`, 109.7 ps at SS). It stays in
-  signoff/pending.
-- Clock slew at every tree pin, partition: 3 pins over 60 ps in S7, the link gate's clock pin
-  (73.8 ps) at the far end of the south branch buffer's 119 um net and two
-  bank clock pins (60.5 and 60.4 ps). A
-  repeater beside the link gate brought that pin within the limit in P42,
-  where a buffer beside each bank clock pin left the eastern column's buffer
-  inputs at 76.9 ps: the bank branch needs its own answer.
 - Clock wire off the trunk and leaf layers at both levels (figures above).
-  The detailed router leaves the guides near pins.
+  The detailed router leaves the guides near pins and, in the partition,
+  runs parts of some trunks on M4; at the top most of it is register-file
+  clock nets on M6 and pin access.
+- No whole run of `ec3a1ef` (the ring-hop repeaters) has completed, and
+  `record` at the top awaits one: runs/signoff.csv holds T39's figures.
+- Setup at the top after the ECO round rests on the round's margin: the
+  arbitration loop lost 25 to 32 ps from the round's global route to its
+  detailed route (T37, T39), and the margin is 40 ps.
+- The route step's global-route report (`5_route_global`) has no wire
+  parasitics on signal nets, since only the clock nets are routed in that
+  session; the slack floor now reads the repair stage's figures instead.
 - The router's account of its own result and a fresh check of the same
   wires disagree by tens to hundreds of markers (T32). Sign-off found one
-  such spot in S4's top and none in S5 to S7.
-- `levels` at the top fails while the partition has no passing whole run.
+  such spot in S4's top and none in S5 to S8.
 - A marker that outlasts the detailed router in a crowded spot stops the
   route stage: routing the nets around it again, with every other wire kept,
   did not converge (S1, runs/output_port_closure.rst).
@@ -154,27 +153,26 @@ The ECO round's own global route at the top, Run S7).
   inverted is renewed more often and valid one ring cycle sooner after a
   reset, inside the read-age and first-copy bounds.
 
-## Run S7
+## Run S8
 
-S7 ran in a fresh clone of `2be189d` with `build` linked to an empty folder,
-as one `make signoff THREADS=6`, in 2 hours 54 minutes (the partition to its views
-in 57 minutes, the top to the hand-off in 71, both sign-offs and the own
-checks in 46). No step ran outside
-`make` and no database came from elsewhere. The record runs on the same build,
-with the same pending list, then wrote runs/signoff.csv.
+S8 ran in a fresh clone of `ccb5b22` with `build` linked to an empty folder,
+as one `make signoff THREADS=6`, in 3 hours 37 minutes (other runs shared
+the machine). No step ran outside `make` and no database came from
+elsewhere. No record run followed: the partition's figures equal the
+recorded ones, and the top's record is T39's, for the flow of `ec3a1ef`.
 
 | run | partition `output_port` | top `routing_unit` |
 |---|---|---|
-| `make signoff` (S7) | SIGNOFF FAIL: 27 passed; failed: record (setup 20.4 ps better than recorded); open: electrical | SIGNOFF FAIL: 26 passed, `drc` among them; failed: slack, record; open: electrical, levels |
-| `signoff run --record` (S7, writes runs/signoff.csv) | SIGNOFF OPEN: 27 passed; open: electrical (`record` is not judged in a record run) | SIGNOFF FAIL: 26 passed; failed: slack; open: electrical, levels (`record` not judged) |
-| own checks | scan shift 12 of 12 chains, four-state check 7 of 7 outputs, chain check, targets pass; clock slew and trunk layers fail (above) | scan shift 64 of 64 chains, four-state check 9 of 9 outputs, chain check, clock slew, targets pass; flat timing (setup) and trunk layers fail (above) |
+| `make signoff` (S8) | **SIGNOFF PASS**: 29 passed | SIGNOFF FAIL: 29 passed, `drc` and `levels` among them; failed: record (setup 44.2 ps from S7's recorded figure) |
+| own checks | scan shift 12 of 12 chains, four-state check 7 of 7 outputs, chain check, clock slew, targets pass; trunk layers fail (above) | scan shift 64 of 64 chains, four-state check 9 of 9 outputs, chain check, clock slew, flat timing, targets pass; trunk layers fail (above) |
+| probes on copies, record runs | P43 (the same partition): SIGNOFF PASS, 28 passed | T39 (the top with ring-hop repeaters on S8's partition views): SIGNOFF PASS, 29 passed |
 
 The hand-off (`make handoff`, part of `make signoff`) wrote 28 files into
-`build/handoff` with its manifest (runs/s7/handoff_manifest.txt). The
-pictures runs/s7/output_port.png and runs/s7/routing_unit.png are S7's
-final-stage pictures. S6, the run before, is described in the closure
-records and runs/s6/: its partition read SIGNOFF OPEN on 71 slew pins and
-its top missed setup on the arbitration loop by 12.8 ps.
+`build/handoff` with its manifest (runs/s8/handoff_manifest.txt). The
+pictures runs/s8/output_port.png and runs/s8/routing_unit.png are S8's
+final-stage pictures. S7, the run before, is described in the closure
+records and runs/s7/: its partition read SIGNOFF OPEN on 1 slew pin and its
+top missed setup on two credit inputs by 26.0 ps.
 
 ## Release 1.0
 
@@ -189,7 +187,7 @@ limit on 10 pins. The release runs read FAIL at both levels on those open
 items. The release records are runs/s2/, runs/output_port.png and
 runs/routing_unit.png, and the S2 sections of the closure records. S4 is not
 a release: it closes the partition's setup nearly but misses setup and hold
-at the top, where S2 met both. S5 to S7 are not releases either, since none is signed off.
+at the top, where S2 met both. S5 to S8 are not releases either, since none is signed off at both levels.
 
 ## RTL freeze
 
