@@ -626,6 +626,20 @@ placement parasitics, because its routed views did not exist yet.
      - partition 0, top 0 (sign-off's check: clean)
      - partition 51.6, top 78.5 (ECO stage)
      - partition 3,021, top 5,664
+   * - S9
+     - both
+     - make signoff THREADS=6 on a clean clone of ec3a1ef (ring-hop repeaters), given twice: the
+       session ended in the top's detailed route, and the same command finished the run
+       (output_port_closure.rst, Run S9's partition; routing_unit_closure.rst, Run S9)
+     - whole sign-off of both levels and own checks; both levels signed off, trunk layers failing
+       at both levels
+     - partition +14.3, top +8.3 (sign-off)
+     - 0
+     - partition +10.4, top +10.1
+     - 0
+     - partition 0, top 0 (sign-off's check: clean)
+     - partition 51.6, top 78.5 (ECO stage)
+     - partition 3,021, top 5,652
    * - T36
      - routing_unit
      - S7's routed top and partition views, the round's hold repair with the setup margin,

@@ -974,3 +974,55 @@ targets pass (SLVT 6.0%), clock slew passes (worst 48.9 ps on ``clk``, 39.7 ps o
 met, skew 93.3 ps and insertion 418.5 ps at SS (65.0 and 285.3 ps at FF). Trunk layers fail:
 77 trunk nets with 865.3 um off M6/M7 and 67 leaf nets with 591.5 um off M2 to M4.
 Excerpts and pictures are in ``s8/``.
+
+Run S9
+------
+
+S9 is ``make signoff THREADS=6`` in a fresh clone of commit ``ec3a1ef`` with an empty build
+folder. The machine's session ended 1 hour 48 minutes in, during the top's detailed route;
+the same command, given again in the same clone, took the finished stages as they were (a
+stage is redone when the content of its inputs or its command changes), redid the route
+stage from its start and ran on to the end in 2 hours 37 minutes. The top's databases up to
+the repair stage and its figures after it equal T39's. Figures at SS and FF, ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS
+     - hold WNS
+     - notes
+   * - global route, before repair
+     - -10.2
+     - -3.1
+     -
+   * - routed database before the round
+     - -18.3
+     - 0.0
+     - 100 setup and 8 slew misses
+   * - after the ECO round
+     - +8.3
+     - +9.6
+     - 2,180 cells and 1,509 nets changed, clean, no slew miss
+   * - after the swaps
+     - +8.3
+     - +9.6
+     - 1 driver to SLVT
+
+The whole sign-off inside ``make signoff``::
+
+    SIGNOFF PASS routing_unit: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``slack`` (setup +8.3 ps from ``request[13]`` to ``head_cell[449]`` in an input port's head
+stage, hold +10.1 ps at FF), ``electrical`` (no slew pin over 100 ps at any corner),
+``clocks`` (port skew 10.7 ps), ``ir`` (1.23% VDD, 1.16% VSS), ``drc`` (1,891 s), ``lvs``,
+``equiv``, ``rtl``, ``gatesim`` (24 of 24), ``bench`` (16 of 16), ``mutants`` (28 of 30 and
+20 of 20), ``levels`` (the partition's PASS in the same run) and ``record`` (17 of 17 within
+the bounds of T39's figures) pass; power 313.2 mW at TT on the workload.
+
+Own checks: scan shift 64 of 64 chains, four-state check 9 of 9 outputs, chain check and
+targets pass (SLVT 6.5%), clock slew passes (worst 50.0 ps on ``clk``, 42.5 ps on
+``ring_clk``). Flat timing across both levels passes at every corner and mode: setup and hold
+met, skew 94.6 ps and insertion 416.6 ps at SS (64.9 and 282.1 ps at FF). Trunk layers fail:
+79 trunk nets with 879.6 um off M6/M7 and 68 leaf nets with 588.6 um off M2 to M4. Excerpts
+and pictures are in ``s9/``.

@@ -9,7 +9,7 @@ The four links carry 1.024 Tb/s at 1.0 GHz. It is built on ASAP7 for the
 long-life grade, in two levels: the top `routing_unit` and the partition
 `output_port`, which is placed four times.
 
-![Top level routed (run S8): four partition copies in the quadrants, register files and input ports in the cross arms](runs/s8/routing_unit.png)
+![Top level routed (run S9): four partition copies in the quadrants, register files and input ports in the cross arms](runs/s9/routing_unit.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the pins and the cell
 format are in [doc/interface.rst](doc/interface.rst), the register ring in
@@ -19,112 +19,104 @@ above in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**: no single run has yet read SIGNOFF PASS at
-both levels with every own check passing. The latest complete run is S8:
-one `make signoff THREADS=6` on a clean clone of commit `ccb5b22`, with an
-empty build folder and no step outside `make`, which built both levels from
-RTL to GDS, ran the whole sign-off of each and every own check, in 3 hours
-37 minutes.
+The design is **not signed off**: both levels read **SIGNOFF PASS** in run
+S9, but our own check of the clock trunk layers fails at both levels, and the
+job asks for every target met. The two rows stand in
+[signoff/pending](signoff/pending) with their figures and cause.
 
-The partition `output_port` reads **SIGNOFF PASS** in S8, its first: 29
-checks pass, `slack` (setup +14.3 ps, hold +10.4 ps), `electrical` (no slew
-pin over 100 ps at any corner), `clocks` (port skew 41.9 ps), `drc`, `lvs`,
-`ir` and `record` among them. The top `routing_unit` reads SIGNOFF FAIL on
-`record` alone: its setup, now +18.2 ps, lies more than 20 ps from the
--26.0 ps of S7 that commit `ccb5b22` held as the record; its other 29
-checks pass, `slack` (setup +18.2 ps, hold +6.5 ps), `electrical` (no slew
-pin), `drc`, `lvs`, `equiv`, `levels` and `mutants` among them. Flat timing
-across both levels meets setup and hold at every corner, with skew 93.3 ps
-and insertion 418.5 ps at SS. Every own check passes except the clock trunk
-layers at both levels, which stand in [signoff/pending](signoff/pending)
-with their figures and cause.
+S9 is `make signoff THREADS=6` in a fresh clone of commit `ec3a1ef` with an
+empty build folder and no step outside `make`. The machine's session ended
+1 hour 48 minutes in, while the top was in its detailed route; the same
+command, given again in the same clone, took the finished stages as they
+were (a stage is redone only when the content of its inputs or its command
+changes), redid the top's route stage from its start and ran on to the end
+in 2 hours 37 minutes. S9 is therefore one command given twice, not one
+uninterrupted run. Its partition and its top up to the route stage equal,
+bit for bit, the databases of P43 and T39, whose record runs supply
+runs/signoff.csv.
 
-After S8, commit `ec3a1ef` puts a repeater on each ring hop between two
-partitions in the top's placement stage, since one such hop (51.3 um on M7
-with no top cell) missed the slew limit by 3.9 ps in probe T38 (it stayed
-under the limit in S8). T39, the top built by those stage scripts on the
-partition views that S8 rebuilt, met setup (+8.3 ps) and hold (+10.1 ps)
-with no slew pin, and its record run read SIGNOFF PASS (29 passed; `levels`
-read the partition's record run P43, which S8's partition repeated bit for
-bit). runs/signoff.csv holds P43's and T39's figures, so that a whole run
-of `ec3a1ef` that repeats them passes `record`. T39 ran on copies, not as
-one clean run, and the own checks did not run on it: no whole run of
-`ec3a1ef` has completed yet.
+The partition `output_port` reads SIGNOFF PASS, 29 checks passed: `slack`
+(setup +14.3 ps, hold +10.4 ps), `electrical` (no slew pin over 100 ps at any
+corner), `clocks` (port skew 41.9 ps), `drc`, `lvs`, `ir` and `record` among
+them. The top `routing_unit` reads SIGNOFF PASS, 30 checks passed: `slack`
+(setup +8.3 ps, hold +10.1 ps), `electrical` (no slew pin), `clocks` (port
+skew 10.7 ps), `drc`, `lvs`, `equiv`, `levels` and `record` among them. Flat
+timing across both levels meets setup and hold at every corner, with skew
+94.6 ps and insertion 416.6 ps at SS. Every own check passes except the clock
+trunk layers: in the partition 10 trunk nets have 71.7 um off M5 and M6 and 3
+leaf nets 4.5 um off M2 to M4, at the top 79 trunk nets have 879.6 um off M6
+and M7 and 68 leaf nets 588.6 um off M2 to M4.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at least 1,024 Gb/s | 1,024 Gb/s | bench `workload`, S8 |
-| latency, pin to pin | at most 12 cycles | 8 cycles | bench `latency`, S8 |
-| bench runs | all pass | 16 of 16 at both levels on RTL, 24 of 24 on each level's final netlist (gatesim) | S8 |
-| coverage (lines, branches) | 90% | 100% and 100% at both levels | S8 |
-| mutants | 85% of 30 and 70% of 20 in control logic | partition 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20 | S8 |
-| setup at SS, partition | no negative slack | +14.3 ps | S8 |
-| hold at FF, partition | no negative slack | +10.4 ps | S8 |
-| data slew, partition | at most 100 ps | 0 pins over at SS, TT and FF | S8 |
-| clock slew at every tree pin, partition | at most 60 ps | worst 55.6 ps (clk) and 51.2 ps (ring_clk) at SS | `make clock-slew-output_port`, S8 |
-| port skew, partition | within 50 ps of the mean | 41.9 ps | sign-off `clocks`, S8 |
-| static IR drop, partition | 0.5% (its share of 3%) | VDD 0.23%, VSS 0.37% (2.57 mV) | sign-off `ir`, S8 |
-| DRC, LVS, routing, placement, grid, partition | clean | clean | S8 |
-| clock trunk layers, partition | trunks on M5/M6, leaves on M2 to M4 | **10 trunk nets with 71.7 um off, 3 leaf nets with 4.5 um off** | `make clock-trunks-output_port`, S8 |
-| scan shift and four-state reset, partition | every chain, every control output known | 12 of 12 chains, 7 of 7 outputs | `make scan-shift-output_port`, `make xcheck-output_port`, S8 |
-| setup at SS, top | no negative slack | +18.2 ps (east link outputs) | S8 |
-| hold at FF, top | no negative slack | +6.5 ps | S8 |
-| data slew, top | at most 100 ps | 0 pins over at SS, TT and FF | S8 |
-| clock slew at every tree pin, top | at most 60 ps | worst 48.9 ps (clk) and 39.7 ps (ring_clk) at SS | `make clock-slew-routing_unit`, S8 |
-| port skew, top | within 50 ps of the mean | 14.2 ps | sign-off `clocks`, S8 |
-| static IR drop, top | 2.5% (its share of 3%) | VDD 1.23% (8.61 mV), VSS 1.16% (8.10 mV), fed at the 6 x 6 bump pads of each rail | sign-off `ir`, S8 |
-| skew through the hierarchy | at most 100 ps | 93.3 ps at SS, 65.0 ps at FF | `make flat-timing`, S8 |
-| insertion through the hierarchy | at most 595 ps | 418.5 ps at SS | `make flat-timing`, S8 |
-| flat timing across both levels | no negative slack | setup and hold met at every corner and mode | `make flat-timing`, S8 |
-| clock trunk layers, top | trunks on M6/M7, leaves on M2 to M4 | **77 trunk nets with 865.3 um off, 67 leaf nets with 591.5 um off** | `make clock-trunks-routing_unit`, S8 |
-| equivalence and RTL, top | proved | pass | S8 |
-| DRC, LVS, top | clean | clean (DRC 0 beyond the stock block's classes, 1,877 s) | S8 |
-| routing, top | clean | clean | sign-off `routing`, S8 |
-| scan shift and four-state reset, top | every chain, every control output known | 64 of 64 chains, 9 of 9 outputs | `make scan-shift-routing_unit`, `make xcheck-routing_unit`, S8 |
-| power, estimate | none set | top 313.2 mW at TT on the workload, partition alone 35.7 mW | sign-off `power`, S8 |
-| SLVT share | at most 35% | partition 8.1%, top 6.0% of cells | `make targets-LEVEL`, S8 |
-| partition start utilization | 46% | 46.3% (137.16 um square) | `make targets-output_port`, S8 |
-| die | square, fixed at RTL freeze | 330.48 um, partition 137.16 um (goals in the locked limits) | sign-off `goals`, S8 |
+| throughput | at least 1,024 Gb/s | 1,024 Gb/s | bench `workload`, S9 |
+| latency, pin to pin | at most 12 cycles | 8 cycles | bench `latency`, S9 |
+| bench runs | all pass | 16 of 16 at both levels on RTL, 24 of 24 on each level's final netlist (gatesim) | S9 |
+| coverage (lines, branches) | 90% | 100% and 100% at both levels | S9 |
+| mutants | 85% of 30 and 70% of 20 in control logic | partition 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20 | S9 |
+| setup at SS, partition | no negative slack | +14.3 ps | S9 |
+| hold at FF, partition | no negative slack | +10.4 ps | S9 |
+| data slew, partition | at most 100 ps | 0 pins over at SS, TT and FF | S9 |
+| clock slew at every tree pin, partition | at most 60 ps | worst 55.6 ps (clk) and 51.2 ps (ring_clk) at SS | `make clock-slew-output_port`, S9 |
+| port skew, partition | within 50 ps of the mean | 41.9 ps | sign-off `clocks`, S9 |
+| static IR drop, partition | 0.5% (its share of 3%) | VDD 0.23%, VSS 0.37% (2.57 mV) | sign-off `ir`, S9 |
+| DRC, LVS, routing, placement, grid, partition | clean | clean | S9 |
+| clock trunk layers, partition | trunks on M5/M6, leaves on M2 to M4 | **10 trunk nets with 71.7 um off, 3 leaf nets with 4.5 um off** | `make clock-trunks-output_port`, S9 |
+| scan shift and four-state reset, partition | every chain, every control output known | 12 of 12 chains, 7 of 7 outputs | `make scan-shift-output_port`, `make xcheck-output_port`, S9 |
+| setup at SS, top | no negative slack | +8.3 ps (an input port's head stage) | S9 |
+| hold at FF, top | no negative slack | +10.1 ps | S9 |
+| data slew, top | at most 100 ps | 0 pins over at SS, TT and FF | S9 |
+| clock slew at every tree pin, top | at most 60 ps | worst 50.0 ps (clk) and 42.5 ps (ring_clk) at SS | `make clock-slew-routing_unit`, S9 |
+| port skew, top | within 50 ps of the mean | 10.7 ps | sign-off `clocks`, S9 |
+| static IR drop, top | 2.5% (its share of 3%) | VDD 1.23% (8.61 mV), VSS 1.16% (8.10 mV), fed at the 6 x 6 bump pads of each rail | sign-off `ir`, S9 |
+| skew through the hierarchy | at most 100 ps | 94.6 ps at SS, 64.9 ps at FF | `make flat-timing`, S9 |
+| insertion through the hierarchy | at most 595 ps | 416.6 ps at SS | `make flat-timing`, S9 |
+| flat timing across both levels | no negative slack | setup and hold met at every corner and mode | `make flat-timing`, S9 |
+| clock trunk layers, top | trunks on M6/M7, leaves on M2 to M4 | **79 trunk nets with 879.6 um off, 68 leaf nets with 588.6 um off** | `make clock-trunks-routing_unit`, S9 |
+| equivalence and RTL, top | proved | pass | S9 |
+| DRC, LVS, top | clean | clean (DRC 0 beyond the stock block's classes, 1,891 s) | S9 |
+| routing, top | clean | clean | sign-off `routing`, S9 |
+| scan shift and four-state reset, top | every chain, every control output known | 64 of 64 chains, 9 of 9 outputs | `make scan-shift-routing_unit`, `make xcheck-routing_unit`, S9 |
+| power, estimate | none set | top 313.2 mW at TT on the workload, partition alone 35.7 mW | sign-off `power`, S9 |
+| SLVT share | at most 35% | partition 8.1%, top 6.5% of cells | `make targets-LEVEL`, S9 |
+| partition start utilization | 46% | 46.3% (137.16 um square) | `make targets-output_port`, S9 |
+| die | square, fixed at RTL freeze | 330.48 um, partition 137.16 um (goals in the locked limits) | sign-off `goals`, S9 |
 | cells | about 98,000 | 78,438 at synthesis (SPEEDUP 3) | runs/cell_counts.rst |
-| plain channels | at most 12 um | 9.96 to 10.03 um (edge channels; the 36.17 um arms hold register files) | `make targets-routing_unit`, S8 |
+| plain channels | at most 12 um | 9.96 to 10.03 um (edge channels; the 36.17 um arms hold register files) | `make targets-routing_unit`, S9 |
 | SRAMs | 32 | 32 (16 regfiles, 16 banks) | synthesis |
 
-S8 is described below; its records are runs/output_port_closure.rst,
-runs/routing_unit_closure.rst and runs/s8/. Timing through the SRAMs is an
+S9 is described below; its records are runs/output_port_closure.rst,
+runs/routing_unit_closure.rst and runs/s9/. Timing through the SRAMs is an
 estimate, because the kit has typical views only for them (10% derate), and
 the SRAMs have no layout in the kit, so DRC and LVS see their abstracts only.
 Power and IR drop rest on the same views and are estimates too.
 
-### What S8 changed
+### What S9 changed
 
-S8 is the first whole run of commit `ccb5b22`. The ECO round repairs on
-its own global route before the detailed route, and until this commit the
-clock nets had no routes in that session's global router, so the repair
-saw no clock wires: the top's clock arrivals read 30 to 40% early there,
-and hold repair put a delay cell on each of the two credit inputs that S7
-missed by 26 ps (T36). The round now routes the clock nets with the signal
-nets and gives them back the route stage's guides before the detailed
-route, and its hold repair keeps the round's setup margin. The round aims
-setup 40 ps over at the top (the arbitration loop lost 25 ps from the
-round's global route to its detailed route in T37) and slew 30% under the
-limit at both levels (P43, T38). In the partition a repeater beside the
-link gate and a buffer beside each bank clock pin bring every clock pin
-within 60 ps (S7: 73.8 ps). The route stages' slack floor is now checked
-after repair, where every net has global-route parasitics.
-
-The records are runs/output_port_closure.rst (Clock wires in the round's
-global route, link and bank clock buffers; Run S8's partition) and
-runs/routing_unit_closure.rst (Clock wires in the ECO round's global route;
-Ring hops between partitions; Run S8).
+S9 is the first whole run of commit `ec3a1ef`, which puts a BUFx4f repeater
+at the middle of each ring hop between two partitions in the top's placement
+stage (51 nets): one such hop, 51.3 um of M7 with no top cell, missed the
+slew limit by up to 3.9 ps in probe T38. Against S8 the top's setup is
++8.3 ps instead of +18.2 ps (the worst path is now in an input port's head
+stage), its hold +10.1 ps instead of +6.5 ps, and `record` passes, since
+runs/signoff.csv holds the figures of T39, the same top made on copies. The
+partition is unchanged. The commit before it, `ccb5b22` (run S8), gave the
+ECO round's global route the clock wires, the partition's link and bank
+clock buffers and the round's setup and slew margins; its records are the
+sections "Clock wires in the round's global route, link and bank clock
+buffers" and "Run S8's partition" of runs/output_port_closure.rst and
+"Clock wires in the ECO round's global route", "Ring hops between
+partitions" and "Run S8" of runs/routing_unit_closure.rst.
 
 ### Open
 
 - Clock wire off the trunk and leaf layers at both levels (figures above).
-  The detailed router leaves the guides near pins and, in the partition,
-  runs parts of some trunks on M4; at the top most of it is register-file
-  clock nets on M6 and pin access.
-- No whole run of `ec3a1ef` (the ring-hop repeaters) has completed, and
-  `record` at the top awaits one: runs/signoff.csv holds T39's figures.
+  In the partition the detailed router leaves the trunks' M5 and M6 guides
+  for M4 beside pins, where that saves it vias; at the top the global router
+  also puts trunks on M5, the layer of the partitions' clock pins, and some
+  register-file leaves on M6.
+- S9 was interrupted once and finished by the same command given again; no
+  uninterrupted whole run of `ec3a1ef` exists.
 - Setup at the top after the ECO round rests on the round's margin: the
   arbitration loop lost 25 to 32 ps from the round's global route to its
   detailed route (T37, T39), and the margin is 40 ps.
@@ -133,7 +125,7 @@ Ring hops between partitions; Run S8).
   session; the slack floor now reads the repair stage's figures instead.
 - The router's account of its own result and a fresh check of the same
   wires disagree by tens to hundreds of markers (T32). Sign-off found one
-  such spot in S4's top and none in S5 to S8.
+  such spot in S4's top and none in S5 to S9.
 - A marker that outlasts the detailed router in a crowded spot stops the
   route stage: routing the nets around it again, with every other wire kept,
   did not converge (S1, runs/output_port_closure.rst).
@@ -153,26 +145,29 @@ Ring hops between partitions; Run S8).
   inverted is renewed more often and valid one ring cycle sooner after a
   reset, inside the read-age and first-copy bounds.
 
-## Run S8
+## Run S9
 
-S8 ran in a fresh clone of `ccb5b22` with `build` linked to an empty folder,
-as one `make signoff THREADS=6`, in 3 hours 37 minutes (other runs shared
-the machine). No step ran outside `make` and no database came from
-elsewhere. No record run followed: the partition's figures equal the
-recorded ones, and the top's record is T39's, for the flow of `ec3a1ef`.
+S9 ran in a fresh clone of `ec3a1ef` with `build` linked to an empty folder,
+as `make signoff THREADS=6`, given twice as described under Status: 1 hour
+48 minutes until the session ended in the top's detailed route, then 2 hours
+37 minutes for the rest, the top's route stage again from its start (other
+runs shared the machine in the second part). No step ran outside `make` and
+no database came from elsewhere. No record run followed: both levels'
+figures lie within the record's bounds of P43's and T39's.
 
 | run | partition `output_port` | top `routing_unit` |
 |---|---|---|
-| `make signoff` (S8) | **SIGNOFF PASS**: 29 passed | SIGNOFF FAIL: 29 passed, `drc` and `levels` among them; failed: record (setup 44.2 ps from S7's recorded figure) |
+| `make signoff` (S9) | **SIGNOFF PASS**: 29 passed | **SIGNOFF PASS**: 30 passed, `drc` (1,891 s), `levels` and `record` among them |
 | own checks | scan shift 12 of 12 chains, four-state check 7 of 7 outputs, chain check, clock slew, targets pass; trunk layers fail (above) | scan shift 64 of 64 chains, four-state check 9 of 9 outputs, chain check, clock slew, flat timing, targets pass; trunk layers fail (above) |
-| probes on copies, record runs | P43 (the same partition): SIGNOFF PASS, 28 passed | T39 (the top with ring-hop repeaters on S8's partition views): SIGNOFF PASS, 29 passed |
+| record runs | P43 (the same partition): SIGNOFF PASS, 28 passed | T39 (the same top up to its route stage): SIGNOFF PASS, 29 passed |
 
 The hand-off (`make handoff`, part of `make signoff`) wrote 28 files into
-`build/handoff` with its manifest (runs/s8/handoff_manifest.txt). The
-pictures runs/s8/output_port.png and runs/s8/routing_unit.png are S8's
-final-stage pictures. S7, the run before, is described in the closure
-records and runs/s7/: its partition read SIGNOFF OPEN on 1 slew pin and its
-top missed setup on two credit inputs by 26.0 ps.
+`build/handoff` with its manifest (runs/s9/handoff_manifest.txt). The
+pictures runs/s9/output_port.png and runs/s9/routing_unit.png are S9's
+final-stage pictures, and runs/s9/signoff.txt and runs/s9/own_checks.txt
+the lines of its log. S8, the run before, is in runs/s8/ and the closure
+records: its partition read SIGNOFF PASS and its top SIGNOFF FAIL on
+`record` alone.
 
 ## Release 1.0
 
@@ -187,7 +182,7 @@ limit on 10 pins. The release runs read FAIL at both levels on those open
 items. The release records are runs/s2/, runs/output_port.png and
 runs/routing_unit.png, and the S2 sections of the closure records. S4 is not
 a release: it closes the partition's setup nearly but misses setup and hold
-at the top, where S2 met both. S5 to S8 are not releases either, since none is signed off at both levels.
+at the top, where S2 met both. S5 to S9 are not releases either: S5 to S8 are not signed off at both levels, and S9 misses the clock trunk layers.
 
 ## RTL freeze
 
