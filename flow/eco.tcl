@@ -264,49 +264,6 @@ proc destroy_wires {names} {
   return $count
 }
 
-# Guides of the clock nets, to be given back after a global route that routed them too
-proc clock_guides {} {
-  set saved {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set via [$guide getViaLayer]
-      lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
-                        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    dict set saved [$net getName] $guides
-  }
-  return $saved
-}
-
-proc restore_clock_guides {saved} {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set count 0
-  dict for {name guides} $saved {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "clock net $name is gone"
-    }
-    $net clearGuides
-    foreach guide $guides {
-      lassign $guide layer via xl yl xh yh congested term jumper
-      set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
-      set created [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer \
-                     [odb::Rect x $xl $yl $xh $yh] $congested]
-      $created setIsConnectedToTerm $term
-      $created setIsJumper $jumper
-      incr count
-    }
-  }
-  return $count
-}
-
 # The clock range of the global router: a partition's clock pin lies just below the top's
 # trunk layers, as in the route stage
 set trunk_level [[[ord::get_db_tech] findLayer [lindex $clock_trunk_layers 0]] getRoutingLevel]
@@ -406,7 +363,10 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
   set route_names $nets
   if {$eco_route_all} {
     set route_names {}
-    set saved_clock_guides [clock_guides]
+    set saved_clock_guides [saved_guides [lmap net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      $net getName
+    }]]
     foreach net [[ord::get_db_block] getNets] {
       if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1} {
         lappend route_names [$net getName]
@@ -480,7 +440,7 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
     set_case_analysis 0 [get_ports scan_en]
   }
   if {$eco_route_all} {
-    puts "eco: round $round, [restore_clock_guides $saved_clock_guides] guides of\
+    puts "eco: round $round, [restore_guides $saved_clock_guides] guides of\
       [dict size $saved_clock_guides] clock nets given back"
     set_routing_layers -signal [join $routing_layers -] -clock [join $clock_trunk_layers -]
     # Every net keeps its guides and loses its wire, and the router routes the whole level

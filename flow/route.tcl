@@ -185,6 +185,11 @@ if {[llength $detoured] > 0} {
 }
 puts "route: [llength $detoured] detoured nets routed again, [llength [detoured_nets]] left"
 
+# The clock guides go to the layers of their kind before the detailed route (see
+# legalize_clock_guides)
+set moved_figures [legalize_clock_guides $clock_trunk_layers $grade::clock_leaf_layers]
+puts "route: clock guides moved to the layers of their kind: $moved_figures"
+
 # The signal nets keep the repair stage's guides, but only the nets routed in this session
 # have global-route parasitics, so this report's signal wires are empty and its setup figure
 # optimistic: the repair stage's report holds the figures of the global route.
@@ -193,7 +198,8 @@ reread_constraints
 report_stage_timing 5_route_global
 set figures [dict merge [read_figures 5_global_route] [corner_timing_figures] \
                [dict create overflow_clock [dict get $clock_figures overflow] detoured_nets [llength $detoured] \
-                  overflow_detoured [dict get $detour_figures overflow]] [clock_guide_figures]]
+                  overflow_detoured [dict get $detour_figures overflow]] [clock_guide_figures] \
+               $moved_figures]
 puts "clock route: $figures"
 
 # The kit's LEF has no antenna rules, so the check can only come out clean

@@ -707,6 +707,59 @@ placement parasitics, because its routed views did not exist yet.
      - 0
      - 51.6
      - 3,021
+   * - P44
+     - output_port
+     - S9's repair database, clock nets routed in detail first, then the signal nets
+       (output_port_closure.rst, Clock trunk layers)
+     - route stage, stopped on 1 marker; 15 trunk nets with
+       127.2 um off M5/M6
+     - -
+     - -
+     - -
+     - -
+     - 1
+     - -
+     - -
+   * - P45, P46
+     - output_port
+     - trunks first behind blockages outside their pin windows, then the leaves
+       with and without blockages
+     - stopped in the leaves' route (over 8,000 markers): the
+       router keeps a session's first blockages
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - P47, P48
+     - output_port
+     - trunks in a session of their own behind the blockages (windows 0.6 and
+       0.35 um), leaves and signal nets in the next
+     - trunks' session: 4 nets with 5.2 um off
+       (P47), 1 net with 1.2 um (P48); after the signal nets 11 trunk nets with 64.7 um off and 1
+       marker (P47)
+     - -
+     - -
+     - -
+     - -
+     - 1 (P47)
+     - -
+     - -
+   * - P49, P50
+     - output_port
+     - P47's trunk database, trunks marked FIXED (P49) or special (P50), then
+       leaves and signal nets
+     - P49: trunk wire off M5/M6 78.2 to 141.4 um; P50: the router
+       stopped with signal 11
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - P27
      - output_port
      - P26's tree database, derates 0.45 on M2 and 0.35 on M3 as well
@@ -908,11 +961,11 @@ The records:
 * ``routing_unit_route.rst``: the top's clock trees, the routing passes and the routed runs
 * ``output_port_eco.rst``: the ECO stage on extracted parasitics and its trial (P17)
 * ``first_full_pass.rst``: the whole sign-off of both levels on P16 and T11
-* ``output_port_closure.rst``: the partition's closure runs P18 to P43, E1, E2, S1, and the
-  partitions of S4 to S8
+* ``output_port_closure.rst``: the partition's closure runs P18 to P43, E1, E2, S1, the
+  partitions of S4 to S9, and the trunk-layer trials P44 to P50
 * ``routing_unit_closure.rst``: the top's closure runs T21 to T27, the routed run T30, the
-  release run S2, runs S4 to S8, the router-check probe T32, the ECO probes T33 to T38 and the ring-hop
-  probe T39
+  release run S2, runs S4 to S9, the router-check probe T32, the ECO probes T33 to T38, the
+  ring-hop probe T39 and the trunk-layer trials T40 to T45
 * ``routing_unit_power.rst``: the top's grid fed at the bump pads
 * ``scan_restitch.rst``: top-level scan ports and the chains stitched by clock leaf
 * ``mutants.rst``: mutant survivors at both levels, the grant-table case and the ring run's

@@ -1026,3 +1026,57 @@ targets pass (SLVT 6.5%), clock slew passes (worst 50.0 ps on ``clk``, 42.5 ps o
 met, skew 94.6 ps and insertion 416.6 ps at SS (64.9 and 282.1 ps at FF). Trunk layers fail:
 79 trunk nets with 879.6 um off M6/M7 and 68 leaf nets with 588.6 um off M2 to M4. Excerpts
 and pictures are in ``s9/``.
+
+Clock trunk layers at the top (T40 to T45)
+-------------------------------------------
+
+In S9 the top's clock trunks have 879.6 um off M6 and M7 on 79 nets, and 68 leaf nets 588.6 um
+off M2 to M4. Two causes show in the route stage's guides (S8's ``5_route.odb``): the clock
+pass of the global router has one layer range for the nets that drive no register, and at
+the top it reaches down to M5, the layer of the partitions' clock pins, so trunks get M5 runs
+(``clk_trunk_112_net``: 55.9 um of M5 guide); and some register-file leaves get M6 runs
+(17.1 um on one). The third is the detailed router's, as in the partition: ``clk_root_net``
+has its run guided on M7 and routed on M5 (49.6 um). These trials ran on copies of S9's
+repair database with patched stage scripts. Only T45's step, the guides moved to their
+layers, went into the flow (``legalize_clock_guides`` in the route stage); no whole run has
+made it yet.
+
+A stage-script step moves every clock guide that runs along more than one gcell on a layer
+outside its kind's range to the nearest layer of the range with the same direction (M5 to M7
+and M4 to M6 for trunks, M6 to M4 and M5 to M3 for leaves), with via-stack guides where the
+run meets the net's other guides and at its ends. On S9's route stage it moved 189 trunk
+guides (759.8 um) and 124 leaf guides (819.1 um); run again on its own output it moved none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - T40
+     - guides moved; the clock nets routed in detail first, then the signal nets, one session
+     - clock part clean; the signal part stayed at 63 markers over its last passes and grew to 23 GB,
+       and the machine's memory ran out (process killed)
+   * - T41
+     - guides moved; the trunks in a session of their own behind blockages on M2 to M5
+       outside windows of 0.6 um round the cells' and partitions' pins
+     - 1 marker: the ``ring_clk`` port on M5 had no window; stage stopped
+   * - T42, T43
+     - windows round ports too; 0.35 um round cells' pins (and 0.6 um round ports and
+       partition pins in T43)
+     - 13 and 12 to 16 markers left, each an M5 via pad beside a cell's pin against the
+       blockages; stopped
+   * - T44
+     - windows of 0.6 um round every pin
+     - clean; 31 trunk nets with 46.5 um off M6/M7, most of them hops of 1.2 to 2.4 um on M2
+       and M3 between clock cells side by side (the ``step``, ``hang`` and ``pad`` nets of the
+       arms' delay chains), where both pins' windows meet
+   * - T45
+     - guides moved, the detailed route of all nets at once as in the flow
+     - route stage clean (no marker, as S9's); clock wire off its layers after the route
+       stage down from S9's 867.8 to 515.2 um on trunks (73 to 64 nets) and from 586.0 to
+       402.0 um on leaves (65 to 47 nets); the rest is the detailed router's
+
+The partition's trials (output_port_closure.rst, Clock trunk layers) showed that the
+detailed route of the other nets routes the trunks' kept wires again, so T44's trunks were
+not carried on through the rest of the top's route.

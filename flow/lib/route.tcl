@@ -197,6 +197,154 @@ proc marker_nets {report} {
   return [dict keys $names]
 }
 
+# Guides of the named nets, by net name, and their return. A net's guides are saved whole
+# (layer, via layer, box and flags) and given back as they were.
+proc saved_guides {names} {
+  set block [ord::get_db_block]
+  set saved {}
+  foreach name $names {
+    set guides {}
+    foreach guide [[$block findNet $name] getGuides] {
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+                        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    dict set saved $name $guides
+  }
+  return $saved
+}
+
+proc restore_guides {saved} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set count 0
+  dict for {name guides} $saved {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "net $name is gone"
+    }
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via xl yl xh yh congested term jumper
+      set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+      set created [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer \
+                     [odb::Rect x $xl $yl $xh $yh] $congested]
+      $created setIsConnectedToTerm $term
+      $created setIsJumper $jumper
+      incr count
+    }
+  }
+  return $count
+}
+
+# Clock guides on the layers of their kind: trunks (every load passes the clock on, as
+# trunk_clock_net) on the trunk layers and leaves on the leaf layers. The global router takes
+# one range for the clock nets that drive no register and one for the rest, so at the top,
+# where the range reaches down to the partitions' M5 clock pins, it ran trunks on M5 (run S8:
+# clk_trunk_112_net 55.9 um of M5 guide), and it sent some leaves of the register files up to
+# M6 (17.1 um on one). A guide that runs along more than one gcell on a layer outside its kind's
+# range moves to the nearest layer of the range with the same direction, and every gcell where
+# it meets another guide of its net, and its two ends, get the guides of the layers between, so
+# that its connections stay. Guides of a single gcell (pin access and via stacks) stay where
+# they are. On S9's top (trial T45) it moved 189 trunk guides (759.8 um) and 124 leaf guides
+# (819.1 um), and the route stage ended clean with the clock wire off its layers down from
+# 867.8 to 515.2 um on trunks and from 586.0 to 402.0 um on leaves: the rest is the detailed
+# router's, which leaves a guide where a lower layer saves it vias. Returns the guides moved
+# and their length by kind (um).
+proc legalize_clock_guides {trunk_layers leaf_layers} {
+  # Each kind's range is given by its lowest and highest layer
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set step [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+  set ranges {}
+  foreach kind {trunk leaf} ends [list $trunk_layers $leaf_layers] {
+    set low [[$tech findLayer [lindex $ends 0]] getRoutingLevel]
+    set high [[$tech findLayer [lindex $ends end]] getRoutingLevel]
+    set levels {}
+    for {set level $low} {$level <= $high} {incr level} {
+      lappend levels $level
+    }
+    dict set ranges $kind $levels
+  }
+  set figures [dict create trunk_moved 0 trunk_moved_um 0.0 leaf_moved 0 leaf_moved_um 0.0]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set kind [expr {[trunk_clock_net $net] ? "trunk" : "leaf"}]
+    set allowed [dict get $ranges $kind]
+    set guides [dict get [saved_guides [list [$net getName]]] [$net getName]]
+    set kept {}
+    set runs {}
+    foreach guide $guides {
+      lassign $guide layer via xl yl xh yh
+      set level [[$tech findLayer $layer] getRoutingLevel]
+      if {$level in $allowed || max($xh - $xl, $yh - $yl) <= $step} {
+        lappend kept $guide
+      } else {
+        lappend runs $guide
+      }
+    }
+    if {[llength $runs] == 0} {
+      continue
+    }
+    set added {}
+    foreach run $runs {
+      lassign $run layer via xl yl xh yh congested term jumper
+      set from [$tech findLayer $layer]
+      set level [$from getRoutingLevel]
+      set target ""
+      foreach candidate [lsort -command [list level_distance $level] $allowed] {
+        if {[[$tech findRoutingLayer $candidate] getDirection] eq [$from getDirection]} {
+          set target $candidate
+          break
+        }
+      }
+      if {$target eq ""} {
+        error "no $kind layer with the direction of $layer for [$net getName]"
+      }
+      set target_name [[$tech findRoutingLayer $target] getName]
+      lappend added [list $target_name $target_name $xl $yl $xh $yh $congested $term $jumper]
+      # Gcells where the run meets another guide of the net, and its ends
+      set meets [list [list $xl $yl [expr {min($xh, $xl + $step)}] [expr {min($yh, $yl + $step)}]] \
+                   [list [expr {max($xl, $xh - $step)}] [expr {max($yl, $yh - $step)}] $xh $yh]]
+      foreach other [concat $kept $runs] {
+        lassign $other - - oxl oyl oxh oyh
+        if {$other ne $run && $oxl < $xh && $oxh > $xl && $oyl < $yh && $oyh > $yl} {
+          # One gcell of the overlap: a guide along the run on a layer of its direction
+          # overlaps it over many
+          set mxl [expr {max($xl, $oxl)}]
+          set myl [expr {max($yl, $oyl)}]
+          lappend meets [list $mxl $myl [expr {min($xh, $oxh, $mxl + $step)}] [expr {min($yh, $oyh, $myl + $step)}]]
+        }
+      }
+      set low [expr {min($level, $target)}]
+      set high [expr {max($level, $target)}]
+      foreach meet [lsort -unique $meets] {
+        for {set stack $low} {$stack <= $high} {incr stack} {
+          set name [[$tech findRoutingLayer $stack] getName]
+          set above [[$tech findRoutingLayer [expr {min($stack + 1, $high)}]] getName]
+          lappend added [list $name $above {*}$meet 0 0 0]
+        }
+      }
+      dict incr figures ${kind}_moved
+      dict set figures ${kind}_moved_um [expr {[dict get $figures ${kind}_moved_um] + \
+                                               [ord::dbu_to_microns [expr {max($xh - $xl, $yh - $yl)}]]}]
+    }
+    restore_guides [dict create [$net getName] [concat $kept $added]]
+  }
+  dict set figures trunk_moved_um [format %.1f [dict get $figures trunk_moved_um]]
+  dict set figures leaf_moved_um [format %.1f [dict get $figures leaf_moved_um]]
+  return $figures
+}
+
+proc level_distance {level a b} {
+  return [expr {abs($a - $level) - abs($b - $level)}]
+}
+
 # Route the named nets again in detail and keep every other wire. The router routes each net
 # that has guides, so the nets that keep their wires lose their guides first.
 proc reroute_nets {names report end_iteration} {

@@ -114,7 +114,19 @@ partitions" and "Run S8" of runs/routing_unit_closure.rst.
   In the partition the detailed router leaves the trunks' M5 and M6 guides
   for M4 beside pins, where that saves it vias; at the top the global router
   also puts trunks on M5, the layer of the partitions' clock pins, and some
-  register-file leaves on M6.
+  register-file leaves on M6. Trials on copies of S9 (P44 to P50, T40 to
+  T45, in the closure records) routed the trunks on their layers when they
+  were routed alone behind blockages outside windows round their pins (the
+  partition 1 net with 1.2 um off, the top 31 nets with 46.5 um, mostly
+  hops of 1 to 2.4 um between clock cells side by side), but the detailed
+  route of the other nets routes such kept wires again wherever they meet a
+  marker (P47: 11 trunk nets with 64.7 um off afterwards), and neither the
+  FIXED wire type nor marking the nets special kept them (P49, P50). One
+  step went into the flow after S9: the route stage moves clock guides that
+  run on a layer outside their kind's range to the nearest layer of the
+  range (T45, on S9's top: off-layer clock wire after the route stage from
+  867.8 to 515.2 um on trunks and 586.0 to 402.0 um on leaves, route clean).
+  No whole run includes it yet, so S9's figures are those of `ec3a1ef`.
 - S9 was interrupted once and finished by the same command given again; no
   uninterrupted whole run of `ec3a1ef` exists.
 - Setup at the top after the ECO round rests on the round's margin: the
