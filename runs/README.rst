@@ -692,6 +692,47 @@ placement parasitics, because its routed views did not exist yet.
      - 0
      - 78.5
      - 5,652
+   * - T40 to T44
+     - routing_unit
+     - S9's repair database, guides moved to their layers; clock nets routed first (T40), then
+       trunks in a session of their own behind blockages with windows round pins (T41 to T44)
+       (routing_unit_closure.rst, Clock trunk layers at the top)
+     - T40 out of memory; T41 to T43 stopped on 1 to 16 markers; T44 clean, 31 trunk nets with
+       46.5 um off M6/M7 in the trunks' session
+     - -
+     - -
+     - -
+     - -
+     - 1 to 16 (T41 to T43), 0 (T44)
+     - -
+     - -
+   * - T45
+     - routing_unit
+     - S9's repair database, route stage with the guides moved to their layers (commit
+       553e24e's step)
+     - route stage clean; clock wire off its layers 867.8 to 515.2 um on trunks, 586.0 to
+       402.0 um on leaves
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - T46
+     - routing_unit
+     - S9's ECO database, the off-layer clock nets routed again on their own behind obstructions
+       over their old strays, guides grown by 1.2 um (routing_unit_closure.rst, Clock nets
+       routed again on their own after the ECO stage)
+     - not clean after 30 passes (75 markers); 42 trunk nets with 261.5 um off, 47 leaf nets
+       with 536.3 um off
+     - -
+     - -
+     - -
+     - -
+     - 75
+     - -
+     - -
    * - P43
      - output_port
      - from S7's placement: the clock wires in the round's global route, a repeater beside the
@@ -758,6 +799,22 @@ placement parasitics, because its routed views did not exist yet.
      - -
      - -
      - -
+     - -
+     - -
+   * - P51 to P58
+     - output_port
+     - S9's ECO database, the off-layer clock nets routed again on their own with every other
+       wire kept: plain (P51), layer range M5-M6 (P52), obstructions over their old strays
+       (P53, P54), guides grown by 1.2 um as well (P55, P56), the leaf with range M2-M4 (P57)
+       and a third round (P58) (output_port_closure.rst, Clock nets routed again on their own
+       after the ECO stage)
+     - clean but P52 and P57 (router stopped); best P56: no trunk net off M5/M6, 1 leaf net
+       with 4.4 um off; P58 3.6 um on that leaf
+     - -
+     - -
+     - -
+     - -
+     - 0 (P51, P53 to P56, P58)
      - -
      - -
    * - P27
@@ -962,15 +1019,17 @@ The records:
 * ``output_port_eco.rst``: the ECO stage on extracted parasitics and its trial (P17)
 * ``first_full_pass.rst``: the whole sign-off of both levels on P16 and T11
 * ``output_port_closure.rst``: the partition's closure runs P18 to P43, E1, E2, S1, the
-  partitions of S4 to S9, and the trunk-layer trials P44 to P50
+  partitions of S4 to S9, and the trunk-layer trials P44 to P58
 * ``routing_unit_closure.rst``: the top's closure runs T21 to T27, the routed run T30, the
   release run S2, runs S4 to S9, the router-check probe T32, the ECO probes T33 to T38, the
-  ring-hop probe T39 and the trunk-layer trials T40 to T45
+  ring-hop probe T39 and the trunk-layer trials T40 to T46
 * ``routing_unit_power.rst``: the top's grid fed at the bump pads
 * ``scan_restitch.rst``: top-level scan ports and the chains stitched by clock leaf
 * ``mutants.rst``: mutant survivors at both levels, the grant-table case and the ring run's
   register coverage
 * ``handoff.rst``: what the hand-off holds and how it was checked
+* ``trials/clock_reroute.tcl``: the script of the trunk-layer trials P51 to P58 and T46 (not
+  part of the flow)
 
 ``s2/`` and ``s4/`` to ``s8/`` hold excerpts of those runs' sign-off, own checks and hand-off
 manifest, and ``s4/`` to ``s8/`` those runs' pictures; ``p43/`` and ``t39/`` the lines of those
