@@ -9,11 +9,11 @@ places the units, wires the links between them, and builds the clock, reset,
 power and test networks above them. The protocol at the pins is in
 :doc:`interface`, and the registers in :doc:`registers`.
 
-The unit is **not signed off**. The figures on this page come from run S2,
-the layout of release 1.0, except where a table names an earlier run (the
-first full pass, partition run P16 and top run T11), and each table names its
-run so that it can be brought up to date in one place. The open items are
-listed at the end.
+The unit is **not signed off**. Both levels read SIGNOFF PASS in run S11,
+but part of the clock wire at both levels runs off the layers planned for it
+(see Open items). The figures on this page come from S11 except where a table
+names another run, and each table names its run so that it can be brought up
+to date in one place. The notes of release 1.0 (run S2) are those of its tag.
 
 Outline and placement
 ---------------------
@@ -38,11 +38,9 @@ Pins
 
 Positions are in um along the edge, measured from the die's south-west corner
 (x on the north and south edges, y on the east and west edges). Each output
-link's span follows the partition's link pins, which are being packed towards
-the partition's outer corner, so the output spans will move towards the die
-corners in a later run.
+link's span follows the partition's link pins.
 
-.. list-table:: Pin positions (run T11)
+.. list-table:: Pin positions (run S11)
    :header-rows: 1
    :widths: 40 10 18 14
 
@@ -72,7 +70,7 @@ corners in a later run.
      - M5, M7
    * - ``north_out_valid``, ``north_out_credit``, ``north_out_cell[255:0]``
      - north
-     - 262.3 to 318.4
+     - 262.3 to 318.3
      - M5, M7
    * - ``south_in_valid``, ``south_in_credit``, ``south_in_cell[255:0]``
      - south
@@ -132,9 +130,8 @@ output link, so each credit runs beside the cells it pays for. The supply
 pins are the 1.6 um wide M9 straps of the unit's mesh, which run the full
 height of the die (y = 1.07 to 329.41 um).
 
-The scan rows are from run T13, the first with ``scan_in_top`` and
-``scan_out_top``. The 32 new pins take the upper end of the spans that T11
-gave the old scan pins.
+The 32 pins of ``scan_in_top`` and ``scan_out_top`` sit at the upper end of
+the two scan spans.
 
 Links between units
 -------------------
@@ -146,7 +143,7 @@ neighbour, and the two ends are not opposite each other. For example, a unit's
 the edge as well as crossing the gap. The same holds for the other three
 directions and for the credits, which run the other way.
 
-.. list-table:: Runs between neighbours along the edge, not counting the gap (run T11)
+.. list-table:: Runs between neighbours along the edge, not counting the gap (run T11, whose pins S11 keeps)
    :header-rows: 1
    :widths: 30 30 20
 
@@ -230,7 +227,7 @@ because the units are the same layout, the array's tree should deliver
 from the mean arrival in the table, and the spread of the port registers
 around that mean is part of the skew that a link sees.
 
-.. list-table:: Clock insertion (run S2, mode func)
+.. list-table:: Clock insertion (run S11, mode func)
    :header-rows: 1
    :widths: 12 9 20 20 19 20
 
@@ -242,40 +239,40 @@ around that mean is part of the skew that a link sees.
      - spread over both levels (ps)
    * - ``clk``
      - SS
-     - 342.7
-     - 22.5 (limit 50)
-     - 396.0
-     - 76.9 (limit 100)
+     - 354.4
+     - 9.0 (limit 50)
+     - 406.2
+     - 87.3 (limit 100)
    * - ``clk``
      - TT
-     - 259.2
-     - 14.7
-     - 294.3
-     - 53.8
+     - 267.5
+     - 6.4
+     - 309.8
+     - 69.6
    * - ``clk``
      - FF
-     - 224.4
-     - 10.3
-     - 262.8
-     - 47.5
+     - 231.4
+     - 6.5
+     - 281.2
+     - 65.9
    * - ``ring_clk``
      - SS
-     - 347.2
-     - 3.3 (limit 500)
-     - 388.7
-     - 37.8
+     - 361.8
+     - 5.1 (limit 500)
+     - 401.3
+     - 45.1
    * - ``ring_clk``
      - TT
-     - 262.0
-     - 5.9
-     - 291.7
-     - 28.1
+     - 272.9
+     - 8.4
+     - 300.4
+     - 32.2
    * - ``ring_clk``
      - FF
-     - 227.1
-     - 8.3
-     - 260.8
-     - 24.7
+     - 236.5
+     - 11.0
+     - 269.2
+     - 28.4
 
 The mean arrival and the port registers' largest distance from it come from
 the sign-off ``clocks`` check (1,032 ``clk`` and 85 ``ring_clk`` port
@@ -406,21 +403,21 @@ is the chip's.
      - value
      - run
    * - power of the unit, estimate
-     - 311.9 mW
-     - sign-off ``power``, S2
+     - 313.2 mW
+     - sign-off ``power``, S11
    * - power of one partition, estimate
-     - 35.4 mW
-     - sign-off ``power``, S2
+     - 35.7 mW
+     - sign-off ``power``, S11
    * - current per rail, estimate
-     - 446 mA (311.9 mW at 0.70 V)
-     - S2
+     - 447 mA (313.2 mW at 0.70 V)
+     - S11
    * - static drop, top
-     - VDD 1.22% (8.55 mV), VSS 1.16% (8.1 mV), limit 2.5%, fed at the 6 x 6
+     - VDD 1.23% (8.61 mV), VSS 1.16% (8.10 mV), limit 2.5%, fed at the 6 x 6
        bump pads of each rail
-     - sign-off ``ir``, S2
+     - sign-off ``ir``, S11
    * - static drop, partition
-     - 0.35% (2.43 mV), limit 0.5%
-     - sign-off ``ir``, S2
+     - VDD 0.23% (1.63 mV), VSS 0.37% (2.57 mV), limit 0.5%
+     - sign-off ``ir``, S11
 
 The sign-off drop analysis feeds the mesh at four points along each strap of
 a pad's own rail under each 16 um pad (``scripts/bump_sites.tcl``), as the
@@ -446,7 +443,7 @@ The eight flops of the four reset synchronizers in ``u_reset_control`` are the
 only flops without scan, because they need an asynchronous reset that no scan
 flop of the kit has.
 
-The figures below come from run S2's final netlists, whose chain order is
+The figures below come from run S11's final netlists, whose chain order is
 that of the tree stage's leaf re-stitch.
 
 .. list-table:: Scan chains
@@ -459,20 +456,20 @@ that of the tree stage's leaf re-stitch.
    * - chains
      - 16 on ``scan_in_top`` (14 on ``clk``, 2 on ``ring_clk``) and 48 on
        ``scan_in`` (44 on ``clk``, 4 on ``ring_clk``)
-     - S2
+     - S11
    * - flops per top chain
-     - 430 to 450 on ``clk``, 249 and 233 on ``ring_clk``, limit 500
-     - S2
+     - 430 to 448 on ``clk``, 234 and 248 on ``ring_clk``, limit 500
+     - S11
    * - flops per pass-through chain
      - 192 to 210 on ``clk``, 189 on ``ring_clk``, limit 500
-     - S2
+     - S11
    * - inverting chains
-     - ``scan_in_top`` 0 to 3 and 13 to 15, and ``scan_in`` 12p + 5,
-       12p + 6, 12p + 7 and 12p + 11
-     - ``make scan-shift-routing_unit``, S2
+     - ``scan_in_top`` 0, 7 and 12, and ``scan_in`` 12p + 5, 12p + 6,
+       12p + 7 and 12p + 11
+     - ``make scan-shift-routing_unit``, S11
    * - chains that shift correctly in simulation
-     - 64 of 64 (1,085 shift cycles)
-     - ``make scan-shift-routing_unit``, S2
+     - 64 of 64 (1,081 shift cycles)
+     - ``make scan-shift-routing_unit``, S11
 
 Hand-off
 --------
@@ -537,8 +534,8 @@ Estimates
 Open items
 ----------
 
-The following items fail their check in run S2, the layout of release 1.0.
-Each stands in the pending list with its cause.
+The following items fail their check in run S11. Each stands in the pending
+list with its cause.
 
 .. list-table:: Items not signed off
    :header-rows: 1
@@ -548,38 +545,17 @@ Each stands in the pending list with its cause.
      - limit
      - figure
      - run
-   * - setup at SS, partition
-     - no negative slack
-     - -21.9 ps, 2 of 5,895 endpoints (``u_order_fifo.read_pointer_q[3]`` to
-       ``u_order_fifo.second_select[1]``), in every copy
-     - sign-off and ``make flat-timing``, S2
-   * - data slew, partition
-     - 100 ps
-     - 56 pins over at SS (worst 135.4 ps), 1 at TT
-     - S2
-   * - data slew, top
-     - 100 ps
-     - 10 pins over at SS (worst 123.3 ps)
-     - S2
-   * - clock slew at tree pins, partition
-     - 60 ps
-     - 11 pins over at SS, worst 82.7 ps at ``clk_south/A``
-     - ``make clock-slew-output_port``, S2
    * - clock trunk layers, partition
      - trunks on M5 and M6, leaves on M2 to M4
-     - 7 trunk nets with 67.3 um off, 8 leaf nets with 60.0 um off
-     - ``make clock-trunks-output_port``, S2
+     - 10 trunk nets with 71.7 um off, 3 leaf nets with 4.5 um off
+     - ``make clock-trunks-output_port``, S11
    * - clock trunk layers, top
      - trunks on M6 and M7, leaves on M2 to M4
-     - 72 trunk nets with 857.9 um off, 65 leaf nets with 577.6 um off
-     - ``make clock-trunks-routing_unit``, S2
-   * - sign-off of the partition as a level below
-     - a passing whole run of the partition
-     - the partition reads OPEN (the two rows above it)
-     - sign-off ``levels``, S2
+     - 68 trunk nets with 537.3 um off, 51 leaf nets with 414.9 um off
+     - ``make clock-trunks-routing_unit``, S11
 
-Every path across the two levels meets setup and hold in S2; the only setup
-miss of flat timing is the partition's own path above, in each of the four
-copies. The links' budgets, the port skew, the top's clock slew at every tree
-pin, the static drop of both levels, DRC, LVS and the equivalence checks
-meet their limits.
+The stray clock wire is part of the extracted parasitics, so timing, clock
+skew, slew and the views include it. Every path across the two levels meets
+setup and hold in S11, and the links' budgets, the port skew, the clock slew
+at every tree pin, the static drop of both levels, DRC, LVS and the
+equivalence checks meet their limits.

@@ -640,6 +640,31 @@ placement parasitics, because its routed views did not exist yet.
      - partition 0, top 0 (sign-off's check: clean)
      - partition 51.6, top 78.5 (ECO stage)
      - partition 3,021, top 5,652
+   * - S10
+     - both
+     - make signoff THREADS=6 on a clean clone of 553e24e
+     - cut off by the end of a session in the partition's route stage, not resumed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - S11
+     - both
+     - make signoff THREADS=6 on a clean clone of 553e24e (clock guides moved to their layers),
+       given once, uninterrupted (output_port_closure.rst, Run S11's partition;
+       routing_unit_closure.rst, Run S11)
+     - whole sign-off of both levels and own checks; both levels signed off (``lock`` N/A in the
+       run, passed on its own on the same checkout), trunk layers failing at both levels
+     - partition +14.3, top +5.5 (sign-off)
+     - 0
+     - partition +10.4, top +11.3
+     - 0
+     - partition 0, top 0 (sign-off's check: clean)
+     - partition 51.6, top 78.5 (ECO stage)
+     - partition 3,021, top 5,652
    * - T36
      - routing_unit
      - S7's routed top and partition views, the round's hold repair with the setup margin,
@@ -1019,9 +1044,9 @@ The records:
 * ``output_port_eco.rst``: the ECO stage on extracted parasitics and its trial (P17)
 * ``first_full_pass.rst``: the whole sign-off of both levels on P16 and T11
 * ``output_port_closure.rst``: the partition's closure runs P18 to P43, E1, E2, S1, the
-  partitions of S4 to S9, and the trunk-layer trials P44 to P58
+  partitions of S4 to S9 and S11, and the trunk-layer trials P44 to P58
 * ``routing_unit_closure.rst``: the top's closure runs T21 to T27, the routed run T30, the
-  release run S2, runs S4 to S9, the router-check probe T32, the ECO probes T33 to T38, the
+  release run S2, runs S4 to S9 and S11, the router-check probe T32, the ECO probes T33 to T38, the
   ring-hop probe T39 and the trunk-layer trials T40 to T46
 * ``routing_unit_power.rst``: the top's grid fed at the bump pads
 * ``scan_restitch.rst``: top-level scan ports and the chains stitched by clock leaf
@@ -1031,8 +1056,8 @@ The records:
 * ``trials/clock_reroute.tcl``: the script of the trunk-layer trials P51 to P58 and T46 (not
   part of the flow)
 
-``s2/`` and ``s4/`` to ``s8/`` hold excerpts of those runs' sign-off, own checks and hand-off
-manifest, and ``s4/`` to ``s8/`` those runs' pictures; ``p43/`` and ``t39/`` the lines of those
+``s2/``, ``s4/`` to ``s9/`` and ``s11/`` hold excerpts of those runs' sign-off, own checks and
+hand-off manifest, and ``s4/`` to ``s9/`` and ``s11/`` those runs' pictures; ``p43/`` and ``t39/`` the lines of those
 probes' record runs.
 ``output_port.png`` and ``routing_unit.png`` show the routed layouts of run S2, M3 to M7
 only (M3 green, M4 orange, M5 purple, M6 blue, M7 yellow), drawn from the GDS by

@@ -9,7 +9,7 @@ The four links carry 1.024 Tb/s at 1.0 GHz. It is built on ASAP7 for the
 long-life grade, in two levels: the top `routing_unit` and the partition
 `output_port`, which is placed four times.
 
-![Top level routed (run S9): four partition copies in the quadrants, register files and input ports in the cross arms](runs/s9/routing_unit.png)
+![Top level routed (run S11): four partition copies in the quadrants, register files and input ports in the cross arms](runs/s11/routing_unit.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the pins and the cell
 format are in [doc/interface.rst](doc/interface.rst), the register ring in
@@ -20,115 +20,111 @@ above in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 The design is **not signed off**: both levels read **SIGNOFF PASS** in run
-S9, but our own check of the clock trunk layers fails at both levels, and the
-job asks for every target met. The two rows stand in
-[signoff/pending](signoff/pending) with their figures and cause.
+S11, but our own check of the clock trunk layers fails at both levels, and the
+design counts as signed off only when every own check passes as well. The two
+rows stand in [signoff/pending](signoff/pending) with their figures and cause.
 
-S9 is `make signoff THREADS=6` in a fresh clone of commit `ec3a1ef` with an
-empty build folder and no step outside `make`. The machine's session ended
-1 hour 48 minutes in, while the top was in its detailed route; the same
-command, given again in the same clone, took the finished stages as they
-were (a stage is redone only when the content of its inputs or its command
-changes), redid the top's route stage from its start and ran on to the end
-in 2 hours 37 minutes. S9 is therefore one command given twice, not one
-uninterrupted run. Its partition and its top up to the route stage equal,
-bit for bit, the databases of P43 and T39, whose record runs supply
-runs/signoff.csv.
+S11 is `make signoff THREADS=6` in a fresh clone of commit `553e24e` with an
+empty build folder, given once and run to its end without a break in 2 hours
+58 minutes, with no step outside `make`. The clone had no copy of the locked
+limits beside it, so sign-off's `lock` check found nothing to compare and read
+N/A in that run. The same checkout then ran `signoff run signoff/LEVEL.toml
+--only lock` for both levels, and `lock` passed at both (2 of 2).
 
-The partition `output_port` reads SIGNOFF PASS, 29 checks passed: `slack`
+The partition `output_port` reads SIGNOFF PASS, 28 checks passed: `slack`
 (setup +14.3 ps, hold +10.4 ps), `electrical` (no slew pin over 100 ps at any
 corner), `clocks` (port skew 41.9 ps), `drc`, `lvs`, `ir` and `record` among
-them. The top `routing_unit` reads SIGNOFF PASS, 30 checks passed: `slack`
-(setup +8.3 ps, hold +10.1 ps), `electrical` (no slew pin), `clocks` (port
-skew 10.7 ps), `drc`, `lvs`, `equiv`, `levels` and `record` among them. Flat
+them. The top `routing_unit` reads SIGNOFF PASS, 29 checks passed: `slack`
+(setup +5.5 ps, hold +11.3 ps), `electrical` (no slew pin), `clocks` (port
+skew 9.0 ps), `drc`, `lvs`, `equiv`, `levels` and `record` among them. Flat
 timing across both levels meets setup and hold at every corner, with skew
-94.6 ps and insertion 416.6 ps at SS. Every own check passes except the clock
+87.3 ps and insertion 406.2 ps at SS. Every own check passes except the clock
 trunk layers: in the partition 10 trunk nets have 71.7 um off M5 and M6 and 3
-leaf nets 4.5 um off M2 to M4, at the top 79 trunk nets have 879.6 um off M6
-and M7 and 68 leaf nets 588.6 um off M2 to M4.
+leaf nets 4.5 um off M2 to M4, at the top 68 trunk nets have 537.3 um off M6
+and M7 and 51 leaf nets 414.9 um off M2 to M4.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at least 1,024 Gb/s | 1,024 Gb/s | bench `workload`, S9 |
-| latency, pin to pin | at most 12 cycles | 8 cycles | bench `latency`, S9 |
-| bench runs | all pass | 16 of 16 at both levels on RTL, 24 of 24 on each level's final netlist (gatesim) | S9 |
-| coverage (lines, branches) | 90% | 100% and 100% at both levels | S9 |
-| mutants | 85% of 30 and 70% of 20 in control logic | partition 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20 | S9 |
-| setup at SS, partition | no negative slack | +14.3 ps | S9 |
-| hold at FF, partition | no negative slack | +10.4 ps | S9 |
-| data slew, partition | at most 100 ps | 0 pins over at SS, TT and FF | S9 |
-| clock slew at every tree pin, partition | at most 60 ps | worst 55.6 ps (clk) and 51.2 ps (ring_clk) at SS | `make clock-slew-output_port`, S9 |
-| port skew, partition | within 50 ps of the mean | 41.9 ps | sign-off `clocks`, S9 |
-| static IR drop, partition | 0.5% (its share of 3%) | VDD 0.23%, VSS 0.37% (2.57 mV) | sign-off `ir`, S9 |
-| DRC, LVS, routing, placement, grid, partition | clean | clean | S9 |
-| clock trunk layers, partition | trunks on M5/M6, leaves on M2 to M4 | **10 trunk nets with 71.7 um off, 3 leaf nets with 4.5 um off** | `make clock-trunks-output_port`, S9 |
-| scan shift and four-state reset, partition | every chain, every control output known | 12 of 12 chains, 7 of 7 outputs | `make scan-shift-output_port`, `make xcheck-output_port`, S9 |
-| setup at SS, top | no negative slack | +8.3 ps (an input port's head stage) | S9 |
-| hold at FF, top | no negative slack | +10.1 ps | S9 |
-| data slew, top | at most 100 ps | 0 pins over at SS, TT and FF | S9 |
-| clock slew at every tree pin, top | at most 60 ps | worst 50.0 ps (clk) and 42.5 ps (ring_clk) at SS | `make clock-slew-routing_unit`, S9 |
-| port skew, top | within 50 ps of the mean | 10.7 ps | sign-off `clocks`, S9 |
-| static IR drop, top | 2.5% (its share of 3%) | VDD 1.23% (8.61 mV), VSS 1.16% (8.10 mV), fed at the 6 x 6 bump pads of each rail | sign-off `ir`, S9 |
-| skew through the hierarchy | at most 100 ps | 94.6 ps at SS, 64.9 ps at FF | `make flat-timing`, S9 |
-| insertion through the hierarchy | at most 595 ps | 416.6 ps at SS | `make flat-timing`, S9 |
-| flat timing across both levels | no negative slack | setup and hold met at every corner and mode | `make flat-timing`, S9 |
-| clock trunk layers, top | trunks on M6/M7, leaves on M2 to M4 | **79 trunk nets with 879.6 um off, 68 leaf nets with 588.6 um off** | `make clock-trunks-routing_unit`, S9 |
-| equivalence and RTL, top | proved | pass | S9 |
-| DRC, LVS, top | clean | clean (DRC 0 beyond the stock block's classes, 1,891 s) | S9 |
-| routing, top | clean | clean | sign-off `routing`, S9 |
-| scan shift and four-state reset, top | every chain, every control output known | 64 of 64 chains, 9 of 9 outputs | `make scan-shift-routing_unit`, `make xcheck-routing_unit`, S9 |
-| power, estimate | none set | top 313.2 mW at TT on the workload, partition alone 35.7 mW | sign-off `power`, S9 |
-| SLVT share | at most 35% | partition 8.1%, top 6.5% of cells | `make targets-LEVEL`, S9 |
-| partition start utilization | 46% | 46.3% (137.16 um square) | `make targets-output_port`, S9 |
-| die | square, fixed at RTL freeze | 330.48 um, partition 137.16 um (goals in the locked limits) | sign-off `goals`, S9 |
+| throughput | at least 1,024 Gb/s | 1,024 Gb/s | bench `workload`, S11 |
+| latency, pin to pin | at most 12 cycles | 8 cycles | bench `latency`, S11 |
+| bench runs | all pass | 16 of 16 at both levels on RTL, 24 of 24 on each level's final netlist (gatesim) | S11 |
+| coverage (lines, branches) | 90% | 100% and 100% at both levels | S11 |
+| mutants | 85% of 30 and 70% of 20 in control logic | partition 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20 | S11 |
+| setup at SS, partition | no negative slack | +14.3 ps | S11 |
+| hold at FF, partition | no negative slack | +10.4 ps | S11 |
+| data slew, partition | at most 100 ps | 0 pins over at SS, TT and FF | S11 |
+| clock slew at every tree pin, partition | at most 60 ps | worst 55.6 ps (clk) and 51.2 ps (ring_clk) at SS | `make clock-slew-output_port`, S11 |
+| port skew, partition | within 50 ps of the mean | 41.9 ps | sign-off `clocks`, S11 |
+| static IR drop, partition | 0.5% (its share of 3%) | VDD 0.23%, VSS 0.37% (2.57 mV) | sign-off `ir`, S11 |
+| DRC, LVS, routing, placement, grid, partition | clean | clean | S11 |
+| clock trunk layers, partition | trunks on M5/M6, leaves on M2 to M4 | **10 trunk nets with 71.7 um off, 3 leaf nets with 4.5 um off** | `make clock-trunks-output_port`, S11 |
+| scan shift and four-state reset, partition | every chain, every control output known | 12 of 12 chains, 7 of 7 outputs | `make scan-shift-output_port`, `make xcheck-output_port`, S11 |
+| setup at SS, top | no negative slack | +5.5 ps (an input port's head stage) | S11 |
+| hold at FF, top | no negative slack | +11.3 ps | S11 |
+| data slew, top | at most 100 ps | 0 pins over at SS, TT and FF | S11 |
+| clock slew at every tree pin, top | at most 60 ps | worst 46.5 ps (clk) and 41.5 ps (ring_clk) at SS | `make clock-slew-routing_unit`, S11 |
+| port skew, top | within 50 ps of the mean | 9.0 ps | sign-off `clocks`, S11 |
+| static IR drop, top | 2.5% (its share of 3%) | VDD 1.23% (8.61 mV), VSS 1.16% (8.10 mV), fed at the 6 x 6 bump pads of each rail | sign-off `ir`, S11 |
+| skew through the hierarchy | at most 100 ps | 87.3 ps at SS, 65.9 ps at FF | `make flat-timing`, S11 |
+| insertion through the hierarchy | at most 595 ps | 406.2 ps at SS | `make flat-timing`, S11 |
+| flat timing across both levels | no negative slack | setup and hold met at every corner and mode | `make flat-timing`, S11 |
+| clock trunk layers, top | trunks on M6/M7, leaves on M2 to M4 | **68 trunk nets with 537.3 um off, 51 leaf nets with 414.9 um off** | `make clock-trunks-routing_unit`, S11 |
+| equivalence and RTL, top | proved | pass | S11 |
+| DRC, LVS, top | clean | clean (DRC 0 beyond the stock block's classes, 1,636 s) | S11 |
+| routing, top | clean | clean | sign-off `routing`, S11 |
+| scan shift and four-state reset, top | every chain, every control output known | 64 of 64 chains, 9 of 9 outputs | `make scan-shift-routing_unit`, `make xcheck-routing_unit`, S11 |
+| power, estimate | none set | top 313.2 mW at TT on the workload, partition alone 35.7 mW | sign-off `power`, S11 |
+| SLVT share | at most 35% | partition 8.1%, top 6.0% of cells | `make targets-LEVEL`, S11 |
+| partition start utilization | 46% | 46.3% (137.16 um square) | `make targets-output_port`, S11 |
+| die | square, fixed at RTL freeze | 330.48 um, partition 137.16 um (goals in the locked limits) | sign-off `goals`, S11 |
 | cells | about 98,000 | 78,438 at synthesis (SPEEDUP 3) | runs/cell_counts.rst |
-| plain channels | at most 12 um | 9.96 to 10.03 um (edge channels; the 36.17 um arms hold register files) | `make targets-routing_unit`, S9 |
+| plain channels | at most 12 um | 9.96 to 10.03 um (edge channels; the 36.17 um arms hold register files) | `make targets-routing_unit`, S11 |
 | SRAMs | 32 | 32 (16 regfiles, 16 banks) | synthesis |
 
-S9 is described below; its records are runs/output_port_closure.rst,
-runs/routing_unit_closure.rst and runs/s9/. Timing through the SRAMs is an
+S11 is described below; its records are runs/output_port_closure.rst,
+runs/routing_unit_closure.rst and runs/s11/. Timing through the SRAMs is an
 estimate, because the kit has typical views only for them (10% derate), and
 the SRAMs have no layout in the kit, so DRC and LVS see their abstracts only.
 Power and IR drop rest on the same views and are estimates too.
 
-### What S9 changed
+### What S11 changed
 
-S9 is the first whole run of commit `ec3a1ef`, which puts a BUFx4f repeater
-at the middle of each ring hop between two partitions in the top's placement
-stage (51 nets): one such hop, 51.3 um of M7 with no top cell, missed the
-slew limit by up to 3.9 ps in probe T38. Against S8 the top's setup is
-+8.3 ps instead of +18.2 ps (the worst path is now in an input port's head
-stage), its hold +10.1 ps instead of +6.5 ps, and `record` passes, since
-runs/signoff.csv holds the figures of T39, the same top made on copies. The
-partition is unchanged. The commit before it, `ccb5b22` (run S8), gave the
-ECO round's global route the clock wires, the partition's link and bank
-clock buffers and the round's setup and slew margins; its records are the
-sections "Clock wires in the round's global route, link and bank clock
-buffers" and "Run S8's partition" of runs/output_port_closure.rst and
-"Clock wires in the ECO round's global route", "Ring hops between
-partitions" and "Run S8" of runs/routing_unit_closure.rst.
+S11 is the first whole run of commit `553e24e`, whose route stage moves every
+clock guide that runs along more than one gcell on a layer outside its kind's
+range to the nearest layer of the range with the same direction, before the
+detailed route (`legalize_clock_guides` in flow/lib/route.tcl). Against S9,
+the top's clock wire off its layers fell from 879.6 to 537.3 um on trunks (79
+to 68 nets) and from 588.6 to 414.9 um on leaves (68 to 51 nets). The
+partition moves 2 guides (1.9 um) and reads as in S9. The top's route and ECO
+stages came out otherwise a little different: setup +5.5 ps instead of
++8.3 ps, hold +11.3 ps instead of +10.1 ps, port skew 9.0 ps instead of
+10.7 ps. `record` passes at both levels against runs/signoff.csv, which holds
+the figures of P43 and T39.
 
 ### Open
 
 - Clock wire off the trunk and leaf layers at both levels (figures above).
-  In the partition the detailed router leaves the trunks' M5 and M6 guides
-  for M4 beside pins, where that saves it vias; at the top the global router
-  also puts trunks on M5, the layer of the partitions' clock pins, and some
-  register-file leaves on M6. Trials on copies of S9 (P44 to P50, T40 to
-  T45, in the closure records) routed the trunks on their layers when they
-  were routed alone behind blockages outside windows round their pins (the
-  partition 1 net with 1.2 um off, the top 31 nets with 46.5 um, mostly
-  hops of 1 to 2.4 um between clock cells side by side), but the detailed
-  route of the other nets routes such kept wires again wherever they meet a
-  marker (P47: 11 trunk nets with 64.7 um off afterwards), and neither the
-  FIXED wire type nor marking the nets special kept them (P49, P50). One
-  step went into the flow after S9: the route stage moves clock guides that
-  run on a layer outside their kind's range to the nearest layer of the
-  range (T45, on S9's top: off-layer clock wire after the route stage from
-  867.8 to 515.2 um on trunks and 586.0 to 402.0 um on leaves, route clean).
-  No whole run includes it yet, so S9's figures are those of `ec3a1ef`.
-- S9 was interrupted once and finished by the same command given again; no
-  uninterrupted whole run of `ec3a1ef` exists.
+  In the partition the global router's clock passes put trunk guides on M6
+  in gcell rows that the M6 supply pair fills, and the detailed router then
+  takes the M4 track below them (`clk_north_net`, `clk_link_feed_net`). At
+  the top the trunks also stray beside pins and between clock cells side by
+  side, and leaves of the input ports' registers in the arms take M5 where M2
+  to M4 are full. Four kinds of attempt are in the closure records: clock
+  nets routed first (P44, T40), trunks routed alone behind blockages (P45 to
+  P48, T41 to T44), kept trunk wires marked fixed or special (P49, P50), and
+  the guide move that S11 includes (T45). A fifth, on S9's routed databases,
+  routed the off-layer clock nets again on their own with their old tracks
+  barred and their guides grown by 1.2 um: it took the partition's trunks to
+  none off M5/M6 but kept one leaf net with 3.6 to 4.4 um (P51 to P58), and
+  at the top it left 75 markers (T46). It is a trial script in runs/trials,
+  not part of the flow.
+- The flow's test for trunk nets (`trunk_clock_net`) counts a net whose loads
+  include a `CKINVDCx6p67` inverter as a leaf, where our trunk-layer check
+  counts it as a trunk. Three top nets are affected (`u_input_west.link_clk`
+  and the ring node's `snapshot_clk` and `copy_clk` branches), and the route
+  stage's guide move sends their guides to the leaf layers. The partition has
+  no such net. The test is unchanged, since no whole run would include the
+  change.
 - Setup at the top after the ECO round rests on the round's margin: the
   arbitration loop lost 25 to 32 ps from the round's global route to its
   detailed route (T37, T39), and the margin is 40 ps.
@@ -137,7 +133,7 @@ partitions" and "Run S8" of runs/routing_unit_closure.rst.
   session; the slack floor now reads the repair stage's figures instead.
 - The router's account of its own result and a fresh check of the same
   wires disagree by tens to hundreds of markers (T32). Sign-off found one
-  such spot in S4's top and none in S5 to S9.
+  such spot in S4's top and none in S5 to S9 and S11.
 - A marker that outlasts the detailed router in a crowded spot stops the
   route stage: routing the nets around it again, with every other wire kept,
   did not converge (S1, runs/output_port_closure.rst).
@@ -157,35 +153,36 @@ partitions" and "Run S8" of runs/routing_unit_closure.rst.
   inverted is renewed more often and valid one ring cycle sooner after a
   reset, inside the read-age and first-copy bounds.
 
-## Run S9
+## Run S11
 
-S9 ran in a fresh clone of `ec3a1ef` with `build` linked to an empty folder,
-as `make signoff THREADS=6`, given twice as described under Status: 1 hour
-48 minutes until the session ended in the top's detailed route, then 2 hours
-37 minutes for the rest, the top's route stage again from its start (other
-runs shared the machine in the second part). No step ran outside `make` and
-no database came from elsewhere. No record run followed: both levels'
-figures lie within the record's bounds of P43's and T39's.
+S11 ran in a fresh clone of `553e24e` with `build` linked to an empty folder,
+as `make signoff THREADS=6`, from 19:44 to 22:42 without a break, while trial
+runs on copies of S9 shared the machine. No step ran outside `make` and no
+database came from elsewhere. No record run followed: both levels' figures lie
+within the record's bounds of P43's and T39's. The run before it, S10 on the
+same commit, was cut off by the end of a session in the partition's route
+stage and was not resumed.
 
 | run | partition `output_port` | top `routing_unit` |
 |---|---|---|
-| `make signoff` (S9) | **SIGNOFF PASS**: 29 passed | **SIGNOFF PASS**: 30 passed, `drc` (1,891 s), `levels` and `record` among them |
+| `make signoff` (S11) | **SIGNOFF PASS**: 28 passed, `lock` N/A | **SIGNOFF PASS**: 29 passed, `drc` (1,636 s), `levels` and `record` among them, `lock` N/A |
+| `signoff run --only lock`, same checkout | `lock` PASS (2 of 2) | `lock` PASS (2 of 2) |
 | own checks | scan shift 12 of 12 chains, four-state check 7 of 7 outputs, chain check, clock slew, targets pass; trunk layers fail (above) | scan shift 64 of 64 chains, four-state check 9 of 9 outputs, chain check, clock slew, flat timing, targets pass; trunk layers fail (above) |
 | record runs | P43 (the same partition): SIGNOFF PASS, 28 passed | T39 (the same top up to its route stage): SIGNOFF PASS, 29 passed |
 
 The hand-off (`make handoff`, part of `make signoff`) wrote 28 files into
-`build/handoff` with its manifest (runs/s9/handoff_manifest.txt). The
-pictures runs/s9/output_port.png and runs/s9/routing_unit.png are S9's
-final-stage pictures, and runs/s9/signoff.txt and runs/s9/own_checks.txt
-the lines of its log. S8, the run before, is in runs/s8/ and the closure
-records: its partition read SIGNOFF PASS and its top SIGNOFF FAIL on
-`record` alone.
+`build/handoff` with its manifest (runs/s11/handoff_manifest.txt). The
+pictures runs/s11/output_port.png and runs/s11/routing_unit.png are S11's
+final-stage pictures, and runs/s11/signoff.txt and runs/s11/own_checks.txt
+the lines of its log. S9, the run before on `ec3a1ef`, is in runs/s9/ and the
+closure records: both levels read SIGNOFF PASS there too, but it was given
+twice after a session ended in its top's detailed route.
 
 ## Release 1.0
 
 Release 1.0 is the layout of run S2, made by the flow of commit `1678cf3`,
-and its hand-off notes (doc/integration.rst) still give S2's figures. It is
-not signed off. S2 was made in one clone with an empty build folder but in
+with the hand-off notes of its tag. The notes on this branch
+(doc/integration.rst) give S11's figures. Release 1.0 is not signed off. S2 was made in one clone with an empty build folder but in
 two `make` invocations, since the partition's route stage had run first as
 P28 on an uncommitted change, committed unaltered as `1678cf3`. Its
 partition missed setup by 21.9 ps on 2 endpoints and the slew limit on 56
@@ -194,7 +191,8 @@ limit on 10 pins. The release runs read FAIL at both levels on those open
 items. The release records are runs/s2/, runs/output_port.png and
 runs/routing_unit.png, and the S2 sections of the closure records. S4 is not
 a release: it closes the partition's setup nearly but misses setup and hold
-at the top, where S2 met both. S5 to S9 are not releases either: S5 to S8 are not signed off at both levels, and S9 misses the clock trunk layers.
+at the top, where S2 met both. S5 to S11 are not releases either: S5 to S8 are not signed off at both levels,
+and S9 and S11 miss the clock trunk layers.
 
 ## RTL freeze
 
