@@ -24,8 +24,8 @@ set_global_routing_layer_adjustment [join $routing_layers -] $layer_adjustment
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density -pad_left 1 -pad_right 1
 buffer_ports
 
-# Every constant pin gets a tie cell of its own beside it. One tie cell for many pins made a
-# net across the die (17 ns of slew at the top's reset synchronizers in run T11).
+# Every constant pin gets a tie cell of its own beside it. One tie cell for many pins makes a
+# net across the die, far over the slew limit at the top's reset synchronizers.
 foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
   set tie_pins [get_lib_pins -quiet */$tie]
   if {[llength $tie_pins] > 0} {

@@ -110,3 +110,31 @@ margin is 8 ps. In a scratch session on the same tree this took one HB4xp67 an e
      - 2,867.3
      - +13.2
      - +8.0
+
+Clock slew in the routed runs
+-----------------------------
+
+The routed runs read the clock slew at SS against the 60 ps limit. The tree builder hangs
+all 16 buffers below the north-west tap on that tap tree's first buffer, and with a BUFx12f
+there their inputs came out just over the limit. Every tap tree now starts at a BUFx16f. At
+the banks, one BUFx12f a column driving both of the column's clock pins was also over:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - driver
+     - run
+     - worst slew at SS (ps)
+   * - inputs below the north-west tap
+     - BUFx12f first buffer
+     - S5
+     - 61 to 62.5
+   * - inputs below the north-west tap
+     - BUFx16f first buffer
+     - P36c
+     - 52.8
+   * - far bank clock pin of a column
+     - one BUFx12f a column
+     - S4
+     - 70.8

@@ -41,6 +41,26 @@ partition pin is, measured on the first tree. The shorter side gets pad stages o
    clock: ring partition insertion 107.2 ps, 1 pad stages on the partition side
 
 Both depths are settings in ``setup.tcl`` and must be measured again if the tree changes.
+The present ones were measured late at SS at the global route of T23:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean register (ps)
+     - partition pins (ps)
+     - pad stages (ps)
+     - depth (ps)
+   * - ``clk``
+     - 392.4
+     - 163.7
+     - 47.4 in three
+     - 181.3
+   * - ``ring_clk``
+     - 345.0
+     - 240.8
+     - none
+     - 104.2
 
 Routing layers
 --------------
@@ -149,6 +169,14 @@ instance ``NAME``, so those nodes were dropped and the nets kept only part of th
 resistance. That also gave the 19.6 ns slews on the reset synchronizers, whose
 ``ring_rst_n`` path runs through two bends. The nets are now named ``..._net`` (in
 ``add_clock_buffer``, the register file drivers and the bends); this has not been run yet.
+
+ECO round of T30
+----------------
+
+Given the kept wires of the unchanged nets, the detailed router of T30's ECO round broke
+them (3,068 ``checkConnectivity break`` messages and 2,004,782 violations, in T30 and E3).
+The top's round therefore routes the whole level again from its guides. For scale, the full
+detailed route of T30's route stage took 18 minutes.
 
 Open points
 -----------

@@ -29,9 +29,8 @@ proc read_platform {corner} {
 
 # The port budgets of the SDC count from the register at the mean clock arrival, which the
 # SDC picks as it is read. Read before the wires' parasitics, it picks another register than
-# sign-off does, which reads it with them: the ECO stage of run P36 saw hold at +12.4 ps
-# where the same database, read again, gave -6.9 ps. A stage that loads new parasitics
-# therefore reads the functional SDC again.
+# sign-off does, and hold on the inputs then reads about 19 ps better than at sign-off. A
+# stage that loads new parasitics therefore reads the functional SDC again.
 proc reread_constraints {} {
   read_constraints [dict get $::constraints func] func SS
   set_propagated_clock [all_clocks]

@@ -32,17 +32,18 @@ set root [add_clock_buffer clk_root BUFx16f_ASAP7_75t_SL {6.0 129.6} [port_net c
 set upper [add_clock_buffer clk_upper $trunk_cell {14.0 118.0} $root]
 set north [add_clock_buffer clk_north $trunk_cell {32.0 124.2} $upper]
 set west [add_clock_buffer clk_west $trunk_cell {12.0 95.0} $upper]
-# The south branch buffer lay 105 um of wire from the root, and its input read 85 ps of slew at SS
-# in run S4, against 60. A repeater halfway along that run feeds it.
+# The south branch buffer lies 105 um of wire from the root, too far for the 60 ps clock slew
+# limit, so a repeater halfway along feeds it.
 set south_feed [add_clock_buffer clk_south_feed $trunk_cell {22.0 92.0} $root]
 set south [add_clock_buffer clk_south BUFx16f_ASAP7_75t_SL {38.0 56.0} $south_feed]
 set banks [add_clock_buffer clk_banks $trunk_cell {40.0 100.0} $root]
 # The link gate stands at the south-east corner, 119 um of wire from the south branch buffer,
-# and its clock pin read 72.2 ps at SS in run P37, against 60. A repeater near it feeds it.
+# so a repeater near it feeds it for the same reason.
 set link_feed [add_clock_buffer clk_link_feed $trunk_cell {88.0 14.0} $south]
 
-# The west tap served 256 registers in one 36 um band, and the tree builder hung 16 buffers on
-# its first net (88 ps at their inputs in run P16). It is split into an upper and a lower tap.
+# The west logic has an upper and a lower tap. With one tap for its 256 registers in a 36 um
+# band, the tree builder hangs 16 buffers on the tap's first net and their inputs break the
+# clock slew limit.
 set taps [list \
   [add_clock_buffer clk_tap_northwest $trunk_cell {16.0 120.0} $north] 16.0 120.0 \
   [add_clock_buffer clk_tap_north $trunk_cell {60.0 124.2} $north] 60.0 124.2 \
@@ -69,13 +70,10 @@ puts "clock: clk registers [share_clock_pins $registers $taps]"
 # clock pin a buffer of its own beside it on its west side; the pins lie at the top left
 # corners of the banks, 47.5 um apart. The banks are clocked ahead of the registers by the
 # depth of the leaf tree, so every bank input has that much hold margin, where the view asks
-# for 50 ps. Each clock pin loads 25 fF. A buffer a bank, all four on one branch net, made a
-# 220 um star and 150 ps of slew at the far bank's buffer in run P16, and 76.9 ps at the
-# eastern buffers' inputs with the branch buffer nearer (run P42). One buffer a column driving
-# both pins gave up to 70.8 ps at the far pin with a BUFx12f (run S4) and 60.5 ps with a
-# BUFx24 (runs P37 and S7), over about 24 um of wire to each pin: that wire is a leaf net,
-# held to M2 to M4, and ran on M3 in S7, where the eastern column's ran on M5 (52.5 ps). With
-# a buffer beside each pin the column net is a trunk on M5 and M6, and the leaf nets are short.
+# for 50 ps. Each clock pin loads 25 fF. A buffer a bank on one branch net makes a star of up
+# to 220 um, and one buffer a column driving both pins leaves about 24 um of leaf wire, held to
+# M2 to M4, to each pin. Both break the 60 ps clock slew limit. With a buffer beside each pin
+# the column net is a trunk on M5 and M6, and the leaf nets are short.
 set clock_hangs {}
 set columns {}
 foreach name $bank_clock_pins {
@@ -97,7 +95,8 @@ foreach x [lsort -real [dict keys $columns]] column {west east} {
 }
 
 # ring_clk: one tap for the ring registers along the west edge. The copy gate hangs on the tap
-# too, since the placer puts it beside its registers, 70 um from the root (68 ps in run P16).
+# too, since the placer puts it beside its registers, 70 um from the root, which is too far for
+# the clock slew limit.
 set ring_pins [clock_input_pins [port_net ring_clk]]
 set ring_root [add_clock_buffer ring_root $trunk_cell {5.0 126.0} [port_net ring_clk]]
 set ring_tap [add_clock_buffer ring_tap $trunk_cell {5.0 82.0} $ring_root]

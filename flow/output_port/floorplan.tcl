@@ -39,7 +39,7 @@ create_blockage -region [list [expr {$west_x + $bank_width}] $lower_y $east_x $c
   -max_density [expr {int($channel_density * 100)}]
 
 # The strip in front of the western column's face, where the repair buffers of the nets to the
-# eastern column pile up (trial P28)
+# eastern column pile up
 create_blockage -region [list [expr {$west_x - $face_strip}] $lower_y $west_x $column_top] \
   -max_density [expr {int($face_density * 100)}]
 
@@ -60,10 +60,8 @@ set west_length [expr {0.1 * [llength $west_pins]}]
 place_pin_row [lreverse $west_pins] west [expr {$core_top - 0.5 - $west_length}] [expr {$core_top - 0.5}] $west_layers
 
 # Link pins on the south side under the channel and the eastern column, where the read mux and
-# the output link register sit in the strip below the banks. Packed on every second M5 track
-# over the last 25 um before the outer corner instead (run P22), they drew the read mux and
-# the link register into that corner, and after repair the global route detoured nets there
-# (setup -564 ps, TNS -12,645 ps in run P22, against -117 ps and -253 ps with the pins spread
-# in run P23).
+# the output link register sit in the strip below the banks. The pins stay spread, because
+# packed near the outer corner they draw the read mux and the link register into that corner,
+# and after repair the global route detours nets there.
 set link_pins [port_names link_valid link_credit link_cell*]
 place_pin_row $link_pins south [expr {$west_x + $bank_width}] [expr {$core_right - 1.0}] $south_layers

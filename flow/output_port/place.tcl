@@ -1,10 +1,9 @@
 # Credit capture of the output port partition, moved beside its pin ahead of repair
 
 # The incoming credit has 750 ps of its cycle outside the partition. Placed with the arbiter in
-# the north strip, its register was 130 um from the pin on the south side, so setup left hold
-# repair no room and the path missed hold at FF by 15 ps (run P16, RSZ-0064). The input buffer
-# and the capture register go beside the pin, and the register's output has a whole cycle to
-# reach the arbiter.
+# the north strip, its register lies 130 um from the pin on the south side, and setup leaves
+# hold repair no room (RSZ-0064). The input buffer and the capture register go beside the pin,
+# and the register's output has a whole cycle to reach the arbiter.
 set block [ord::get_db_block]
 set credit_port [$block findBTerm link_credit]
 lassign [center_of [[lindex [$credit_port getBPins] 0] getBBox]] pin_x pin_y

@@ -16,10 +16,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Banks: their supply pins are M4 bars across the whole macro, crossed by M5 straps. The core
-# straps stop at the grid's halo. With the placement halo of 2 um above and below a bank, they
-# ended 0.02 um past the first rail beyond it, too short for a via, and that rail was fed only
-# from the straps beside the column (4.65 mV at SS in run P16). Half the halo above and below
-# takes the straps a rail further.
+# straps stop at the grid's halo, which is half the placement halo above and below a bank. With
+# the full 2 um they end 0.02 um past the first rail beyond the bank, too short for a via, and
+# that rail is fed only from the straps beside the column.
 set bank_grid_halo_y [expr {$macro_halo / 2}]
 define_pdn_grid -name banks -macro -cells $bank_master -voltage_domains CORE \
   -halo [list $macro_halo $bank_grid_halo_y $macro_halo $bank_grid_halo_y]

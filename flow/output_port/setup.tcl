@@ -59,8 +59,8 @@ set scan_leaf_weight 5.0
 set clock_trunk_layers [dict get $grade::clock_trunk_layers output_port]
 set clock_wire_layer M5
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-# The tree builder hung all 16 buffers below the north-west tap on the tap tree's first buffer
-# (61 to 62.5 ps at their inputs at SS in run S5 with a BUFx12f, 52.8 ps with a BUFx16f in P36c)
+# Each tap tree starts at a BUFx16f. The tree builder hangs all 16 buffers below the
+# north-west tap on that first buffer, and a BUFx12f leaves their inputs over the 60 ps limit.
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set sink_cluster_size 16
 set sink_cluster_diameter 40
@@ -75,15 +75,14 @@ set hold_margin 8
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Routing, stopped at global route when either slack is below the floor (ps). The signal pass
-# ended with 20 overflow in the west logic at the placement's 0.25 and gets a little more room.
+# gets a little more room than at placement, since 0.25 leaves 20 overflow in the west logic.
 set route_iterations 50
 set route_layer_adjustment 0.20
 # M6 is the only horizontal layer across the western bank column, since M2 and M4 end at the
 # banks, so every net from the western logic to the eastern column's pins crosses the column
-# on it, between the M6 supply straps. The western face then had 1 to 6 tracks a gcell left
-# at the signal derate, and after repair 92 nets went round the column (run P24: -522 ps at
-# global route). M6 takes no derate: after repair no net was detoured and setup was +4.1 ps,
-# hold +6.7 ps (run P26; P25 with 0.05 on M6 for comparison).
+# on it, between the M6 supply straps. M6 takes no derate, because at the signal derate the
+# column's western face keeps only 1 to 6 tracks a gcell and repaired nets are detoured round
+# the column.
 set route_layer_overrides {M6 0.0}
 set route_slack_floor 50
 set route_end_iteration 40

@@ -4,12 +4,12 @@
 # in the cycle, and the select that they make (take and pop) must then reach the 256 head
 # register bits, which the placer spreads 90 um along the arm with the prefetch that feeds
 # them. Synthesis buffers the select ten loads a buffer in a tree of its own, which the placer
-# strung out along the arm (run T21: 613 ps from the grant pin to the head register against
-# 400). The head register stays where it is placed. The logic that makes the select is drawn
-# to the inner end of the arm, between the two partition corners there, and the select's
-# buffer tree is replaced by one buffer for each group of nearby loads, so that the select
-# crosses the arm in one net. Drawing the head register in as well put 1,024 prefetch and read
-# nets along each arm and overflowed global routing (run T22).
+# strings out along the arm, so that the select takes far more than its 400 ps from the grant
+# pin to the head register. The logic that makes the select is drawn to the inner end of the
+# arm, between the two partition corners there, and the select's buffer tree is replaced by one
+# buffer for each group of nearby loads, so that the select crosses the arm in one net. The
+# head register stays where it is placed, because drawn in as well it puts 1,024 prefetch and
+# read nets along each arm and global routing overflows.
 
 # Cells that the grant pins reach, as far as the registers
 proc grant_cone {grant_pins} {
@@ -339,9 +339,9 @@ puts "ring: $bent bend buffers at [lmap bend $ring_bends {format {(%.2f, %.2f)} 
 
 # Ring hops between partitions: a net from one partition's ring output straight to the next
 # one's ring input, 51 um on M7 along the arm for the west to south hop, with no top cell.
-# Repair left such nets unbuffered, and the partition's output, sized for the 10 fF of its
-# SDC, drove the 15.4 fF of that hop with 101.4 ps of slew at SS, 103.9 ps at the far pin
-# (T38; T35 missed on the same hop). A repeater at the middle of each such net halves the run.
+# Repair leaves such nets unbuffered, and the partition's output, sized for the 10 fF of its
+# SDC, cannot drive the 15.4 fF of that hop within the slew limit. A repeater at the middle of
+# each such net halves the run.
 set hops 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net getBTermCount] > 0 || [$net getITermCount] != 2} {
@@ -369,11 +369,10 @@ if {$hops == 0} {
 puts "ring: $hops hop repeaters between partitions"
 
 # Drivers of the east and west output links beside the partition's link pins. Those links run
-# 50 to 70 um round the partition's outer corner to their own die edge. With only the port
-# buffer at the die pin, repair strung two small repeaters along the run, which took 161 ps
-# at SS after global route (run T23). The port buffer moved to the partition pin drove the run
-# in 89 ps but left 171 ps of slew at the die pin (run T26), so a driver of its own goes at
-# the partition pin and the port buffer stays at the die pin.
+# 50 to 70 um round the partition's outer corner to their own die edge. A driver of its own
+# at the partition pin is faster than the two small repeaters that repair strings along the
+# run, and the port buffer stays at the die pin, since moved to the partition pin it leaves
+# the die pin over the slew limit.
 set block [ord::get_db_block]
 set drivers 0
 foreach direction {east west} {
