@@ -144,4 +144,4 @@ from S2's final databases, with every check of the target passing; its manifest 
 ``s2/handoff_manifest.txt``. The run was made without ``HANDOFF_RUNS``, so the manifest
 names the layout views' run "unnamed" and their commit as the clone's checkout of the time
 (``4a181d1``, whose flow equals ``1678cf3``). The views rest on S2, so its open items hold
-for them (README, Open).
+for them (Sign-off runs, Run S2).
