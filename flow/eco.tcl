@@ -236,9 +236,9 @@ proc slew_miss_pins {margin} {
 }
 
 # The global router keeps the report file's name as the string it was given, and the
-# incremental route that ends with overflow writes to it later: at the top (run T33) it
-# wrote to the text of a since-freed string and stopped the stage (ODB-0269). Each name
-# is therefore held in a variable for the whole session.
+# incremental route that ends with overflow writes to it later, into a freed string if the
+# name was a temporary one (ODB-0269). Each name is therefore held in a variable for the
+# whole session.
 proc congestion_report {path} {
   global congestion_reports
   if {![info exists congestion_reports($path)]} {
@@ -276,10 +276,10 @@ puts "eco: routed database $figures"
 set history [list [list 0 $figures]]
 
 # Extraction drops the wires' patches (the short pieces that mend via enclosure and corner
-# spacing), and S1's partition, written after it, came to sign-off with 23,862 router markers
-# and 10,485 DRC faults. So a round routes every wire again and the database is written between
-# its detailed route and the next extraction, and with no round the routed database is kept as
-# it is. Keeping the unchanged nets' wires would keep them without their patches.
+# spacing), and a database written after it comes to sign-off with thousands of DRC faults.
+# So a round routes every wire again and the database is written between its detailed route
+# and the next extraction, and with no round the routed database is kept as it is. Keeping
+# the unchanged nets' wires would keep them without their patches.
 if {$eco_rounds > 0 && !$eco_route_all} {
   error "eco: a round must route every wire again (eco_route_all), since extraction drops the kept wires' patches"
 }
@@ -337,27 +337,21 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
 
   set_case_analysis 0 [get_ports scan_en]
 
-  # The detailed router routes every net that has guides. After an incremental global route in
-  # a session of its own it routed every net again on top of the old wires (801,210 violations
-  # by 90% of the first pass in the first trial, 613,870 by 30% in E1). So the changed nets
-  # lose their wires and are routed globally on their own, and every net that keeps its wire
-  # loses its guides. In run E2, 40 nets of the partition went so through the first detailed
-  # pass in 3 minutes with the other wires kept. At the top the router still routed every net
-  # again (2,004,782 violations in T30 and in E3), and broke the kept wires, so a level may
-  # set eco_route_all and be routed again whole from its guides. Routed on their own, the
-  # changed nets see no other net's usage in the global router: right for a few hundred nets.
+  # The detailed router routes every net that has guides, and after an incremental global
+  # route it routes every net again on top of the old wires. So the changed nets lose their
+  # wires and are routed globally on their own, and every net that keeps its wire loses its
+  # guides. At the top the router still routes every net again and breaks the kept wires, so
+  # a level may set eco_route_all and be routed again whole from its guides. Routed on their
+  # own, the changed nets see no other net's usage in the global router, which suits a few
+  # hundred nets.
   set destroyed [destroy_wires $nets]
   # A level routed again whole is routed globally again whole. The global router passes over
   # every net that still has a wire, so each net loses its wire and guides first. Routed
-  # alone, the changed nets saw none of the other nets' usage and got staircase guides up to
-  # M6 (19 of 450 nets over twice their pins' half-perimeter in run P29, whose slew misses
-  # after the round were on the new buffers' nets, up to 264 ps); routed with all signal nets,
-  # none was detoured and the usage equalled the route stage's (26%, run P32).
+  # alone, the changed nets see none of the other nets' usage and get staircase guides up to
+  # M6, with slew misses on the new buffers' nets.
   # The clock nets are routed with them, so that the round's repair on global-route parasitics
-  # sees the clock wires: left out, they had no parasitics there, and the top's clock arrivals
-  # read 30 to 40% early (the south partition's clock pin 84.3 ps at SS against 143.5 ps
-  # extracted, a port register 280.9 against 393.3 ps, run T36). Hold repair then put a delay
-  # cell on each of two credit inputs, which missed setup by 26 ps once routed (run S7). The
+  # sees the clock wires. Left out, they have no parasitics there, the top's clock arrivals
+  # read 30 to 40% early, and hold repair adds delay cells that miss setup once routed. The
   # clock nets take back the guides of the route stage before the detailed route, so their
   # layers stay those of the route stage's clock passes.
   set route_names $nets
@@ -382,9 +376,9 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
   }
   set_signal_adjustment $route_layer_adjustment
   set_nets_to_route [join $route_names " "]
-  # The router counts only the listed nets here, and still found 90 gcells over at pins and
-  # banks in S1 (437 nets, 1.5% of the tracks), where it stops unless congestion is allowed.
-  # The overflow goes into the figures and the detailed router's markers are gated.
+  # The router counts only the listed nets here, and can still find gcells over at pins and
+  # banks, where it stops unless congestion is allowed. The overflow goes into the figures and
+  # the detailed router's markers are gated.
   utl::teeStringBegin
   global_route -allow_congestion -congestion_iterations $route_iterations -verbose \
     -congestion_report_file [congestion_report $results/reports/5_eco.congestion_$round.rpt]
@@ -392,10 +386,9 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
   dict set route_figures detoured_nets [llength [detoured_nets]]
   puts "eco: round $round, global route $route_figures"
   # Routed again whole, the level takes other detours than at the route stage, and the slews
-  # on them are seen only by the next extraction: on P37's partition the round's guides gave
-  # 28 slew misses at global-route parasitics and the extracted round 74, where the routed
-  # database before the round had 37. So the round repairs slew once more on its own global
-  # route, with the changed nets routed incrementally, before the wires are routed in detail.
+  # on them would be seen only by the next extraction. So the round repairs slew once more on
+  # its own global route, with the changed nets routed incrementally, before the wires are
+  # routed in detail.
   if {$eco_route_all && $eco_route_slew_margin > 0} {
     estimate_parasitics -global_routing
     reread_constraints
@@ -404,11 +397,10 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
     set guide_cells [cell_snapshot]
     global_route -start_incremental -congestion_report_file [congestion_report $results/reports/5_eco.congestion_${round}_slew.rpt]
     repair_design -slew_margin $eco_route_slew_margin
-    # Slew repair knows no timing: at the top (run T34) it put two more BUFx3 repeaters on a
-    # link output path, which then missed setup by 7.6 ps. It also resizes a weak driver first,
-    # and so made plain buffers of delay cells that drive long wires: on P37's partition (run
-    # P40) two input ports' hold paths went from 11.5 ps to 1.7 ps at FF that way. Setup and
-    # hold are therefore repaired again here, on the same parasitics, as at the route stage.
+    # Slew repair knows no timing. It can put repeaters on a path with little setup room, and it
+    # resizes a weak driver first, which makes plain buffers of delay cells on long wires and
+    # takes hold margin away. Setup and hold are therefore repaired again here, on the same
+    # parasitics, as at the route stage.
     repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,sizeup,swap,buffer"
     unset_dont_use [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
@@ -444,8 +436,7 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
       [dict size $saved_clock_guides] clock nets given back"
     set_routing_layers -signal [join $routing_layers -] -clock [join $clock_trunk_layers -]
     # Every net keeps its guides and loses its wire, and the router routes the whole level
-    # again. At the top the router given the kept wires broke them (3,068 times "checkConnectivity
-    # break" and 2,004,782 violations in T30 and E3).
+    # again, because given kept wires at the top it breaks them ("checkConnectivity break").
     set kept 0
     foreach net [[ord::get_db_block] getNets] {
       if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -466,6 +457,17 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
   detailed_route -output_drc $results/reports/5_eco.drc_$round.rpt \
     -droute_end_iter $route_end_iteration -verbose 1
   set markers [marker_count $results/reports/5_eco.drc_$round.rpt]
+  # The clock nets are routed again from the route stage's guides, so they get the route
+  # stage's repair of the wires off their layers as well
+  set clock_repair_rounds [expr {[info exists clock_layer_repair_rounds] ? $clock_layer_repair_rounds : 3}]
+  set clock_guide_growth [expr {[info exists clock_guide_growth_um] ? $clock_guide_growth_um : 1.2}]
+  set clock_repair_figures {}
+  if {$markers == 0 && $clock_repair_rounds > 0} {
+    set clock_repair_figures [repair_clock_layers $clock_trunk_layers $grade::clock_leaf_layers $clock_repair_rounds \
+                                [ord::microns_to_dbu $clock_guide_growth] $results/reports/5_eco.drc_$round.rpt 20]
+    puts "eco: round $round, clock layer repair $clock_repair_figures"
+    set markers [dict get $clock_repair_figures clock_repair_violations]
+  }
   # The nets that the last markers name are routed again on their own, as in the route stage
   for {set attempt 1} {$attempt <= 2 && $markers > 0} {incr attempt} {
     set names [marker_nets $results/reports/5_eco.drc_$round.rpt]
@@ -483,7 +485,8 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
   extract_corners
   set figures [dict merge [eco_figures] [dict create cells_changed [llength $changed] \
                  nets_changed [llength $nets] overflow [dict get $route_figures overflow] \
-                 detoured_nets [dict get $route_figures detoured_nets] router_violations $markers]]
+                 detoured_nets [dict get $route_figures detoured_nets] router_violations $markers] \
+                 $clock_repair_figures]
   puts "eco: round $round $figures"
   lappend history [list $round $figures]
   if {[dict get $figures misses] >= $previous} {
@@ -494,9 +497,8 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
 
 # Slew misses left on the extracted wires: each driver takes the SLVT twin of its cell, which
 # keeps its place, outline and pins and so every wire and all parasitics but its own pins'.
-# The final stage's extraction, of the database read back, differed from this session's by a
-# few ps (a register's scan hop at 103.2 ps there and under 100 ps here, run P40), so the
-# swaps aim eco_swap_slew_margin percent under the limit.
+# The final stage's extraction, of the database read back, differs from this session's by a
+# few ps, so the swaps aim eco_swap_slew_margin percent under the limit.
 # A twin that brings a hold path through the cell within eco_swap_hold_room ps of a miss, with
 # the scan enable free, takes its old cell back. This session's database has lost the wires'
 # patches to extraction, so the swaps go to 5_eco.swaps and the final stage makes them on the

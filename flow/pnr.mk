@@ -2,7 +2,7 @@
 
 PLATFORM_DIR ?= $(BUILD)/platform
 STAGE := flow/lib/stage
-BACK_END_LIB := flow/lib/clock.tcl flow/lib/route.tcl
+BACK_END_LIB := flow/lib/clock.tcl flow/lib/route.tcl flow/lib/clock_nets.tcl
 FLOW_LIB := $(filter-out $(BACK_END_LIB),$(wildcard flow/lib/*.tcl))
 PLATFORM_FILES := $(PLATFORM_DIR)/platform.tcl flow/grade/grade.tcl
 

@@ -1,10 +1,8 @@
-# Routing of one level in two stages, each in a session of its own. The repair stage routes
-# globally, repairs on global-route parasitics with an incremental route of the changed nets,
-# and writes 5_1_repair.odb with every guide. The incremental route gives a clock net moved by
-# legalization the signal range (1,566 um of trunk off its layers in run T11), so the route
-# stage routes the clock nets again and then routes in detail. A global route in the repair
-# session after the netlist had changed stopped the router (runs P18 and P20, a crash in
-# GlobalRouter::findNets), so the clock route has a session of its own.
+# Routing of one level in two sessions, repair on global-route parasitics and then the route.
+# The incremental route of the repair session gives a clock net moved by legalization the
+# signal range, so the route session routes the clock nets again. A global route in the repair
+# session after the netlist has changed crashes the router (GlobalRouter::findNets), so the
+# clock route needs a session of its own.
 
 foreach part {session checks report clock route} {
   source flow/lib/$part.tcl
@@ -73,10 +71,12 @@ proc route_passes {name {passes {trunk leaf signal}}} {
     # A plain string, as for the tree builder. A name it cannot find only warns, so every net of
     # the pass with two pins or more must have guides afterwards.
     set_nets_to_route [join [dict get $nets $pass] " "]
+    set obstructions [expr {$pass eq "trunk" ? [strap_obstructions [layer_span $::clock_trunk_layers]] : {}}]
     utl::teeStringBegin
     global_route -congestion_iterations $route_iterations -verbose {*}[dict get $pass_options $pass] \
       -congestion_report_file $results/reports/5_route.congestion_${name}_$pass.rpt
     set pass_figures [overflow_figures [utl::teeStringEnd]]
+    remove_obstructions $obstructions
     dict set figures ${name}_$pass [dict get $pass_figures overflow]
     set missed {}
     foreach net_name [dict get $nets $pass] {
@@ -101,9 +101,9 @@ if {$step eq "repair"} {
 
   unset_case_analysis [get_ports scan_en]
   global_route -start_incremental
-  # Slew is repaired to the limit here and against extracted wires in the ECO stage. With a 25%
-  # margin, repair buffered 660 nets (1,193 buffers), and the incremental route then detoured
-  # nets by up to 250 um around them (-622 ps, run P22).
+  # Slew is repaired to the limit here and against extracted wires in the ECO stage. A 25%
+  # margin buffered about 660 nets, and the incremental route then detoured nets by up to 250 um
+  # around the new buffers.
   repair_design -slew_margin 15
   repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
   unset_dont_use [get_lib_cells [lmap pattern $hold_cells {string cat */ $pattern}]]
@@ -132,16 +132,15 @@ if {$step eq "repair"} {
   # nets none
   gate_overflow $figures {signal repair}
   # The slack floor is checked here, where every net has global-route parasitics. The route
-  # step's global router holds routes of the clock nets only, so there the signal nets have no
-  # wire parasitics (run S7: setup +58.4 ps and hold -28.7 ps in the partition, against +9.8
-  # and +8.0 ps here).
+  # session's global router holds the clock nets only, so its signal nets have no wire
+  # parasitics and its figures are far off.
   gate_slack_floor $figures $route_slack_floor
   exit
 }
 
 # Clock nets again, all in one pass, and the signal nets keep the guides of the repair stage.
 # Each pass of a session routes again every net of the passes before it, so separate trunk
-# and leaf passes here left the first pass's nets on the second's layers (run P22). In one
+# and leaf passes here would leave the first pass's nets on the second's layers. In one
 # pass the leaf nets, which drive registers, take the signal range and the trunks the clock
 # range. A partition's clock pin lies just below the trunk layers, so at a level with
 # partitions the clock range reaches down to it.
@@ -151,27 +150,42 @@ foreach net [[ord::get_db_block] getNets] {
     lappend clock_names [$net getName]
   }
 }
+
+# Nets routed as clock nets against the traced clock network, which the trunk-layer check
+# judges. Both lists should be empty.
+set clock_kinds [clock_net_kinds]
+set untraced {}
+foreach name $clock_names {
+  if {![dict exists $clock_kinds $name]} {
+    lappend untraced $name
+  }
+}
+set unmarked {}
+foreach name [dict keys $clock_kinds] {
+  if {$name ni $clock_names} {
+    lappend unmarked $name
+  }
+}
+puts "route: [dict size $clock_kinds] traced clock nets, [llength $clock_names] marked CLOCK,\
+  untraced: [lrange $untraced 0 19], not marked: [lrange $unmarked 0 19]"
 set clock_range [expr {[llength $block_lefs] > 0 ? "$below_trunks-[lindex $clock_trunk_layers end]" : [join $clock_trunk_layers -]}]
 set_routing_layers -signal [join $grade::clock_leaf_layers -] -clock $clock_range
 set_global_routing_layer_adjustment [join $routing_layers -] 0
 set_nets_to_route [join $clock_names " "]
+set obstructions [strap_obstructions [layer_span $clock_trunk_layers]]
 utl::teeStringBegin
 global_route -congestion_iterations $route_iterations -verbose -allow_congestion \
   -congestion_report_file $results/reports/5_route.congestion_clock.rpt
 set clock_figures [overflow_figures [utl::teeStringEnd]]
+remove_obstructions $obstructions
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_trunk_layers -]
 
-# The incremental route of the repair stage sent some nets far round the crowded inner corner
-# (92 nets with guides over twice their pins' half-perimeter, setup -522 ps, run P24). They are
-# routed again here on their own. The router then counts no other net's usage (its congestion
-# table holds only the nets it routes), so they take the direct way whatever the crowding,
-# which suits a few nets only: P24's 92 slowed the detailed route to 875 markers after 21
-# passes. The cause there, M6's derate across the bank column, is mended in the partition's
-# settings, and P26 had none left to route here.
+# Nets that the incremental route of the repair session sent far round a crowded corner are
+# routed again here on their own. The router then counts no other net's usage, so they take
+# the direct way whatever the crowding, which suits a few nets only.
 # The router's list of nets grows with each call in a session, so this pass routes the clock
-# nets again as well, with the signal range for the leaves (223 and 92 nets in P24, the 223
-# clock nets alone in S1), which left leaf guides on M5 (S1: 48 um). The pass is therefore
-# left out when no net is detoured, and the clock nets keep the guides of the clock pass.
+# nets again as well, with the signal range for the leaves. The pass is therefore left out when
+# no net is detoured, and the clock nets keep the guides of the clock pass.
 set detoured [detoured_nets]
 if {[llength $detoured] > 0} {
   set_signal_adjustment $signal_adjustment
@@ -190,6 +204,15 @@ puts "route: [llength $detoured] detoured nets routed again, [llength [detoured_
 set moved_figures [legalize_clock_guides $clock_trunk_layers $grade::clock_leaf_layers]
 puts "route: clock guides moved to the layers of their kind: $moved_figures"
 
+# Trunk guides grown by a track or so, for the same reason as in the clock layer repair
+set clock_guide_growth [expr {[info exists clock_guide_growth_um] ? $clock_guide_growth_um : 1.2}]
+set trunk_names [lmap name $clock_names {
+  if {![trunk_clock_net [[ord::get_db_block] findNet $name]]} continue
+  set name
+}]
+dict set moved_figures trunk_guides_grown [grow_guides $trunk_names [layer_span $clock_trunk_layers] \
+                                             [ord::microns_to_dbu $clock_guide_growth]]
+
 # The signal nets keep the repair stage's guides, but only the nets routed in this session
 # have global-route parasitics, so this report's signal wires are empty and its setup figure
 # optimistic: the repair stage's report holds the figures of the global route.
@@ -198,6 +221,7 @@ reread_constraints
 report_stage_timing 5_route_global
 set figures [dict merge [read_figures 5_global_route] [corner_timing_figures] \
                [dict create overflow_clock [dict get $clock_figures overflow] detoured_nets [llength $detoured] \
+                  clock_nets_untraced [llength $untraced] clock_nets_unmarked [llength $unmarked] \
                   overflow_detoured [dict get $detour_figures overflow]] [clock_guide_figures] \
                $moved_figures]
 puts "clock route: $figures"
@@ -209,22 +233,28 @@ check_antennas -report_file $results/reports/5_route.antenna.rpt
 detailed_route -output_drc $results/reports/5_route.drc.rpt \
   -droute_end_iter $route_end_iteration -verbose 1
 set markers [marker_count $results/reports/5_route.drc.rpt]
-
-# A few markers can outlast every pass (3 from pass 27 to 43 in one run). The nets they name
-# are routed again on their own, with every other wire kept.
 dict set figures router_violations_first $markers
+
+# Clock nets off their kind's layers routed again on their own (repair_clock_layers)
+set clock_repair_rounds [expr {[info exists clock_layer_repair_rounds] ? $clock_layer_repair_rounds : 3}]
+if {$markers == 0 && $clock_repair_rounds > 0} {
+  set repair_figures [repair_clock_layers $clock_trunk_layers $grade::clock_leaf_layers $clock_repair_rounds \
+                        [ord::microns_to_dbu $clock_guide_growth] $results/reports/5_route.drc.rpt 20]
+  set figures [dict merge $figures $repair_figures]
+  set markers [dict get $repair_figures clock_repair_violations]
+}
+
+# A few markers can outlast every pass. The nets they name are routed again on their own, with
+# every other wire kept.
 for {set attempt 1} {$attempt <= 2 && $markers > 0} {incr attempt} {
   set names [marker_nets $results/reports/5_route.drc.rpt]
   puts "route: $markers violations, nets [lrange $names 0 19] routed again"
   file copy -force $results/reports/5_route.drc.rpt $results/reports/5_route.drc_$attempt.rpt
   set markers [reroute_nets $names $results/reports/5_route.drc.rpt 20]
 }
-# Markers that outlast both tries can sit in a crowded spot: S1 kept three (seven lines) beside
-# the M5 straps' supply vias in a pile of repair buffers before the western bank column (x = 34
-# to 41 um, y = 87 to 90 um). Routing again every signal net on a cell within 2 um of them (579
-# nets) or within 0.5 um (94 nets), with every other wire kept, left 486 and 314 markers after
-# 9 and 4 passes: the nets routed again have guides that count no other net, and the other
-# nets cannot move. The stage stops on such markers.
+# Markers that outlast both tries sit in a crowded spot, where routing again the nets around
+# them only makes more, since the nets routed again have guides that count no other net and
+# the other nets cannot move. The stage stops on such markers.
 dict set figures router_violations $markers
 puts "route: $figures"
 write_figures 5_route $figures

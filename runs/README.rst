@@ -842,6 +842,35 @@ placement parasitics, because its routed views did not exist yet.
      - 0 (P51, P53 to P56, P58)
      - -
      - -
+   * - P59
+     - output_port
+     - the route stage of 5050f84's flow with one trunk and leaf rule for flow and check, the
+       supply straps barred to the clock passes, trunk guides grown by 1.2 um and two rounds of
+       clock layer repair, on the repair database of a build of 5050f84 (output_port_closure.rst,
+       Clock layers fixed in the route and ECO stages)
+     - route, clean; before the repair 5 trunk nets with 6.3 um and 5 leaf nets with 8.1 um off,
+       after it 2 trunk nets with 2.2 um and no leaf off (the same flow's build: 10 with 72.1 um
+       and 5 with 9.1 um)
+     - +48.0 (global route)
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+     - -
+   * - P59e
+     - output_port
+     - the ECO stage of the same flow on P59's routed database, two repair rounds after the
+       round's detailed route
+     - ECO stage, clean; 1 trunk net with 1.1 um and 2 leaf nets with 3.8 um off (S11: 10 with
+       71.7 um and 3 with 4.5 um)
+     - +10.5
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - -
+     - -
    * - P27
      - output_port
      - P26's tree database, derates 0.45 on M2 and 0.35 on M3 as well
@@ -1044,7 +1073,7 @@ The records:
 * ``output_port_eco.rst``: the ECO stage on extracted parasitics and its trial (P17)
 * ``first_full_pass.rst``: the whole sign-off of both levels on P16 and T11
 * ``output_port_closure.rst``: the partition's closure runs P18 to P43, E1, E2, S1, the
-  partitions of S4 to S9 and S11, and the trunk-layer trials P44 to P58
+  partitions of S4 to S9 and S11, and the trunk-layer trials P44 to P59e
 * ``routing_unit_closure.rst``: the top's closure runs T21 to T27, the routed run T30, the
   release run S2, runs S4 to S9 and S11, the router-check probe T32, the ECO probes T33 to T38, the
   ring-hop probe T39 and the trunk-layer trials T40 to T46
@@ -1053,6 +1082,7 @@ The records:
 * ``mutants.rst``: mutant survivors at both levels, the grant-table case and the ring run's
   register coverage
 * ``handoff.rst``: what the hand-off holds and how it was checked
+* ``signoff_runs.rst``: the clean-checkout runs S2, S9, S10 and S11 and what each changed
 * ``trials/clock_reroute.tcl``: the script of the trunk-layer trials P51 to P58 and T46 (not
   part of the flow)
 

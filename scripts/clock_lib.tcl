@@ -173,35 +173,4 @@ proc register_clock_pins {} {
   return $pins
 }
 
-# Pins of each clock's network, {clock {pin ...}}: from the clock's source ports along nets
-# and through combinational arcs (buffers, inverters, clock gates), up to register and
-# macro clock pins
-proc clock_network_pins {} {
-  set found {}
-  foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set queue {}
-    set seen {}
-    foreach source [$clock sources] {
-      lappend queue [lindex [$source vertices] 0]
-    }
-    for {set next 0} {$next < [llength $queue]} {incr next} {
-      set vertex [lindex $queue $next]
-      set pin [$vertex pin]
-      if {[dict exists $seen $pin]} {
-        continue
-      }
-      dict set seen $pin 1
-      set edges [$vertex out_edge_iterator]
-      while {[$edges has_next]} {
-        set edge [$edges next]
-        if {[$edge role] in {wire combinational}} {
-          lappend queue [$edge to]
-        }
-      }
-      $edges finish
-    }
-    dict set found $name [dict keys $seen]
-  }
-  return $found
-}
+source flow/lib/clock_nets.tcl

@@ -24,7 +24,6 @@ create_clock -name clk -period 1000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set layer_names {}
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] eq "ROUTING" && [regexp {^M\d+$} [$layer getName]]} {
@@ -37,70 +36,12 @@ proc layer_range {names low high} {
 set trunk_layers [layer_range $layer_names {*}[dict get $grade::clock_trunk_layers $level]]
 set leaf_layers [layer_range $layer_names {*}$grade::clock_leaf_layers]
 
-# Nets of the clock network. A net is a leaf where it reaches a register or macro clock pin,
-# and a trunk where every load passes the clock on (a buffer, inverter or clock gate). At the
-# top a partition's clock pin starts that partition's own tree, so it counts as passing it on.
-proc passes_clock {pin} {
-  set instance [$pin instance]
-  if {$instance ne "NULL" && [get_property $instance ref_name] eq "output_port"} {
-    return 1
-  }
-  foreach vertex [$pin vertices] {
-    set edges [$vertex out_edge_iterator]
-    while {[$edges has_next]} {
-      if {[[$edges next] role] eq "combinational"} {
-        $edges finish
-        return 1
-      }
-    }
-    $edges finish
-  }
-  return 0
-}
-
+# Nets of the clock network, trunks and leaves as the route stage takes them
 set kinds {}
 set clock_of {}
-dict for {clock pins} [clock_network_pins] {
-  foreach pin $pins {
-    set net [$pin net]
-    if {$net eq "NULL" || [$pin is_driver]} {
-      continue
-    }
-    set name [[sta::sta_to_db_net $net] getName]
-    dict set clock_of $name $clock
-    if {![dict exists $kinds $name]} {
-      dict set kinds $name trunk
-    }
-    if {![passes_clock $pin]} {
-      dict set kinds $name leaf
-    }
-  }
-}
-
-# Routed length by layer, along the centre line of each segment. Vias have no length here.
-proc wire_lengths {net} {
-  global dbu
-  set lengths {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return $lengths
-  }
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  while {[$paths getNextPath $path]} {
-    set previous [$path cget -point]
-    while {[$paths getNextShape $shape]} {
-      set point [$shape cget -point]
-      if {[[$shape cget -shape] isSegment]} {
-        set length [expr {double(abs([$point getX] - [$previous getX]) + abs([$point getY] - [$previous getY])) / $dbu}]
-        lappend lengths [list [[$shape cget -layer] getName] $length]
-      }
-      set previous $point
-    }
-  }
-  return $lengths
+dict for {name entry} [clock_net_kinds] {
+  dict set kinds $name [lindex $entry 0]
+  dict set clock_of $name [lindex $entry 1]
 }
 
 # Each net's length by layer. A segment off the allowed layers no longer than the access
@@ -115,7 +56,7 @@ foreach name [lsort [dict keys $kinds]] {
   if {$net eq "NULL"} {
     error "clock net $name is not in the database"
   }
-  set segments [wire_lengths $net]
+  set segments [wire_segments $net]
   if {[llength $segments] == 0} {
     lappend unrouted $name
     continue

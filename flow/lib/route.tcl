@@ -1,5 +1,7 @@
 # Sessions and figures of the stages from the clock tree to the final database
 
+source flow/lib/clock_nets.tcl
+
 # SS and FF in one session, for setup and hold repair. The SDC is then read once, at the slow
 # role. Its derates for hold (early data, late capture clock) are the same at both roles.
 proc read_platform_corners {corners} {
@@ -74,22 +76,15 @@ proc marker_count {report} {
   return $count
 }
 
-# Clock nets above the registers: every load a buffer, an inverter, a clock gate or a
-# partition, whose clock pin starts a tree of its own
+# Trunk or leaf, as the trunk-layer check takes it (clock_net_kinds). The kinds are traced
+# once a session with its clocks defined, and a clock net outside the traced network, which
+# has no register clock pin to route to, is routed as a trunk.
 proc trunk_clock_net {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[info exists ::partition_master] && [$master getName] eq $::partition_master} {
-      continue
-    }
-    if {![regexp {^(BUF|INV|HB|ICG)} [$master getName]]} {
-      return 0
-    }
+  if {![info exists ::clock_kinds]} {
+    set ::clock_kinds [clock_net_kinds]
   }
-  return 1
+  set name [$net getName]
+  return [expr {![dict exists $::clock_kinds $name] || [lindex [dict get $::clock_kinds $name] 0] eq "trunk"}]
 }
 
 # Clock route guides by layer, trunk and leaf apart (um of guide length)
@@ -239,19 +234,14 @@ proc restore_guides {saved} {
   return $count
 }
 
-# Clock guides on the layers of their kind: trunks (every load passes the clock on, as
-# trunk_clock_net) on the trunk layers and leaves on the leaf layers. The global router takes
-# one range for the clock nets that drive no register and one for the rest, so at the top,
-# where the range reaches down to the partitions' M5 clock pins, it ran trunks on M5 (run S8:
-# clk_trunk_112_net 55.9 um of M5 guide), and it sent some leaves of the register files up to
-# M6 (17.1 um on one). A guide that runs along more than one gcell on a layer outside its kind's
-# range moves to the nearest layer of the range with the same direction, and every gcell where
-# it meets another guide of its net, and its two ends, get the guides of the layers between, so
-# that its connections stay. Guides of a single gcell (pin access and via stacks) stay where
-# they are. On S9's top (trial T45) it moved 189 trunk guides (759.8 um) and 124 leaf guides
-# (819.1 um), and the route stage ended clean with the clock wire off its layers down from
-# 867.8 to 515.2 um on trunks and from 586.0 to 402.0 um on leaves: the rest is the detailed
-# router's, which leaves a guide where a lower layer saves it vias. Returns the guides moved
+# Clock guides on the layers of their kind: trunks on the trunk layers and leaves on the leaf
+# layers. The global router takes one range for the clock nets that drive no register and one
+# for the rest, so at the top, where the range reaches down to the partitions' M5 clock pins,
+# it runs trunks on M5 and sends some leaves of the register files up to M6. A guide that runs
+# along more than one gcell on a layer outside its kind's range moves to the nearest layer of
+# the range with the same direction, and every gcell where it meets another guide of its net,
+# and its two ends, get the guides of the layers between, so that its connections stay. Guides
+# of a single gcell (pin access and via stacks) stay where they are. Returns the guides moved
 # and their length by kind (um).
 proc legalize_clock_guides {trunk_layers leaf_layers} {
   # Each kind's range is given by its lowest and highest layer
@@ -373,12 +363,19 @@ proc reroute_nets {names report end_iteration} {
     }
     fail_on "nets without guides before routing them again" $missed
   }
+  # The clock nets get their guides back afterwards, since the ECO round routes them again
+  # from the route stage's guides
+  set clock_guides [saved_guides [lmap net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    $net getName
+  }]]
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
       $net clearGuides
     }
   }
   detailed_route -output_drc $report -droute_end_iter $end_iteration -verbose 1
+  restore_guides $clock_guides
   return [marker_count $report]
 }
 
@@ -417,4 +414,152 @@ proc detoured_nets {} {
     }
   }
   return $names
+}
+
+# Obstructions over the supply straps of the given layers, each grown by a track pitch across
+# its direction so that it also covers the gap of a pair. The clock passes of the global router
+# take the tracks without the derate, and in a gcell row that an M6 supply pair fills they found
+# a track in the pair's gap that the detailed router cannot use: a trunk guided there dropped
+# to the M4 track below. Returns the obstructions, which the caller takes away again before
+# the detailed route.
+proc strap_obstructions {layers} {
+  set block [ord::get_db_block]
+  set made {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ni $layers} {
+          continue
+        }
+        set layer [$box getTechLayer]
+        set pitch [$layer getPitch]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          set edges [list [$box xMin] [expr {[$box yMin] - $pitch}] [$box xMax] [expr {[$box yMax] + $pitch}]]
+        } else {
+          set edges [list [expr {[$box xMin] - $pitch}] [$box yMin] [expr {[$box xMax] + $pitch}] [$box yMax]]
+        }
+        lappend made [odb::dbObstruction_create $block $layer {*}$edges]
+      }
+    }
+  }
+  return $made
+}
+
+proc remove_obstructions {obstructions} {
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
+# Guides of the named nets on the given layers grown by growth dbu on every side, within the
+# die, so that the detailed router may take the next free track beside a strap that fills a
+# guide's gcells. Returns the number of guides grown.
+proc grow_guides {names layers growth} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set count 0
+  dict for {name guides} [saved_guides $names] {
+    set grown {}
+    foreach guide $guides {
+      lassign $guide layer via xl yl xh yh congested term jumper
+      if {$layer in $layers} {
+        set xl [expr {max([$die xMin], $xl - $growth)}]
+        set yl [expr {max([$die yMin], $yl - $growth)}]
+        set xh [expr {min([$die xMax], $xh + $growth)}]
+        set yh [expr {min([$die yMax], $yh + $growth)}]
+        incr count
+      }
+      lappend grown [list $layer $via $xl $yl $xh $yh $congested $term $jumper]
+    }
+    restore_guides [dict create $name $grown]
+  }
+  return $count
+}
+
+# Layer names of a range given by its ends
+proc layer_span {ends} {
+  set tech [ord::get_db_tech]
+  set names {}
+  for {set level [[$tech findLayer [lindex $ends 0]] getRoutingLevel]} \
+    {$level <= [[$tech findLayer [lindex $ends end]] getRoutingLevel]} {incr level} {
+    lappend names [[$tech findRoutingLayer $level] getName]
+  }
+  return $names
+}
+
+# Clock nets whose wire runs off their kind's layers, {net {kind off_um {segment ...}}}, with
+# the trunk-layer check's rule: a segment of access_limit um or less is a pin access and
+# does not count
+proc off_layer_clock_nets {trunk_layers leaf_layers access_limit} {
+  set allowed [dict create trunk [layer_span $trunk_layers] leaf [layer_span $leaf_layers]]
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set kind [expr {[trunk_clock_net $net] ? "trunk" : "leaf"}]
+    set off 0.0
+    set strays {}
+    foreach segment [wire_segments $net] {
+      lassign $segment layer length
+      if {$layer ni [dict get $allowed $kind] && $length > $access_limit} {
+        set off [expr {$off + $length}]
+        lappend strays $segment
+      }
+    }
+    if {$off > 0} {
+      dict set found [$net getName] [list $kind $off $strays]
+    }
+  }
+  return $found
+}
+
+# Off-layer figures by kind under the given suffix
+proc off_layer_figures {found suffix} {
+  set figures {}
+  foreach kind {trunk leaf} {
+    set count 0
+    set length 0.0
+    dict for {name entry} $found {
+      if {[lindex $entry 0] eq $kind} {
+        incr count
+        set length [expr {$length + [lindex $entry 1]}]
+      }
+    }
+    dict set figures clock_${kind}_off_nets_$suffix $count
+    dict set figures clock_${kind}_off_um_$suffix [format %.1f $length]
+  }
+  return $figures
+}
+
+# Clock nets off their layers after the detailed route are routed again on their own, with
+# every other wire kept, behind obstructions over their stray segments and with their guides
+# grown (see grow_guides). The obstructions of a round stay for the next, because the router
+# otherwise takes the same tracks again. Stops when no net is off or the rounds are used.
+proc repair_clock_layers {trunk_layers leaf_layers rounds growth report end_iteration} {
+  set block [ord::get_db_block]
+  set found [off_layer_clock_nets $trunk_layers $leaf_layers 1.0]
+  set figures [off_layer_figures $found before]
+  set obstructions {}
+  set markers 0
+  for {set round 1} {$round <= $rounds && [dict size $found] > 0} {incr round} {
+    set names [dict create trunk {} leaf {}]
+    dict for {name entry} $found {
+      dict lappend names [lindex $entry 0] $name
+      foreach segment [lindex $entry 2] {
+        lassign $segment layer - xl yl xh yh
+        lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $xl $yl $xh $yh]
+      }
+    }
+    grow_guides [dict get $names trunk] [layer_span $trunk_layers] $growth
+    grow_guides [dict get $names leaf] [layer_span $leaf_layers] $growth
+    set markers [reroute_nets [dict keys $found] $report $end_iteration]
+    set found [off_layer_clock_nets $trunk_layers $leaf_layers 1.0]
+    puts "route: clock layer repair round $round, $markers violations, [off_layer_figures $found $round]"
+  }
+  remove_obstructions $obstructions
+  return [dict merge $figures [off_layer_figures $found after] [dict create clock_repair_violations $markers]]
 }

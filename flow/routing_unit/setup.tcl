@@ -113,17 +113,16 @@ set ring_trunk_points {{60.0 5.0} {112.0 5.0} {162.0 5.0} {162.0 60.0} {162.0 11
 
 # Inner, middle and outer level buffers of each arm, in um from the centre square, and the
 # fewest registers on a tap that still get a tree below it. Along an arm a trunk buffer drives
-# at most the spine spacing of wire: the outer level hung 116 um from its branch saw 241 ps
-# of slew at SS in run T11. The middle level keeps each register file within about 30 um of
-# a hang stage.
+# at most the spine spacing of wire, since a level hung 116 um from its branch is far over the
+# clock slew limit. The middle level keeps each register file within about 30 um of a hang
+# stage.
 set clock_arm_levels {15.0 70.0 122.0}
 set clock_tree_min_sinks 8
 set clock_spine_spacing 40.0
 
 # Late latency at SS from the trunk end to our mean register, less that to a partition pin,
-# with no pad stages, for each clock, and the delay of one pad stage. Measured at global route
-# of run T23 (clk: mean register 392.4 ps, partition pins 163.7 ps, three pads 47.4 ps;
-# ring_clk: 345.0 and 240.8 ps, no pads). They must be measured again whenever the tree changes.
+# with no pad stages, for each clock, and the delay of one pad stage, measured at global route.
+# They must be measured again whenever the tree changes.
 set clock_register_depth_ps {clk 181.3 ring_clk 104.2}
 set clock_pad_stage_ps 15.0
 
@@ -138,25 +137,24 @@ set route_iterations 30
 set route_slack_floor 50
 set route_end_iteration 64
 
-# ECO on the routed database with extracted parasitics. Given the kept wires of the unchanged
-# nets, the detailed router broke them here (3,068 times "checkConnectivity break", 2,004,782
-# violations in T30 and E3), so the top's round routes the whole level again from its guides;
-# the full detailed route took 18 minutes in T30's route stage.
+# No clock layer repair after the detailed route. Routed again on their own, the top's
+# off-layer clock nets left the route unclean and more leaf wire off its layers.
+set clock_layer_repair_rounds 0
+
+# ECO on the routed database with extracted parasitics. The top's round routes the whole level
+# again from its guides, because the detailed router breaks the kept wires of unchanged nets
+# ("checkConnectivity break").
 set eco_rounds 1
 set eco_route_all 1
 
-# Routing every wire again moves a path by up to about 20 ps (S4: -9.3 ps setup and -5.5 ps
-# hold after a round aimed 10 and 8 ps over), so the round's repair aims further over. With
-# the clock wires in the round's global route, the arbitration loop lost 25 ps from the
-# round's global route (+25.7 ps) to its detailed route (+0.7 ps) on a copy of S7's top (run
-# T37), so setup aims 40 ps over.
+# Routing every wire again moves a path by up to about 20 ps, so the round's repair aims
+# further over. Setup aims 40 ps over, because the arbitration loop loses about 25 ps from the
+# round's global route to its detailed route.
 set eco_setup_margin 40
 set eco_hold_margin 15
 # The round repairs slew once more on its own global route, under the limit by this margin, as
-# in the partition: on a copy of S5's routed top (run T34) slew misses after the round came
-# to 7 with 20%, against 31 at sign-off in S5. T37 kept one pin over, 104.6 ps at SS, on a
-# BUFx2 repeater net routed 66.7 um for 47.4 um between pins; the partition at 30% (run P43)
-# kept none.
+# in the partition. At 20% a BUFx2 repeater net that the detailed route takes well past its
+# pins' span can still break the limit.
 set eco_route_slew_margin 30
 
 # Finish. Neither the register files nor the partition's banks have a layout in the kit.
