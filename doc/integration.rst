@@ -13,7 +13,7 @@ The unit is **not signed off**. Both levels read SIGNOFF PASS in run S11,
 but part of the clock wire at both levels runs off the layers planned for it
 (see Open items). The figures on this page come from S11 except where a table
 names another run, and each table names its run so that it can be brought up
-to date in one place. The notes of release 1.0 (run S2) are those of its tag.
+to date in one place. The notes of release 1.0 (run S2) are those of commit ``688e00c``.
 
 Outline and placement
 ---------------------
@@ -479,9 +479,31 @@ lists them in ``MANIFEST`` with the run and commit that made them, their size
 in bytes and their SHA-256, so that the receiving side can check what arrived.
 The target stops, and writes no folder, when a view is missing, empty or not
 of its kind (for example a Liberty view whose nominal voltage is not its
-corner's). ``make test-handoff`` shows it stopping on such inputs.
-``HANDOFF_RUNS`` names the run behind each level's views, for example
-``HANDOFF_RUNS="output_port=P16@bc337aa routing_unit=T11@bc337aa"``.
+corner's, or an SDC that still sources a file or calls ``at_mean_arrival``).
+``make test-handoff`` shows it stopping on such inputs.
+
+The SDC that goes out is written by ``scripts/handoff_sdc.tcl`` (``make
+handoff-sdc-LEVEL``), one OpenROAD session for each mode and corner. It reads
+the level's final database and SPEF, reads the project SDC as sign-off reads
+it, and writes every constraint command that ran, in the order and with the
+comments of the project SDC. The grade's limits and derates and the register
+picked by ``at_mean_arrival`` are written out as values, so the file reads
+with nothing but the kit's Liberty, the level's netlist and, at the top, the
+partition's Liberty view. Both the derates and the picked register depend on
+the corner, which is why each mode has a file for every corner.
+
+The kit's clock gates put a condition on their falling-only clock arc that
+holds while ``scan_en`` is high, and OpenSTA then drops the rising arc, so in
+shift the gated registers lose their rising clock edge. Sign-off and the
+script read a copy of the Liberty without that condition. Read with the kit's
+files as installed, the shift SDC gives the same constraints but slightly
+different shift timing.
+
+``RUN`` names the run behind the views of both levels, for example
+``make signoff THREADS=6 RUN=S12``. ``HANDOFF_RUNS`` names one for each level
+instead, for example
+``HANDOFF_RUNS="output_port=P16@bc337aa routing_unit=T11@bc337aa"``, and
+without either the manifest reads ``unnamed``.
 
 .. list-table:: Hand-off contents
    :header-rows: 1
@@ -504,10 +526,12 @@ corner's). ``make test-handoff`` shows it stopping on such inputs.
    * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - parasitics of each level. The kit's extraction rules hold a single
        process corner, so the three files of a level are the same extraction.
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``grade.tcl``
-     - constraints of each mode at both levels, with the grade script they
-       read. They also read the sign-off installation's ``sdc.tcl`` for
-       ``at_mean_arrival``.
+   * - ``LEVEL_func_SS.sdc``, ``LEVEL_shift_SS.sdc`` and the same at ``TT``
+       and ``FF``
+     - stand-alone constraints of each mode and corner. The clocks are
+       propagated, and the port budgets count from the clock pin of the
+       register nearest the mean clock arrival (``-reference_pin``), which
+       the comments name.
    * - ``LEVEL_clock_trunks.rpt``, ``LEVEL_clock_trunks.log``
      - clock wire length by layer for every clock net, and the check's
        verdict

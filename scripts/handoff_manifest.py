@@ -88,8 +88,15 @@ def content_problem(name, path, level):
         if not text.startswith("*SPEF") or not re.search(rf'^\*DESIGN "{cell}"', text, re.M):
             return f"no SPEF header for {cell}"
     elif kind == ".sdc":
-        if "create_clock" not in text_head(path):
+        # The receiving side has neither the project's scripts nor the sign-off installation
+        commands = "\n".join(line for line in text_head(path).splitlines()
+                              if not line.lstrip().startswith("#"))
+        if "create_clock" not in commands:
             return "no clock"
+        call = re.search(r"(?:^|[;\[])\s*(source)\s|\b(at_mean_arrival|mean_clock_arrival|grade::\w+)",
+                         commands, re.M)
+        if call:
+            return f"not stand-alone, calls {call.group(1) or call.group(2)}"
     elif kind == ".rpt":
         if "Trunk nets" not in text_head(path):
             return "no trunk table"
