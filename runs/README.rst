@@ -871,6 +871,20 @@ placement parasitics, because its routed views did not exist yet.
      - 0
      - -
      - -
+   * - T47
+     - routing_unit
+     - route, ECO and final stages of P59's flow (no clock layer repair at the top) on the top's
+       repair database of a build of 5050f84 (routing_unit_closure.rst, Clock layers in the
+       route and ECO stages at the top)
+     - final, clean; 43 trunk nets with 73.6 um and 48 leaf nets with 403.7 um off (S11: 68 with
+       537.3 um and 51 with 414.9 um)
+     - +18.6
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - -
+     - -
    * - P27
      - output_port
      - P26's tree database, derates 0.45 on M2 and 0.35 on M3 as well
@@ -1076,7 +1090,7 @@ The records:
   partitions of S4 to S9 and S11, and the trunk-layer trials P44 to P59e
 * ``routing_unit_closure.rst``: the top's closure runs T21 to T27, the routed run T30, the
   release run S2, runs S4 to S9 and S11, the router-check probe T32, the ECO probes T33 to T38, the
-  ring-hop probe T39 and the trunk-layer trials T40 to T46
+  ring-hop probe T39 and the trunk-layer trials T40 to T47
 * ``routing_unit_power.rst``: the top's grid fed at the bump pads
 * ``scan_restitch.rst``: top-level scan ports and the chains stitched by clock leaf
 * ``mutants.rst``: mutant survivors at both levels, the grant-table case and the ring run's
