@@ -885,6 +885,18 @@ placement parasitics, because its routed views did not exist yet.
      - 0
      - -
      - -
+   * - T48
+     - routing_unit
+     - T47 with every clock cell of the tree script that shares a spot moved 2 um along the arm
+       (routing_unit_closure.rst, Clock stages spread along the arm)
+     - route, clean; 45 trunk nets with 72.8 um and 53 leaf nets with 416.5 um off
+     - +70.8 (global route)
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+     - -
    * - P27
      - output_port
      - P26's tree database, derates 0.45 on M2 and 0.35 on M3 as well
@@ -1090,15 +1102,15 @@ The records:
   partitions of S4 to S9 and S11, and the trunk-layer trials P44 to P59e
 * ``routing_unit_closure.rst``: the top's closure runs T21 to T27, the routed run T30, the
   release run S2, runs S4 to S9 and S11, the router-check probe T32, the ECO probes T33 to T38, the
-  ring-hop probe T39 and the trunk-layer trials T40 to T47
+  ring-hop probe T39 and the trunk-layer trials T40 to T48
 * ``routing_unit_power.rst``: the top's grid fed at the bump pads
 * ``scan_restitch.rst``: top-level scan ports and the chains stitched by clock leaf
 * ``mutants.rst``: mutant survivors at both levels, the grant-table case and the ring run's
   register coverage
 * ``handoff.rst``: what the hand-off holds and how it was checked
 * ``signoff_runs.rst``: the clean-checkout runs S2, S9, S10 and S11 and what each changed
-* ``trials/clock_reroute.tcl``: the script of the trunk-layer trials P51 to P58 and T46 (not
-  part of the flow)
+* ``trials/clock_reroute.tcl``: the script of the trunk-layer trials P51 to P58 and T46, and
+  ``trials/clock_stage_step.tcl`` the change of T48 (neither is part of the flow)
 
 ``s2/``, ``s4/`` to ``s9/`` and ``s11/`` hold excerpts of those runs' sign-off, own checks and
 hand-off manifest, and ``s4/`` to ``s9/`` and ``s11/`` those runs' pictures; ``p43/`` and ``t39/`` the lines of those

@@ -154,8 +154,8 @@ failing test.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage at both levels, the partition through placement, `signoff --early` on both levels, the floorplan check and its failing case, the stage gates' test |
-| `make signoff` | every level from RTL to GDS, the hand-off views, the whole sign-off of the partition and then the top, and our own checks; fails on any miss |
-| `make handoff` | both levels' GDS, LEF, Liberty and SPEF per corner, netlists, the SDC of each mode, trunk-layer reports and the register map in `build/handoff`, with a manifest (file, run, commit, size); fails on a missing, empty or wrong-corner view |
+| `make signoff` | every level from RTL to GDS, the hand-off, the whole sign-off of the partition and then the top, and our own checks; fails on any miss |
+| `make handoff` | both levels' GDS, LEF, Liberty and SPEF per corner, netlists, a stand-alone SDC for each mode and corner (`scripts/handoff_sdc.tcl`), trunk-layer reports and the register map in `build/handoff`, with a manifest (file, run, commit, size); `RUN=S12` names the run; fails on a missing, empty or wrong-corner view or an SDC that is not stand-alone |
 | `make synth`, `make place` | synthesis at SS, then floorplan, power grid, scan swap and stitch, placement |
 | `make cts-LEVEL`, `repair-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` | the back-end stages of one level |
 | `make scan-shift-LEVEL`, `xcheck-LEVEL`, `check-scan-LEVEL`, `flat-timing`, `clock-slew-LEVEL`, `clock-trunks-LEVEL`, `targets-LEVEL` | our own checks (specification, Own checks), each with a `test-*` target that shows it failing |
