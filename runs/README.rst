@@ -665,6 +665,22 @@ placement parasitics, because its routed views did not exist yet.
      - partition 0, top 0 (sign-off's check: clean)
      - partition 51.6, top 78.5 (ECO stage)
      - partition 3,021, top 5,652
+   * - S12
+     - both
+     - release 1.1: make signoff THREADS=6 RUN=S12 on a clean clone of 96b97b6 with the locked
+       limits beside it (the clock-layer flow of P59 and T47, stand-alone hand-off SDC), given
+       once, uninterrupted, then signoff --release at both levels (output_port_closure.rst, Run
+       S12's partition; routing_unit_closure.rst, Run S12)
+     - whole sign-off of both levels, SIGNOFF PASS in the run and in --release; own checks pass
+       but trunk layers (partition 1 net 1.1 um and 2 leaves 8.2 um, top 39 nets 66.6 um and 54
+       leaves 433.3 um)
+     - partition +11.8, top +21.1 (sign-off)
+     - 0
+     - partition +7.2, top +11.0
+     - 0
+     - partition 0, top 0 (sign-off's check: clean)
+     - partition 51.5, top 78.5 (ECO stage)
+     - partition 3,019, top 5,651
    * - T36
      - routing_unit
      - S7's routed top and partition views, the round's hold repair with the setup margin,
@@ -1108,12 +1124,12 @@ The records:
 * ``mutants.rst``: mutant survivors at both levels, the grant-table case and the ring run's
   register coverage
 * ``handoff.rst``: what the hand-off holds and how it was checked
-* ``signoff_runs.rst``: the clean-checkout runs S2, S9, S10 and S11 and what each changed
+* ``signoff_runs.rst``: the clean-checkout runs S2, S9, S10, S11 and S12 and what each changed
 * ``trials/clock_reroute.tcl``: the script of the trunk-layer trials P51 to P58 and T46, and
   ``trials/clock_stage_step.tcl`` the change of T48 (neither is part of the flow)
 
-``s2/``, ``s4/`` to ``s9/`` and ``s11/`` hold excerpts of those runs' sign-off, own checks and
-hand-off manifest, and ``s4/`` to ``s9/`` and ``s11/`` those runs' pictures; ``p43/`` and ``t39/`` the lines of those
+``s2/``, ``s4/`` to ``s9/``, ``s11/`` and ``s12/`` hold excerpts of those runs' sign-off, own
+checks and hand-off manifest, and ``s4/`` to ``s9/``, ``s11/`` and ``s12/`` those runs' pictures; ``p43/`` and ``t39/`` the lines of those
 probes' record runs.
 ``output_port.png`` and ``routing_unit.png`` show the routed layouts of run S2, M3 to M7
 only (M3 green, M4 orange, M5 purple, M6 blue, M7 yellow), drawn from the GDS by

@@ -177,3 +177,75 @@ is cleared by the same reset, and neither does the reset value of the credit com
 the limit is back at 64 from the first reset edge. The counter copy with its acknowledge
 synchronizer inverted is renewed more often and valid one ring cycle sooner after a reset,
 inside the read-age and first-copy bounds.
+
+Run S12 (release 1.1)
+---------------------
+
+S12 ran in a fresh clone of commit ``96b97b6`` with ``build`` linked to an empty folder and
+the locked limits beside the clone, as ``make signoff THREADS=6 RUN=S12``, from 09:38 to
+14:15 (4 hours 37 minutes) without a break, while trial runs on copies of an earlier build shared the
+machine. It was given once. No step ran outside ``make``. ``signoff run
+signoff/LEVEL.toml --release`` then ran on the same build for both levels, each into a folder
+of its own, the partition's while the top was still being built.
+
+What S12 changed
+~~~~~~~~~~~~~~~~
+
+S12 is the first whole run of the clock-layer flow of P59, P59e and T47: one trunk and leaf
+rule for the flow and the trunk-layer check, the supply straps of the trunk layers barred to
+the global router's clock passes, trunk guides grown by 1.2 um, and in the partition three
+rounds of clock layer repair after each detailed route. The hand-off now carries a stand-alone
+SDC for each mode and corner, and its manifest names the run.
+
+.. list-table:: Clock wire off its layers (own check)
+   :header-rows: 1
+
+   * - level and kind
+     - S11
+     - S12
+   * - partition trunks (off M5/M6)
+     - 10 nets, 71.7 um
+     - 1 net, 1.1 um
+   * - partition leaves (off M2 to M4)
+     - 3 nets, 4.5 um
+     - 2 nets, 8.2 um
+   * - top trunks (off M6/M7)
+     - 68 nets, 537.3 um
+     - 39 nets, 66.6 um
+   * - top leaves (off M2 to M4)
+     - 51 nets, 414.9 um
+     - 54 nets, 433.3 um
+
+Results
+~~~~~~~
+
+The last lines of the two sign-off runs inside ``make signoff`` and of the two release
+runs::
+
+    SIGNOFF PASS output_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS routing_unit: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS output_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults (--release)
+    SIGNOFF PASS routing_unit: 30 passed; not applicable: frozen, antenna, rebuilt, faults (--release)
+
+``lock`` passed at both levels inside the run (2 of 2). The partition ``output_port`` passes
+``slack`` (setup +11.8 ps at SS, hold +7.2 ps at FF), ``electrical`` (no slew pin over
+100 ps), ``clocks`` (port skew 40.0 ps, the worst over both modes), ``ir`` (VDD 0.23%, VSS
+0.37%), ``drc``, ``lvs``, ``mutants`` (27 of 30 and 20 of 20) and ``record``. The top
+``routing_unit`` passes ``slack`` (setup +21.1 ps on a west output link bit, hold +11.0 ps),
+``electrical``, ``clocks`` (port skew 19.7 ps, functional at SS, the worst over both
+modes), ``ir`` (VDD 1.23%, VSS 1.16%), ``drc`` (2,089 s), ``lvs``, ``equiv``, ``levels``,
+``mutants`` (28 of 30 and 20 of 20) and ``record``. Power is 313.2 mW at TT on the workload
+and 35.7 mW for a partition alone (estimates). ``record`` passed at both levels against
+``runs/signoff.csv``, so no record run followed.
+
+Own checks: scan shift 12 of 12 and 64 of 64 chains, four-state check 7 of 7 and 9 of 9
+outputs, chain checks and targets pass (SLVT 8.1% and 6.3%), and the clock slew keeps within
+60 ps at every tree pin (partition 57.3 ps, top 46.1 ps at SS). Flat timing across both
+levels meets setup and hold at every corner and mode, with skew 90.5 ps and insertion
+399.7 ps at SS (64.1 and 267.8 ps at FF). The trunk layers fail at both levels, with the
+figures of the table above, and stand as the pending list's two rows. ``make signoff``
+therefore ended with an error on the own checks alone. The hand-off was written in full, 35
+files with the manifest naming S12, the failing trunk-layer reports among them.
+
+Release 1.1 is commit ``96b97b6`` and is not signed off, because of those two rows.
+Excerpts, the hand-off manifest and the pictures are in ``s12/``.
