@@ -7,13 +7,15 @@ over cell links on its four edges, takes one ``clk`` and one ``ring_clk``, and
 is configured over a register ring of its own. This page is for whoever
 places the units, wires the links between them, and builds the clock, reset,
 power and test networks above them. The protocol at the pins is in
-:doc:`interface`, and the registers in :doc:`registers`.
+*Interface*, and the registers in *Register ring*.
 
-The unit is **not signed off**. Both levels read SIGNOFF PASS in run S11,
-but part of the clock wire at both levels runs off the layers planned for it
-(see Open items). The figures on this page come from S11 except where a table
-names another run, and each table names its run so that it can be brought up
-to date in one place. The notes of release 1.0 (run S2) are those of commit ``688e00c``.
+The unit is **not signed off**, because the own check of the clock trunk
+layers fails at both levels (see Open items). Release 1.1 is commit
+``96b97b6``, built by run S12 (``make signoff THREADS=6 RUN=S12`` in a fresh
+clone), and both levels read SIGNOFF PASS there. The figures on this page come
+from S12 except where a table names another run, and each table names its run
+so that it can be brought up to date in one place. The notes of release 1.0
+(run S2) are those of commit ``688e00c``.
 
 Outline and placement
 ---------------------
@@ -40,7 +42,7 @@ Positions are in um along the edge, measured from the die's south-west corner
 (x on the north and south edges, y on the east and west edges). Each output
 link's span follows the partition's link pins.
 
-.. list-table:: Pin positions (run S11)
+.. list-table:: Pin positions (run S12)
    :header-rows: 1
    :widths: 40 10 18 14
 
@@ -118,11 +120,11 @@ link's span follows the partition's link pins.
      - M4, M6
    * - ``VDD``
      - over the die
-     - x = 50.28 to 300.28, every 50 um
+     - x = 2.73 to 324.98, every 5.556 um
      - M9
    * - ``VSS``
      - over the die
-     - x = 25.28 to 325.28, every 50 um
+     - x = 5.51 to 327.75, every 5.556 um
      - M9
 
 ``D_in_credit`` sits with the input link of D and ``D_out_credit`` with its
@@ -143,7 +145,7 @@ neighbour, and the two ends are not opposite each other. For example, a unit's
 the edge as well as crossing the gap. The same holds for the other three
 directions and for the credits, which run the other way.
 
-.. list-table:: Runs between neighbours along the edge, not counting the gap (run T11, whose pins S11 keeps)
+.. list-table:: Runs between neighbours along the edge, not counting the gap (run T11, whose pins S12 keeps)
    :header-rows: 1
    :widths: 30 30 20
 
@@ -227,7 +229,7 @@ because the units are the same layout, the array's tree should deliver
 from the mean arrival in the table, and the spread of the port registers
 around that mean is part of the skew that a link sees.
 
-.. list-table:: Clock insertion (run S11, mode func)
+.. list-table:: Clock insertion (run S12, mode func)
    :header-rows: 1
    :widths: 12 9 20 20 19 20
 
@@ -239,40 +241,40 @@ around that mean is part of the skew that a link sees.
      - spread over both levels (ps)
    * - ``clk``
      - SS
-     - 354.4
-     - 9.0 (limit 50)
-     - 406.2
-     - 87.3 (limit 100)
+     - 342.9
+     - 19.7 (limit 50)
+     - 395.5
+     - 90.5 (limit 100)
    * - ``clk``
      - TT
-     - 267.5
-     - 6.4
-     - 309.8
-     - 69.6
+     - 256.3
+     - 11.9
+     - 295.1
+     - 67.9
    * - ``clk``
      - FF
-     - 231.4
-     - 6.5
-     - 281.2
-     - 65.9
+     - 220.0
+     - 7.4
+     - 266.4
+     - 64.1
    * - ``ring_clk``
      - SS
-     - 361.8
-     - 5.1 (limit 500)
-     - 401.3
-     - 45.1
+     - 360.6
+     - 4.9 (limit 500)
+     - 399.7
+     - 45.3
    * - ``ring_clk``
      - TT
-     - 272.9
-     - 8.4
-     - 300.4
-     - 32.2
+     - 271.7
+     - 7.6
+     - 298.6
+     - 32.0
    * - ``ring_clk``
      - FF
-     - 236.5
-     - 11.0
-     - 269.2
-     - 28.4
+     - 235.0
+     - 9.9
+     - 267.8
+     - 28.5
 
 The mean arrival and the port registers' largest distance from it come from
 the sign-off ``clocks`` check (1,032 ``clk`` and 85 ``ring_clk`` port
@@ -365,7 +367,7 @@ value. After every core reset ``NODE_POSITION`` is 0, ``ROUTE_MODE`` is 0x1 and
 its position is written. The array's controller must therefore write
 ``NODE_POSITION`` in each unit, once the first counter copy after the reset is
 complete, before the line cards send cells. The frame format and the full map
-are in :doc:`registers`.
+are in *Register ring*.
 
 The hop count of a frame reaches the five nodes of one unit only, so every unit
 needs a ring segment of its own from the controller. The 5 ns budgets at
@@ -377,11 +379,13 @@ Power
 
 The unit's M8 and M9 mesh is fed from the chip's bumps. The VDD and the VSS
 bumps each sit on a 50 um grid, the two grids offset by 25 um, and each bump
-is a 16 um pad on the M9 strap under it. The straps of each rail are 50 um
-apart and 25 um from those of the other rail, as the pin table gives, and the
-M8 straps below them follow the same positions in y (VDD at y = 50.28 to
-300.28 um, VSS at 25.28 to 325.28 um), so the natural bump sites are where an
-M9 strap crosses an M8 strap of its own rail (36 for VDD and 49 for VSS).
+is a 16 um pad on the M9 straps under it. The mesh has nine straps of each
+rail to one bump pitch (one every 5.556 um, as the pin table gives), and the
+M8 straps below them take the same positions in y. A strap of the pad's own
+rail runs along the centre line of every pad, so three straps of that rail lie
+under each pad. The pads that lie wholly on the die are centred at 52.74 to
+302.74 um in x and y for VDD and at 27.74 to 277.74 um for VSS, which gives
+6 x 6 pads of each rail.
 
 The straps sit at the same place in every unit, measured from its origin, so
 the chip's bump grid lands on them in every unit only when the units are
@@ -404,20 +408,20 @@ is the chip's.
      - run
    * - power of the unit, estimate
      - 313.2 mW
-     - sign-off ``power``, S11
+     - sign-off ``power``, S12
    * - power of one partition, estimate
      - 35.7 mW
-     - sign-off ``power``, S11
+     - sign-off ``power``, S12
    * - current per rail, estimate
      - 447 mA (313.2 mW at 0.70 V)
-     - S11
+     - S12
    * - static drop, top
      - VDD 1.23% (8.61 mV), VSS 1.16% (8.10 mV), limit 2.5%, fed at the 6 x 6
        bump pads of each rail
-     - sign-off ``ir``, S11
+     - sign-off ``ir``, S12
    * - static drop, partition
-     - VDD 0.23% (1.63 mV), VSS 0.37% (2.57 mV), limit 0.5%
-     - sign-off ``ir``, S11
+     - VDD 0.23% (1.63 mV), VSS 0.37% (2.59 mV), limit 0.5%
+     - sign-off ``ir``, S12
 
 The sign-off drop analysis feeds the mesh at four points along each strap of
 a pad's own rail under each 16 um pad (``scripts/bump_sites.tcl``), as the
@@ -443,10 +447,10 @@ The eight flops of the four reset synchronizers in ``u_reset_control`` are the
 only flops without scan, because they need an asynchronous reset that no scan
 flop of the kit has.
 
-The figures below come from run S11's final netlists, whose chain order is
+The figures below come from run S12's final netlists, whose chain order is
 that of the tree stage's leaf re-stitch.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains (run S12)
    :header-rows: 1
    :widths: 44 36 20
 
@@ -456,20 +460,20 @@ that of the tree stage's leaf re-stitch.
    * - chains
      - 16 on ``scan_in_top`` (14 on ``clk``, 2 on ``ring_clk``) and 48 on
        ``scan_in`` (44 on ``clk``, 4 on ``ring_clk``)
-     - S11
+     - S12
    * - flops per top chain
-     - 430 to 448 on ``clk``, 234 and 248 on ``ring_clk``, limit 500
-     - S11
+     - 428 to 448 on ``clk``, 241 on each ``ring_clk`` chain, limit 500
+     - S12
    * - flops per pass-through chain
      - 192 to 210 on ``clk``, 189 on ``ring_clk``, limit 500
-     - S11
+     - S12
    * - inverting chains
-     - ``scan_in_top`` 0, 7 and 12, and ``scan_in`` 12p + 5, 12p + 6,
-       12p + 7 and 12p + 11
-     - ``make scan-shift-routing_unit``, S11
+     - ``scan_in_top`` 0, 4, 8 to 12, 14 and 15, and ``scan_in`` 12p + 5,
+       12p + 6, 12p + 7 and 12p + 11
+     - ``make scan-shift-routing_unit``, S12
    * - chains that shift correctly in simulation
      - 64 of 64 (1,081 shift cycles)
-     - ``make scan-shift-routing_unit``, S11
+     - ``make scan-shift-routing_unit``, S12
 
 Hand-off
 --------
@@ -558,10 +562,10 @@ Estimates
 Open items
 ----------
 
-The following items fail their check in run S11. Each stands in the pending
+The following items fail their check in run S12. Each stands in the pending
 list with its cause.
 
-.. list-table:: Items not signed off
+.. list-table:: Items not signed off (run S12)
    :header-rows: 1
    :widths: 36 22 28 14
 
@@ -571,15 +575,15 @@ list with its cause.
      - run
    * - clock trunk layers, partition
      - trunks on M5 and M6, leaves on M2 to M4
-     - 10 trunk nets with 71.7 um off, 3 leaf nets with 4.5 um off
-     - ``make clock-trunks-output_port``, S11
+     - 1 trunk net with 1.1 um off, 2 leaf nets with 8.2 um off
+     - ``make clock-trunks-output_port``, S12
    * - clock trunk layers, top
      - trunks on M6 and M7, leaves on M2 to M4
-     - 68 trunk nets with 537.3 um off, 51 leaf nets with 414.9 um off
-     - ``make clock-trunks-routing_unit``, S11
+     - 39 trunk nets with 66.6 um off, 54 leaf nets with 433.3 um off
+     - ``make clock-trunks-routing_unit``, S12
 
 The stray clock wire is part of the extracted parasitics, so timing, clock
 skew, slew and the views include it. Every path across the two levels meets
-setup and hold in S11, and the links' budgets, the port skew, the clock slew
+setup and hold in S12, and the links' budgets, the port skew, the clock slew
 at every tree pin, the static drop of both levels, DRC, LVS and the
 equivalence checks meet their limits.
