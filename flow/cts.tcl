@@ -26,6 +26,9 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
   -sink_clustering_max_diameter $sink_cluster_diameter -apply_ndr none
 attach_clock_pins $clock_hangs
+if {[llength [info procs finish_clock_tree]]} {
+  finish_clock_tree
+}
 
 # Port budgets follow the built tree, so the SDC is read again, with the tree's parasitics
 set ::clock_tree_built 1

@@ -146,3 +146,169 @@ proc clock_slew_figures {} {
   }
   return [dict create clock_slew_ps [format %.1f $worst] clock_slew_pin $worst_pin]
 }
+
+# Instance boxes of the macros in um, {xl yl xh yh} each
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    }
+  }
+  return $boxes
+}
+
+proc inside_box {boxes point margin} {
+  lassign $point x y
+  foreach box $boxes {
+    lassign $box xl yl xh yh
+    if {$x > $xl - $margin && $x < $xh + $margin && $y > $yl - $margin && $y < $yh + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The tree builder puts its root buffer beside the clock gate that drives the tree, and the
+# router took that short trunk on M2 to M4 whatever its guides. Each such gate steps back a
+# hop from the root buffer towards its own driver, or else along the free axis that ends
+# nearest the driver, clear of the macros. The gate's input net is long, so the wire moves
+# from one net to the other and the tree's latency changes little. Moving the tree builder's
+# own buffers instead shortened the nets below them, which then went off their layers.
+# Returns the gates moved.
+proc step_back_clock_gates {hop margin} {
+  set block [ord::get_db_block]
+  set macros [macro_boxes]
+  set core [$block getCoreArea]
+  set core [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {ord::dbu_to_microns $value}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set roots [clock_input_pins [[$inst findITerm GCLK] getNet]]
+    set driver [net_driver [[$inst findITerm CLK] getNet]]
+    if {[llength $roots] != 1 || $driver eq ""} {
+      continue
+    }
+    lassign [center_of [[[lindex $roots 0] getInst] getBBox]] x y
+    lassign [center_of [$inst getBBox]] gate_x gate_y
+    if {abs($gate_x - $x) + abs($gate_y - $y) >= 0.75 * $hop} {
+      continue
+    }
+    lassign [center_of [[$driver getInst] getBBox]] aim_x aim_y
+    set candidates {}
+    set dx [expr {$aim_x - $x}]
+    set dy [expr {$aim_y - $y}]
+    if {abs($dx) + abs($dy) > $hop} {
+      set scale [expr {$hop / (abs($dx) + abs($dy))}]
+      lappend candidates [list [expr {$x + $dx * $scale}] [expr {$y + $dy * $scale}]]
+    }
+    set steps {}
+    foreach {step_x step_y} [list $hop 0 -$hop 0 0 $hop 0 -$hop] {
+      set point [list [expr {$x + $step_x}] [expr {$y + $step_y}]]
+      lappend steps [list [expr {abs($aim_x - [lindex $point 0]) + abs($aim_y - [lindex $point 1])}] $point]
+    }
+    lappend candidates {*}[lmap step [lsort -real -index 0 $steps] {lindex $step 1}]
+    foreach candidate $candidates {
+      lassign $candidate candidate_x candidate_y
+      if {![inside_box $macros $candidate $margin] && $candidate_x > [lindex $core 0] + 1 &&
+          $candidate_y > [lindex $core 1] + 1 && $candidate_x < [lindex $core 2] - 1 && $candidate_y < [lindex $core 3] - 1} {
+        set box [$inst getBBox]
+        $inst setLocation [ord::microns_to_dbu [expr {$candidate_x - [ord::dbu_to_microns [$box getDX]] / 2}]] \
+          [ord::microns_to_dbu [expr {$candidate_y - [ord::dbu_to_microns [$box getDY]] / 2}]]
+        incr moved
+        break
+      }
+    }
+  }
+  return $moved
+}
+
+# True when a macro, grown by margin um, stands between two points along x or along y
+proc across_macro {macros first second margin} {
+  lassign $first x1 y1
+  lassign $second x2 y2
+  foreach macro $macros {
+    lassign $macro xl yl xh yh
+    if {min($x1, $x2) < $xl && max($x1, $x2) > $xh &&
+        min($y1, $y2) > $yl - $margin && max($y1, $y2) < $yh + $margin} {
+      return 1
+    }
+    if {min($y1, $y2) < $yl && max($y1, $y2) > $yh &&
+        min($x1, $x2) > $xl - $margin && max($x1, $x2) < $xh + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A sink whose leaf buffer stands across a macro from it goes to the nearest leaf buffer of the
+# same tree on its own side. The tree builder clusters sinks without regard to macros, and such
+# a leaf net crossed the macro on M5 or M6. All leaves of a tree are at one depth, so the move
+# costs the tree's balance only the change of load. Returns the sinks moved and the leaf
+# buffers copied.
+proc move_leaf_sinks {margin} {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    }
+  }
+  set trees {}
+  foreach net [$block getNets] {
+    if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} {
+      dict lappend trees $root [list $net [center_of [[[net_driver $net] getInst] getBBox]]]
+    }
+  }
+
+  set moved 0
+  set left {}
+  dict for {root leaves} $trees {
+    foreach leaf $leaves {
+      lassign $leaf net here
+      foreach iterm [clock_input_pins $net] {
+        set sink [pin_location $iterm]
+        if {![across_macro $macros $here $sink $margin]} {
+          continue
+        }
+        set best ""
+        set best_length 1e9
+        foreach other $leaves {
+          lassign $other other_net there
+          if {$other_net eq $net || [across_macro $macros $there $sink $margin]} {
+            continue
+          }
+          set length [expr {abs([lindex $there 0] - [lindex $sink 0]) + abs([lindex $there 1] - [lindex $sink 1])}]
+          if {$length < $best_length} {
+            set best $other_net
+            set best_length $length
+          }
+        }
+        if {$best eq ""} {
+          dict lappend left $net $iterm
+        } else {
+          move_pin $iterm $best
+          incr moved
+        }
+      }
+    }
+  }
+
+  # Sinks with no leaf of their tree on their side get a copy of their leaf buffer there
+  dict for {net sinks} $left {
+    set buffer [[net_driver $net] getInst]
+    set xs [lmap iterm $sinks {lindex [pin_location $iterm] 0}]
+    set ys [lmap iterm $sinks {lindex [pin_location $iterm] 1}]
+    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set copy [add_clock_buffer [$buffer getName]_side [[$buffer getMaster] getName] $location \
+                [[$buffer findITerm A] getNet]]
+    foreach iterm $sinks {
+      move_pin $iterm $copy
+    }
+  }
+  return [list $moved [dict size $left]]
+}

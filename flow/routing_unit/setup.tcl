@@ -119,12 +119,15 @@ set ring_trunk_points {{60.0 5.0} {112.0 5.0} {162.0 5.0} {162.0 60.0} {162.0 11
 set clock_arm_levels {15.0 70.0 122.0}
 set clock_tree_min_sinks 8
 set clock_spine_spacing 40.0
+# Consecutive trunk stages at one place step this far across the arm (see walk_spot)
+set clock_stage_hop 8.0
 
 # Late latency at SS from the trunk end to our mean register, less that to a partition pin,
-# with no pad stages, for each clock, and the delay of one pad stage, measured at global route.
-# They must be measured again whenever the tree changes.
-set clock_register_depth_ps {clk 181.3 ring_clk 104.2}
-set clock_pad_stage_ps 15.0
+# with no pad stages, for each clock, and the delay of one pad stage, measured on the routed
+# database with extracted parasitics (runs/trials/clock_balance.tcl). They must be measured
+# again whenever the tree changes.
+set clock_register_depth_ps {clk 186.7 ring_clk 111.2}
+set clock_pad_stage_ps 18.3
 
 # Repair after the tree. Hold repair alone may use the delay cells, which the grade's *xp*
 # rule bars elsewhere.
