@@ -457,8 +457,15 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
   detailed_route -output_drc $results/reports/5_eco.drc_$round.rpt \
     -droute_end_iter $route_end_iteration -verbose 1
   set markers [marker_count $results/reports/5_eco.drc_$round.rpt]
+  # The nets that the last markers name are routed again on their own, as in the route stage
+  for {set attempt 1} {$attempt <= 2 && $markers > 0} {incr attempt} {
+    set names [marker_nets $results/reports/5_eco.drc_$round.rpt]
+    puts "eco: $markers violations, nets [lrange $names 0 19] routed again"
+    file copy -force $results/reports/5_eco.drc_$round.rpt $results/reports/5_eco.drc_${round}_$attempt.rpt
+    set markers [reroute_nets $names $results/reports/5_eco.drc_$round.rpt 20]
+  }
   # The clock nets are routed again from the route stage's guides, so they get the route
-  # stage's repair of the wires off their layers as well
+  # stage's repair of the wires off their layers as well, after the marker nets as there
   set clock_repair_rounds [expr {[info exists clock_layer_repair_rounds] ? $clock_layer_repair_rounds : 3}]
   set clock_guide_growth [expr {[info exists clock_guide_growth_um] ? $clock_guide_growth_um : 1.2}]
   set clock_repair_figures {}
@@ -467,13 +474,6 @@ for {set round 1} {$round <= $eco_rounds && [dict get $figures misses] > 0} {inc
                                 [ord::microns_to_dbu $clock_guide_growth] $results/reports/5_eco.drc_$round.rpt 20]
     puts "eco: round $round, clock layer repair $clock_repair_figures"
     set markers [dict get $clock_repair_figures clock_repair_violations]
-  }
-  # The nets that the last markers name are routed again on their own, as in the route stage
-  for {set attempt 1} {$attempt <= 2 && $markers > 0} {incr attempt} {
-    set names [marker_nets $results/reports/5_eco.drc_$round.rpt]
-    puts "eco: $markers violations, nets [lrange $names 0 19] routed again"
-    file copy -force $results/reports/5_eco.drc_$round.rpt $results/reports/5_eco.drc_${round}_$attempt.rpt
-    set markers [reroute_nets $names $results/reports/5_eco.drc_$round.rpt 20]
   }
   if {$markers > 0} {
     write_db $results/5_eco.failed.odb

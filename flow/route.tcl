@@ -235,7 +235,21 @@ detailed_route -output_drc $results/reports/5_route.drc.rpt \
 set markers [marker_count $results/reports/5_route.drc.rpt]
 dict set figures router_violations_first $markers
 
-# Clock nets off their kind's layers routed again on their own (repair_clock_layers)
+# A few markers can outlast every pass. The nets they name are routed again on their own, with
+# every other wire kept. Markers that outlast both tries sit in a crowded spot, where routing
+# again the nets around them only makes more, since the nets routed again have guides that
+# count no other net and the other nets cannot move. The stage stops on such markers.
+for {set attempt 1} {$attempt <= 2 && $markers > 0} {incr attempt} {
+  set names [marker_nets $results/reports/5_route.drc.rpt]
+  puts "route: $markers violations, nets [lrange $names 0 19] routed again"
+  file copy -force $results/reports/5_route.drc.rpt $results/reports/5_route.drc_$attempt.rpt
+  set markers [reroute_nets $names $results/reports/5_route.drc.rpt 20]
+}
+
+# Clock nets off their kind's layers routed again on their own (repair_clock_layers). The
+# repair comes after the marker nets' reroute, which routes clock nets among them without
+# its obstructions. It starts from a clean route and keeps a clean state, so it hands no
+# marker back.
 set clock_repair_rounds [expr {[info exists clock_layer_repair_rounds] ? $clock_layer_repair_rounds : 3}]
 if {$markers == 0 && $clock_repair_rounds > 0} {
   set repair_figures [repair_clock_layers $clock_trunk_layers $grade::clock_leaf_layers $clock_repair_rounds \
@@ -243,18 +257,6 @@ if {$markers == 0 && $clock_repair_rounds > 0} {
   set figures [dict merge $figures $repair_figures]
   set markers [dict get $repair_figures clock_repair_violations]
 }
-
-# A few markers can outlast every pass. The nets they name are routed again on their own, with
-# every other wire kept.
-for {set attempt 1} {$attempt <= 2 && $markers > 0} {incr attempt} {
-  set names [marker_nets $results/reports/5_route.drc.rpt]
-  puts "route: $markers violations, nets [lrange $names 0 19] routed again"
-  file copy -force $results/reports/5_route.drc.rpt $results/reports/5_route.drc_$attempt.rpt
-  set markers [reroute_nets $names $results/reports/5_route.drc.rpt 20]
-}
-# Markers that outlast both tries sit in a crowded spot, where routing again the nets around
-# them only makes more, since the nets routed again have guides that count no other net and
-# the other nets cannot move. The stage stops on such markers.
 dict set figures router_violations $markers
 puts "route: $figures"
 write_figures 5_route $figures

@@ -535,16 +535,69 @@ proc off_layer_figures {found suffix} {
   return $figures
 }
 
+# Copies of the named nets' wires, {name copy}, and their return. A copy is a wire of the
+# block on no net, so neither the router nor extraction sees it. Taking a copy back attaches it
+# to its net in place of the net's wire, and a copy not taken back goes with a scratch net.
+proc saved_wires {names} {
+  set block [ord::get_db_block]
+  set saved {}
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    set copy NULL
+    if {$wire ne "NULL"} {
+      set copy [odb::dbWire_create $block]
+      $copy append $wire
+    }
+    dict set saved $name $copy
+  }
+  return $saved
+}
+
+proc restore_wires {saved} {
+  set block [ord::get_db_block]
+  dict for {name copy} $saved {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {$copy ne "NULL"} {
+      $copy attach $net
+    }
+  }
+}
+
+proc discard_wires {saved} {
+  set block [ord::get_db_block]
+  dict for {name copy} $saved {
+    if {$copy ne "NULL"} {
+      set scratch [odb::dbNet_create $block clock_repair_scratch]
+      $copy attach $scratch
+      odb::dbNet_destroy $scratch
+    }
+  }
+}
+
 # Clock nets off their layers after the detailed route are routed again on their own, with
 # every other wire kept, behind obstructions over their stray segments and with their guides
 # grown (see grow_guides). The obstructions of a round stay for the next, because the router
 # otherwise takes the same tracks again. Stops when no net is off or the rounds are used.
+# A round can also make things worse, so the stage keeps the best state, the one before
+# round 1 included: fewest router markers, then least wire off its layers, then fewest nets
+# off, and the later round of two equal ones. The rounds after it are undone in reverse
+# order from copies of the wires and guides that each round replaced, and the report goes
+# back to that state's markers. The state before round 1 is clean, so the repair never
+# leaves a marker.
 proc repair_clock_layers {trunk_layers leaf_layers rounds growth report end_iteration} {
   set block [ord::get_db_block]
   set found [off_layer_clock_nets $trunk_layers $leaf_layers 1.0]
   set figures [off_layer_figures $found before]
   set obstructions {}
-  set markers 0
+  set handle [open $report]
+  set reports [list [read $handle]]
+  close $handle
+  set states [list [list 0 [marker_count $report] [off_layer_total $found] [dict size $found] $found]]
+  report_strays $found
+  set replaced {}
   for {set round 1} {$round <= $rounds && [dict size $found] > 0} {incr round} {
     set names [dict create trunk {} leaf {}]
     dict for {name entry} $found {
@@ -554,12 +607,62 @@ proc repair_clock_layers {trunk_layers leaf_layers rounds growth report end_iter
         lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $xl $yl $xh $yh]
       }
     }
+    lappend replaced [list [saved_wires [dict keys $found]] [saved_guides [dict keys $found]]]
     grow_guides [dict get $names trunk] [layer_span $trunk_layers] $growth
     grow_guides [dict get $names leaf] [layer_span $leaf_layers] $growth
     set markers [reroute_nets [dict keys $found] $report $end_iteration]
     set found [off_layer_clock_nets $trunk_layers $leaf_layers 1.0]
+    set handle [open $report]
+    lappend reports [read $handle]
+    close $handle
+    lappend states [list $round $markers [off_layer_total $found] [dict size $found] $found]
     puts "route: clock layer repair round $round, $markers violations, [off_layer_figures $found $round]"
+    report_strays $found
   }
   remove_obstructions $obstructions
-  return [dict merge $figures [off_layer_figures $found after] [dict create clock_repair_violations $markers]]
+
+  # Best state, ranked by the last key first on a stable sort
+  set ranked $states
+  foreach {index order} {0 -decreasing 3 -increasing 2 -increasing 1 -increasing} {
+    set ranked [lsort -real -index $index $order $ranked]
+  }
+  lassign [lindex $ranked 0] kept markers - - found
+
+  for {set round [llength $replaced]} {$round > $kept} {incr round -1} {
+    lassign [lindex $replaced [expr {$round - 1}]] wires guides
+    restore_wires $wires
+    restore_guides $guides
+  }
+  foreach entry [lrange $replaced 0 [expr {$kept - 1}]] {
+    discard_wires [lindex $entry 0]
+  }
+  set handle [open $report w]
+  puts -nonewline $handle [lindex $reports $kept]
+  close $handle
+  puts "route: clock layer repair keeps round $kept of [llength $replaced], $markers violations,\
+    [off_layer_figures $found kept]"
+  return [dict merge $figures [off_layer_figures $found after] \
+            [dict create clock_repair_rounds [llength $replaced] clock_repair_kept_round $kept \
+               clock_repair_violations $markers]]
+}
+
+# Wire off its layers in um, trunks and leaves together, to the figures' tenth of a um
+proc off_layer_total {found} {
+  set length 0.0
+  dict for {name entry} $found {
+    set length [expr {$length + [lindex $entry 1]}]
+  }
+  return [format %.1f $length]
+}
+
+# Stray segments of the nets off their layers, a line each (um)
+proc report_strays {found} {
+  dict for {name entry} $found {
+    lassign $entry kind off strays
+    foreach segment $strays {
+      lassign $segment layer length xl yl xh yh
+      puts [format "route:   %s %s %s %.2f um (%.3f %.3f) (%.3f %.3f)" $name $kind $layer $length \
+              [ord::dbu_to_microns $xl] [ord::dbu_to_microns $yl] [ord::dbu_to_microns $xh] [ord::dbu_to_microns $yh]]
+    }
+  }
 }
