@@ -913,6 +913,69 @@ placement parasitics, because its routed views did not exist yet.
      - 0
      - -
      - -
+   * - P60
+     - output_port
+     - the clock layer repair keeps its best round and runs after the marker nets' reroute, route
+       stage on a copy of S12's repair database (output_port_closure.rst, Best round of the
+       clock layer repair kept)
+     - route, clean, as S12 in every figure; three equal repair rounds, round 3 kept: 2 trunk
+       nets with 2.2 um off, no leaf off
+     - +48.0 (global route)
+     - 0
+     - -
+     - 0
+     - 0
+     - 50.88
+     - 2,899
+   * - P60e
+     - output_port
+     - the ECO stage of P60's flow on P60's routed database
+     - ECO stage, clean; repair round 2 of 3 kept (S12 kept round 3): 1 trunk net with 1.1 um
+       and 2 leaf nets with 6.2 um off (S12 8.2 um)
+     - +11.8
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 51.54
+     - 3,019
+   * - P60w
+     - output_port
+     - runs/trials/wire_restore.tcl on S12's routed database: one repair round routed, taken
+       back from the copies and routed again
+     - every wire and guide as read, drt's check 193 markers before and after, the round again
+       the same; fails with the restore of the wires left out (P60w3)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - P60o
+     - output_port
+     - obstructions and layer ranges given to the detailed router after its first run in a
+       session, on S12's routed database
+     - neither reaches the router until pin_access reads the design again
+     - -
+     - -
+     - -
+     - -
+     - 8, 0, 1 (the three obstruction tests)
+     - -
+     - -
+   * - P61e, P61f
+     - output_port
+     - P60e with the design read again (pin_access) before each repair round's detailed route
+       (P61e); the two leaves of P60e's database routed again in a fresh session (P61f)
+     - both stopped: DRT-1231, no access point for a scan flop's SE pin
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - P27
      - output_port
      - P26's tree database, derates 0.45 on M2 and 0.35 on M3 as well
@@ -1115,7 +1178,8 @@ The records:
 * ``output_port_eco.rst``: the ECO stage on extracted parasitics and its trial (P17)
 * ``first_full_pass.rst``: the whole sign-off of both levels on P16 and T11
 * ``output_port_closure.rst``: the partition's closure runs P18 to P43, E1, E2, S1, the
-  partitions of S4 to S9 and S11, and the trunk-layer trials P44 to P59e
+  partitions of S4 to S9 and S11, the trunk-layer trials P44 to P59e, and the repair's best
+  round and the router tests P60 to P61f
 * ``routing_unit_closure.rst``: the top's closure runs T21 to T27, the routed run T30, the
   release run S2, runs S4 to S9 and S11, the router-check probe T32, the ECO probes T33 to T38, the
   ring-hop probe T39 and the trunk-layer trials T40 to T48
@@ -1125,8 +1189,9 @@ The records:
   register coverage
 * ``handoff.rst``: what the hand-off holds and how it was checked
 * ``signoff_runs.rst``: the clean-checkout runs S2, S9, S10, S11 and S12 and what each changed
-* ``trials/clock_reroute.tcl``: the script of the trunk-layer trials P51 to P58 and T46, and
-  ``trials/clock_stage_step.tcl`` the change of T48 (neither is part of the flow)
+* ``trials/clock_reroute.tcl``: the script of the trunk-layer trials P51 to P58 and T46,
+  ``trials/clock_stage_step.tcl`` the change of T48 and ``trials/wire_restore.tcl`` the check
+  of the repair's undo, P60w (none is part of the flow)
 
 ``s2/``, ``s4/`` to ``s9/``, ``s11/`` and ``s12/`` hold excerpts of those runs' sign-off, own
 checks and hand-off manifest, and ``s4/`` to ``s9/``, ``s11/`` and ``s12/`` those runs' pictures; ``p43/`` and ``t39/`` the lines of those

@@ -579,14 +579,18 @@ proc discard_wires {saved} {
 
 # Clock nets off their layers after the detailed route are routed again on their own, with
 # every other wire kept, behind obstructions over their stray segments and with their guides
-# grown (see grow_guides). The obstructions of a round stay for the next, because the router
-# otherwise takes the same tracks again. Stops when no net is off or the rounds are used.
+# grown (see grow_guides). Stops when no net is off or the rounds are used.
+# The detailed router reads the design once a session, so it does not see obstructions made
+# after its first run, and a round gains only from routing the nets alone with grown guides.
+# Reading the design again (pin_access) does not help, because on a routed database the
+# router then stops on a scan flop's pin without access (DRT-1231).
 # A round can also make things worse, so the stage keeps the best state, the one before
 # round 1 included: fewest router markers, then least wire off its layers, then fewest nets
 # off, and the later round of two equal ones. The rounds after it are undone in reverse
 # order from copies of the wires and guides that each round replaced, and the report goes
 # back to that state's markers. The state before round 1 is clean, so the repair never
-# leaves a marker.
+# leaves a marker. The router's own copy of the design keeps the undone wires, so no
+# detailed route may follow the repair in the same session.
 proc repair_clock_layers {trunk_layers leaf_layers rounds growth report end_iteration} {
   set block [ord::get_db_block]
   set found [off_layer_clock_nets $trunk_layers $leaf_layers 1.0]
