@@ -913,6 +913,57 @@ placement parasitics, because its routed views did not exist yet.
      - 0
      - -
      - -
+   * - T49
+     - routing_unit
+     - clock trunk stages stepped 8 um across the arm, sink clusters of at most 10 um, on S12's
+       placed top (routing_unit_closure.rst, Leaves across the register files and hops between
+       neighbours)
+     - tree; 33 of 601 leaf nets still with a register on each side of a register file; stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - T50
+     - routing_unit
+     - stepped stages, no tap without registers, leaf sinks moved to their side of the register
+       files, clusters of 25 um again
+     - ECO, clean; 20 trunk nets with 35.9 um and 7 leaf nets with 23.2 um off; flat clk skew at
+       the route stage 104.5 ps
+     - +27.1
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 78.52
+     - 5,643.7
+   * - T51
+     - routing_unit
+     - T50, leaf buffers copied, partition drivers 6 um out, every tree cell nearer than 6 um to
+       its driver moved out to 8 um
+     - route, clean; 22 trunk nets with 53.9 um and 7 leaf nets with 13.4 um off; ECO stopped
+     - -5.2 (flat, SS)
+     - -39.9
+     - -4.7
+     - 0
+     - 0
+     - -
+     - -
+   * - T52
+     - routing_unit
+     - T51 with only the clock gates stepped back from the root buffers, two pad stages on each
+       clock
+     - ECO, clean; 18 trunk nets with 35.8 um and 4 leaf nets with 5.7 um off; flat clk skew
+       92.2 ps
+     - +28.2
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 78.52
+     - 5,641.0
    * - P60
      - output_port
      - the clock layer repair keeps its best round and runs after the marker nets' reroute, route
@@ -1182,7 +1233,7 @@ The records:
   round and the router tests P60 to P61f
 * ``routing_unit_closure.rst``: the top's closure runs T21 to T27, the routed run T30, the
   release run S2, runs S4 to S9 and S11, the router-check probe T32, the ECO probes T33 to T38, the
-  ring-hop probe T39 and the trunk-layer trials T40 to T48
+  ring-hop probe T39 and the trunk-layer trials T40 to T53
 * ``routing_unit_power.rst``: the top's grid fed at the bump pads
 * ``scan_restitch.rst``: top-level scan ports and the chains stitched by clock leaf
 * ``mutants.rst``: mutant survivors at both levels, the grant-table case and the ring run's
@@ -1192,6 +1243,10 @@ The records:
 * ``trials/clock_reroute.tcl``: the script of the trunk-layer trials P51 to P58 and T46,
   ``trials/clock_stage_step.tcl`` the change of T48 and ``trials/wire_restore.tcl`` the check
   of the repair's undo, P60w (none is part of the flow)
+* ``trials/clock_balance.tcl``: the top's mean register and partition pin latencies on a
+  routed database, for the pad settings; ``trials/arm_track_use.tcl`` and
+  ``trials/track_use_picture.py`` the picture of an arm's M2 to M4 track use and leaf clock
+  wire, ``t52/arm_track_use.png`` (S12 and T52, east arm above the west arm)
 
 ``s2/``, ``s4/`` to ``s9/``, ``s11/`` and ``s12/`` hold excerpts of those runs' sign-off, own
 checks and hand-off manifest, and ``s4/`` to ``s9/``, ``s11/`` and ``s12/`` those runs' pictures; ``p43/`` and ``t39/`` the lines of those

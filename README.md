@@ -29,6 +29,9 @@ signed off only when every own check passes as well.
 The figures below are those of run S12, which is `make signoff THREADS=6
 RUN=S12` on a clean clone of commit `96b97b6`, release 1.1. How S12 and the
 runs before it went is recorded in [Sign-off runs](runs/signoff_runs.rst).
+Main has since taken clock-tree and clock-layer changes at both levels
+(commits `1eb23a5` and `765e143`), judged so far on trials of single stages
+only (see Open); no whole run of them has been made yet.
 
 | target | specification's limit | measured | run and commit |
 |---|---|---|---|
@@ -97,24 +100,29 @@ The records of the closure work are
 [Routing unit: closure of the top's timing and clock](runs/routing_unit_closure.rst).
 
 - Clock trunk layers at both levels (the two rows of
-  [signoff/pending](signoff/pending)). The route and ECO stages now take
-  trunks and leaves by the check's own rule, bar the supply straps to the
-  global router's clock passes, grow the trunk guides and, in the partition,
-  route the off-layer clock nets again on their own. In S12 the partition has
-  1 trunk net with 1.1 um off M5/M6 and 2 leaf nets with 8.2 um off M2 to M4
-  (S11: 71.7 and 4.5 um), and the top 39 trunk nets with 66.6 um off M6/M7
-  and 54 leaf nets with 433.3 um off M2 to M4 (S11: 537.3 and 414.9 um). What
-  is left are hops between clock cells side by side, which the router takes
-  on the low layers whatever the guides (spacing the top's stages 2 um apart
-  in T48 did not help), and the input ports' leaves on M5 where M2 to M4 are
-  full between the register files.
-- The clock layer repair keeps its last round's wires even when an earlier
-  round was better (S12's partition: leaves 6.2 um after the second round,
-  8.2 um after the third), and it runs only when the detailed route ended
-  clean, before the stage's own reroute of the last markers.
-- Five tap buffers at the top drive nothing (`clk_*_middle_tap` and
-  `clk_*_outer_tap` where every register went to another tap). The route
-  stage lists them as clock nets outside the traced network.
+  [signoff/pending](signoff/pending), with S12's figures). The route and ECO
+  stages take trunks and leaves by the check's own rule, bar the supply
+  straps to the global router's clock passes, grow the trunk guides and, in
+  the partition, route the off-layer clock nets again on their own. In S12
+  the partition has 1 trunk net with 1.1 um off M5/M6 and 2 leaf nets with
+  8.2 um off M2 to M4, and the top 39 trunk nets with 66.6 um off M6/M7 and
+  54 leaf nets with 433.3 um off M2 to M4. Since S12:
+  - At the top, the tree builder's leaf clusters took registers from both
+    sides of an east or west register file and crossed it on M6. Such sinks
+    now go to a leaf buffer on their own side, the stages of one place step
+    8 um across the arm, and clock gates step back from the tree builder's
+    root buffers. On S12's placement (trial T52) the top's ECO stage ends
+    with 18 trunk nets with 35.8 um and 4 leaf nets with 5.7 um off, setup
+    +28.2 ps, hold +13.1 ps and a skew through the hierarchy of 92.2 ps at
+    SS. What is left are the tree builder's own nets below the gates and
+    taps, and a few of our stages whose nets also reach the clock gates.
+  - In the partition the repair keeps its best round and runs after the
+    marker nets' reroute; on S12's databases (P60e) its ECO stage ends with
+    1 trunk net with 1.1 um and 2 leaf nets with 6.2 um off. The repair's
+    obstructions never reach the detailed router, which reads the design
+    once a session, and reading it again stops on a scan flop's pin without
+    access (DRT-1231), so the last three hops stay.
+- The top runs no clock layer repair of its own.
 - Setup at the top rests on the ECO round's 40 ps margin. The arbitration
   loop lost 25 to 32 ps between the round's global and detailed route (T37,
   T39).
