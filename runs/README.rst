@@ -964,6 +964,19 @@ placement parasitics, because its routed views did not exist yet.
      - 0
      - 78.52
      - 5,641.0
+   * - T53
+     - routing_unit
+     - ECO stage of T52 again, with the clock layer repair (best round kept) on at the top for
+       that stage
+     - ECO, clean; the three rounds left 43.5, 63.5 and 77.9 um of trunk wire off, so the
+       state before them was kept: T52's figures exactly
+     - +28.2
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 78.52
+     - 5,641.0
    * - P60
      - output_port
      - the clock layer repair keeps its best round and runs after the marker nets' reroute, route

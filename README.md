@@ -122,7 +122,9 @@ The records of the closure work are
     obstructions never reach the detailed router, which reads the design
     once a session, and reading it again stops on a scan flop's pin without
     access (DRT-1231), so the last three hops stay.
-- The top runs no clock layer repair of its own.
+- The top runs no clock layer repair of its own. Switched on in its ECO
+  stage (trial T53), three rounds each left more trunk wire off (43.5 to
+  77.9 um against 35.8 um), so the best-round rule kept the state before.
 - Setup at the top rests on the ECO round's 40 ps margin. The arbitration
   loop lost 25 to 32 ps between the round's global and detailed route (T37,
   T39).
