@@ -10,12 +10,13 @@ power and test networks above them. The protocol at the pins is in
 *Interface*, and the registers in *Register ring*.
 
 The unit is **not signed off**, because the own check of the clock trunk
-layers fails at both levels (see Open items). Release 1.1 is commit
-``96b97b6``, built by run S12 (``make signoff THREADS=6 RUN=S12`` in a fresh
+layers fails at both levels (see Open items). Release 1.2 is commit
+``48613af``, built by run S13 (``make signoff THREADS=6 RUN=S13`` in a fresh
 clone), and both levels read SIGNOFF PASS there. The figures on this page come
-from S12 except where a table names another run, and each table names its run
-so that it can be brought up to date in one place. The notes of release 1.0
-(run S2) are those of commit ``688e00c``.
+from S13 except where a table names another run, and each table names its run
+so that it can be brought up to date in one place. The notes of release 1.1
+(run S12) are those of commit ``96b97b6``, and those of release 1.0 (run S2)
+are those of commit ``688e00c``.
 
 Outline and placement
 ---------------------
@@ -42,7 +43,7 @@ Positions are in um along the edge, measured from the die's south-west corner
 (x on the north and south edges, y on the east and west edges). Each output
 link's span follows the partition's link pins.
 
-.. list-table:: Pin positions (run S12)
+.. list-table:: Pin positions (run S13)
    :header-rows: 1
    :widths: 40 10 18 14
 
@@ -145,7 +146,7 @@ neighbour, and the two ends are not opposite each other. For example, a unit's
 the edge as well as crossing the gap. The same holds for the other three
 directions and for the credits, which run the other way.
 
-.. list-table:: Runs between neighbours along the edge, not counting the gap (run T11, whose pins S12 keeps)
+.. list-table:: Runs between neighbours along the edge, not counting the gap (run T11, whose pins S13 keeps)
    :header-rows: 1
    :widths: 30 30 20
 
@@ -229,7 +230,7 @@ because the units are the same layout, the array's tree should deliver
 from the mean arrival in the table, and the spread of the port registers
 around that mean is part of the skew that a link sees.
 
-.. list-table:: Clock insertion (run S12, mode func)
+.. list-table:: Clock insertion (run S13, mode func)
    :header-rows: 1
    :widths: 12 9 20 20 19 20
 
@@ -241,40 +242,40 @@ around that mean is part of the skew that a link sees.
      - spread over both levels (ps)
    * - ``clk``
      - SS
-     - 342.9
-     - 19.7 (limit 50)
-     - 395.5
-     - 90.5 (limit 100)
+     - 351.5
+     - 17.3 (limit 50)
+     - 407.7
+     - 93.8 (limit 100)
    * - ``clk``
      - TT
-     - 256.3
-     - 11.9
-     - 295.1
-     - 67.9
+     - 262.9
+     - 8.8
+     - 303.3
+     - 68.5
    * - ``clk``
      - FF
-     - 220.0
-     - 7.4
-     - 266.4
-     - 64.1
+     - 225.4
+     - 5.7
+     - 273.4
+     - 64.0
    * - ``ring_clk``
      - SS
-     - 360.6
-     - 4.9 (limit 500)
-     - 399.7
-     - 45.3
+     - 358.0
+     - 4.6 (limit 500)
+     - 408.6
+     - 43.9
    * - ``ring_clk``
      - TT
-     - 271.7
-     - 7.6
-     - 298.6
-     - 32.0
+     - 270.9
+     - 8.0
+     - 308.8
+     - 33.1
    * - ``ring_clk``
      - FF
-     - 235.0
-     - 9.9
-     - 267.8
-     - 28.5
+     - 234.8
+     - 10.6
+     - 277.5
+     - 29.7
 
 The mean arrival and the port registers' largest distance from it come from
 the sign-off ``clocks`` check (1,032 ``clk`` and 85 ``ring_clk`` port
@@ -407,21 +408,21 @@ is the chip's.
      - value
      - run
    * - power of the unit, estimate
-     - 313.2 mW
-     - sign-off ``power``, S12
+     - 313.1 mW
+     - sign-off ``power``, S13
    * - power of one partition, estimate
      - 35.7 mW
-     - sign-off ``power``, S12
+     - sign-off ``power``, S13
    * - current per rail, estimate
-     - 447 mA (313.2 mW at 0.70 V)
-     - S12
+     - 447 mA (313.1 mW at 0.70 V)
+     - S13
    * - static drop, top
      - VDD 1.23% (8.61 mV), VSS 1.16% (8.10 mV), limit 2.5%, fed at the 6 x 6
        bump pads of each rail
-     - sign-off ``ir``, S12
+     - sign-off ``ir``, S13
    * - static drop, partition
      - VDD 0.23% (1.63 mV), VSS 0.37% (2.59 mV), limit 0.5%
-     - sign-off ``ir``, S12
+     - sign-off ``ir``, S13
 
 The sign-off drop analysis feeds the mesh at four points along each strap of
 a pad's own rail under each 16 um pad (``scripts/bump_sites.tcl``), as the
@@ -447,10 +448,10 @@ The eight flops of the four reset synchronizers in ``u_reset_control`` are the
 only flops without scan, because they need an asynchronous reset that no scan
 flop of the kit has.
 
-The figures below come from run S12's final netlists, whose chain order is
+The figures below come from run S13's final netlists, whose chain order is
 that of the tree stage's leaf re-stitch.
 
-.. list-table:: Scan chains (run S12)
+.. list-table:: Scan chains (run S13)
    :header-rows: 1
    :widths: 44 36 20
 
@@ -460,20 +461,20 @@ that of the tree stage's leaf re-stitch.
    * - chains
      - 16 on ``scan_in_top`` (14 on ``clk``, 2 on ``ring_clk``) and 48 on
        ``scan_in`` (44 on ``clk``, 4 on ``ring_clk``)
-     - S12
+     - S13
    * - flops per top chain
-     - 428 to 448 on ``clk``, 241 on each ``ring_clk`` chain, limit 500
-     - S12
+     - 431 to 449 on ``clk``, 240 and 242 on the ``ring_clk`` chains, limit 500
+     - S13
    * - flops per pass-through chain
      - 192 to 210 on ``clk``, 189 on ``ring_clk``, limit 500
-     - S12
+     - S13
    * - inverting chains
-     - ``scan_in_top`` 0, 4, 8 to 12, 14 and 15, and ``scan_in`` 12p + 5,
-       12p + 6, 12p + 7 and 12p + 11
-     - ``make scan-shift-routing_unit``, S12
+     - ``scan_in_top`` 0, 4, 5, 6, 8, 9, 11, 12 and 13, and ``scan_in``
+       12p + 5, 12p + 6, 12p + 7 and 12p + 11
+     - ``make scan-shift-routing_unit``, S13
    * - chains that shift correctly in simulation
-     - 64 of 64 (1,081 shift cycles)
-     - ``make scan-shift-routing_unit``, S12
+     - 64 of 64 (1,083 shift cycles)
+     - ``make scan-shift-routing_unit``, S13
 
 Hand-off
 --------
@@ -504,7 +505,7 @@ files as installed, the shift SDC gives the same constraints but slightly
 different shift timing.
 
 ``RUN`` names the run behind the views of both levels, for example
-``make signoff THREADS=6 RUN=S12``. ``HANDOFF_RUNS`` names one for each level
+``make signoff THREADS=6 RUN=S13``. ``HANDOFF_RUNS`` names one for each level
 instead, for example
 ``HANDOFF_RUNS="output_port=P16@bc337aa routing_unit=T11@bc337aa"``, and
 without either the manifest reads ``unnamed``.
@@ -562,10 +563,10 @@ Estimates
 Open items
 ----------
 
-The following items fail their check in run S12. Each stands in the pending
+The following items fail their check in run S13. Each stands in the pending
 list with its cause.
 
-.. list-table:: Items not signed off (run S12)
+.. list-table:: Items not signed off (run S13)
    :header-rows: 1
    :widths: 36 22 28 14
 
@@ -575,15 +576,15 @@ list with its cause.
      - run
    * - clock trunk layers, partition
      - trunks on M5 and M6, leaves on M2 to M4
-     - 1 trunk net with 1.1 um off, 2 leaf nets with 8.2 um off
-     - ``make clock-trunks-output_port``, S12
+     - 1 trunk net with 1.1 um off, 2 leaf nets with 6.2 um off
+     - ``make clock-trunks-output_port``, S13
    * - clock trunk layers, top
      - trunks on M6 and M7, leaves on M2 to M4
-     - 39 trunk nets with 66.6 um off, 54 leaf nets with 433.3 um off
-     - ``make clock-trunks-routing_unit``, S12
+     - 16 trunk nets with 35.1 um off, 4 leaf nets with 7.9 um off
+     - ``make clock-trunks-routing_unit``, S13
 
 The stray clock wire is part of the extracted parasitics, so timing, clock
 skew, slew and the views include it. Every path across the two levels meets
-setup and hold in S12, and the links' budgets, the port skew, the clock slew
+setup and hold in S13, and the links' budgets, the port skew, the clock slew
 at every tree pin, the static drop of both levels, DRC, LVS and the
 equivalence checks meet their limits.

@@ -681,6 +681,22 @@ placement parasitics, because its routed views did not exist yet.
      - partition 0, top 0 (sign-off's check: clean)
      - partition 51.5, top 78.5 (ECO stage)
      - partition 3,019, top 5,651
+   * - S13
+     - both
+     - release 1.2: make signoff THREADS=6 RUN=S13 on a clean clone of 48613af with the locked
+       limits beside it (the top's tree of T52, the partition's best-round repair of P60e),
+       given once, uninterrupted, then signoff --release at both levels (output_port_closure.rst,
+       Run S13's partition; routing_unit_closure.rst, Run S13)
+     - whole sign-off of both levels, SIGNOFF PASS in the run and in --release; own checks pass
+       but trunk layers (partition 1 net 1.1 um and 2 leaves 6.2 um, top 16 nets 35.1 um and 4
+       leaves 7.9 um)
+     - partition +11.8, top +23.2 (sign-off)
+     - 0
+     - partition +7.2, top +10.8
+     - 0
+     - partition 0, top 0 (sign-off's check: clean)
+     - partition 51.5, top 78.5 (ECO stage)
+     - partition 3,019, top 5,637
    * - T36
      - routing_unit
      - S7's routed top and partition views, the round's hold repair with the setup margin,
@@ -1242,17 +1258,17 @@ The records:
 * ``output_port_eco.rst``: the ECO stage on extracted parasitics and its trial (P17)
 * ``first_full_pass.rst``: the whole sign-off of both levels on P16 and T11
 * ``output_port_closure.rst``: the partition's closure runs P18 to P43, E1, E2, S1, the
-  partitions of S4 to S9 and S11, the trunk-layer trials P44 to P59e, and the repair's best
-  round and the router tests P60 to P61f
+  partitions of S4 to S9 and S11 to S13, the trunk-layer trials P44 to P59e, and the repair's
+  best round and the router tests P60 to P61f
 * ``routing_unit_closure.rst``: the top's closure runs T21 to T27, the routed run T30, the
-  release run S2, runs S4 to S9 and S11, the router-check probe T32, the ECO probes T33 to T38, the
+  release run S2, runs S4 to S9 and S11 to S13, the router-check probe T32, the ECO probes T33 to T38, the
   ring-hop probe T39 and the trunk-layer trials T40 to T53
 * ``routing_unit_power.rst``: the top's grid fed at the bump pads
 * ``scan_restitch.rst``: top-level scan ports and the chains stitched by clock leaf
 * ``mutants.rst``: mutant survivors at both levels, the grant-table case and the ring run's
   register coverage
 * ``handoff.rst``: what the hand-off holds and how it was checked
-* ``signoff_runs.rst``: the clean-checkout runs S2, S9, S10, S11 and S12 and what each changed
+* ``signoff_runs.rst``: the clean-checkout runs S2, S9, S10, S11, S12 and S13 and what each changed
 * ``trials/clock_reroute.tcl``: the script of the trunk-layer trials P51 to P58 and T46,
   ``trials/clock_stage_step.tcl`` the change of T48 and ``trials/wire_restore.tcl`` the check
   of the repair's undo, P60w (none is part of the flow)
@@ -1261,8 +1277,8 @@ The records:
   ``trials/track_use_picture.py`` the picture of an arm's M2 to M4 track use and leaf clock
   wire, ``t52/arm_track_use.png`` (S12 and T52, east arm above the west arm)
 
-``s2/``, ``s4/`` to ``s9/``, ``s11/`` and ``s12/`` hold excerpts of those runs' sign-off, own
-checks and hand-off manifest, and ``s4/`` to ``s9/``, ``s11/`` and ``s12/`` those runs' pictures; ``p43/`` and ``t39/`` the lines of those
+``s2/``, ``s4/`` to ``s9/`` and ``s11/`` to ``s13/`` hold excerpts of those runs' sign-off, own
+checks and hand-off manifest, and ``s4/`` to ``s9/`` and ``s11/`` to ``s13/`` those runs' pictures; ``p43/`` and ``t39/`` the lines of those
 probes' record runs.
 ``output_port.png`` and ``routing_unit.png`` show the routed layouts of run S2, M3 to M7
 only (M3 green, M4 orange, M5 purple, M6 blue, M7 yellow), drawn from the GDS by

@@ -11,7 +11,7 @@ Run S2 (release 1.0)
 
 Release 1.0 is commit ``688e00c``, which carries the layout of run S2, made by the flow of
 commit ``1678cf3``. The hand-off notes of the release are the integration notes as they
-stand at ``688e00c``, and those of the current tree give S11's figures. Release 1.0 is not
+stand at ``688e00c``, and those of the current tree give S13's figures. Release 1.0 is not
 signed off.
 
 S2 was made in one clone with an empty build folder but in two ``make`` invocations, since
@@ -249,3 +249,116 @@ files with the manifest naming S12, the failing trunk-layer reports among them.
 
 Release 1.1 is commit ``96b97b6`` and is not signed off, because of those two rows.
 Excerpts, the hand-off manifest and the pictures are in ``s12/``.
+
+Run S13 (release 1.2)
+---------------------
+
+S13 ran in a fresh clone of commit ``48613af`` with ``build`` linked to an empty folder and
+the locked limits beside the clone, as ``make signoff THREADS=6 RUN=S13``, from 19:16 to
+22:23 (3 hours 7 minutes) without a break, with no trial run sharing the machine. It was
+given once. No step ran outside ``make``. ``signoff run signoff/LEVEL.toml --release`` then
+ran on the same build for both levels, each into a folder of its own, the partition's while
+the top was still being built and the top's while ``make signoff`` ran its own sign-off of the
+top.
+
+What S13 changed
+~~~~~~~~~~~~~~~~
+
+S13 is the first whole run of the top's clock-tree changes of T49 to T52 and the partition's
+best-round layer repair of P60 to P61f: at the top, sinks across an east or west register
+file go to a leaf buffer of the same tree on their own side (or to a copy of their buffer
+placed there), consecutive trunk stages at one place step 8 um across the arm, levels without
+registers build no tap, partition clock drivers stand 6 um from their pins, clock gates step
+back from the tree builder's root buffers, and the balance pads rest on depths measured on a
+routed database (2 pads on each clock); in the partition the layer repair keeps its best
+round and runs after the marker nets' reroute. The partition's RTL, floorplan and tree are
+S12's, and its netlist came out the same; its route stage repeated S12's figures, and its ECO
+stage kept repair round 2 of 3 where S12 kept round 3, as the trial P60e had shown on S12's
+databases.
+
+.. list-table:: Clock wire off its layers (own check)
+   :header-rows: 1
+
+   * - level and kind
+     - S12
+     - T52 (trial on S12's placement)
+     - S13
+   * - partition trunks (off M5/M6)
+     - 1 net, 1.1 um
+     - 1 net, 1.1 um (P60e)
+     - 1 net, 1.1 um
+   * - partition leaves (off M2 to M4)
+     - 2 nets, 8.2 um
+     - 2 nets, 6.2 um (P60e)
+     - 2 nets, 6.2 um
+   * - top trunks (off M6/M7)
+     - 39 nets, 66.6 um
+     - 18 nets, 35.8 um
+     - 16 nets, 35.1 um
+   * - top leaves (off M2 to M4)
+     - 54 nets, 433.3 um
+     - 4 nets, 5.7 um
+     - 4 nets, 7.9 um
+
+.. list-table:: Top timing and clock, S12 against S13
+   :header-rows: 1
+
+   * - figure
+     - S12
+     - S13
+   * - ECO stage's routed database before its round: setup, hold (ps)
+     - -1.0, +3.7
+     - -0.4, +1.3
+   * - after the ECO round: setup, hold (ps)
+     - +20.9, +11.0
+     - +23.1, +10.8
+   * - sign-off setup at SS, hold at FF (ps)
+     - +21.1, +11.0
+     - +23.2, +10.8
+   * - port skew, worst over both modes (ps)
+     - 19.7 (func, SS)
+     - 22.1 (shift, FF; func 17.3 at SS)
+   * - flat skew, ``clk`` at SS and FF (ps)
+     - 90.5, 64.1
+     - 93.8, 64.0
+   * - flat insertion at SS, largest (ps)
+     - 399.7
+     - 408.6
+   * - clock slew at SS, ``clk`` and ``ring_clk`` (ps)
+     - 46.1, 41.4
+     - 47.8, 41.6
+
+Results
+~~~~~~~
+
+The last lines of the two sign-off runs inside ``make signoff`` and of the two release
+runs::
+
+    SIGNOFF PASS output_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS routing_unit: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS output_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults (--release)
+    SIGNOFF PASS routing_unit: 30 passed; not applicable: frozen, antenna, rebuilt, faults (--release)
+
+``lock`` passed at both levels inside the run (2 of 2). The partition ``output_port``
+passes ``slack`` (setup +11.8 ps at SS, hold +7.2 ps at FF), ``electrical``, ``clocks``
+(port skew 40.0 ps), ``ir`` (VDD 0.23%, VSS 0.37%), ``drc``, ``lvs``, ``mutants`` (27 of 30
+and 20 of 20) and ``record``, all as in S12. The top ``routing_unit`` passes ``slack``
+(setup +23.2 ps on the west output link bit 11, hold +10.8 ps), ``electrical``, ``clocks``
+(port skew 22.1 ps), ``ir`` (VDD 1.23%, VSS 1.16%), ``drc`` (1,530 s), ``lvs``, ``equiv``,
+``levels``, ``mutants`` (28 of 30 and 20 of 20) and ``record``. Power is 313.1 mW at TT on
+the workload and 35.7 mW for a partition alone (estimates). ``record`` passed at both levels
+against ``runs/signoff.csv``, so no record run followed.
+
+Own checks: scan shift 12 of 12 and 64 of 64 chains, four-state check 7 of 7 and 9 of 9
+outputs, chain checks and targets pass (SLVT 8.1% and 5.9%), and the clock slew keeps within
+60 ps at every tree pin (partition 57.3 ps, top 47.8 ps at SS). Flat timing across both
+levels meets setup and hold at every corner and mode, with skew 93.8 ps and insertion
+408.6 ps at SS (64.0 and 277.5 ps at FF). The trunk layers fail at both levels, with the
+figures of the table above, and stand as the pending list's two rows. ``make signoff``
+therefore ended with an error on the own checks alone. The hand-off was written in full, 35
+files with the manifest naming S13, the failing trunk-layer reports among them.
+
+Release 1.2 is commit ``48613af`` and is not signed off, because of those two rows. Their
+causes and the attempts on them are recorded in Output port: closure runs and Routing unit:
+closure of the top's timing and clock. Excerpts, the hand-off manifest and the pictures are in
+``s13/``.
