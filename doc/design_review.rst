@@ -176,3 +176,26 @@ the architecture get the same review and are added here.
        netlist before routing came from the placed database, the 48
        pass-through chains had no bad case, and four stale statements. Each
        was fixed.
+   * - reset release
+     - The unit counts edge 1 at its synchronizer's first flop, which the
+       reset pin reaches within 1 ns with no budget against the clock
+       insertion (about 400 ps at SS). A line card that samples the same
+       ``rst_n`` net can see the release one ``clk`` edge earlier and send its
+       first cell at its edge 3, which is the unit's edge 2. The link input
+       register is still in reset there, so the cell is discarded uncounted
+       and the line card stays one credit short until the next core reset. A
+       ring controller that starts its first frame at its own ring edge 4
+       meets the unit's ring edge 3 in the same way, and the frame comes back
+       unserved.
+     - medium
+     - A rule for the partners with one edge of tolerance, in the interface
+       (Resets) and integration notes (Resets): a link partner sends cells
+       from its edge 4 and credits from its edge 5, and the ring controller
+       keeps ``ring_in_valid`` low at its ring edges 3 and 4 and starts the
+       first frame at its ring edge 5. ``rst_n`` is to reach the pins of
+       every unit and line card in the same ``clk`` cycle.
+     - ``reset_core`` (a cell on every input at the unit's edge 3 is taken)
+       and ``reset_ring`` (noise at ring edges 1 and 2 is ignored, and the
+       first frame at ring edge 4 is served). The partner's one edge of
+       tolerance rests on these counts; no test delays the unit's release
+       against a partner's.

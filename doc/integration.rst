@@ -313,16 +313,21 @@ synchronizers is bounded to 1 ns and has no removal check.
        their reset values. The ring keeps running, and ``clk``-domain
        registers answer with the error flag until the first counter copy after
        the release.
-     - with edge 1 the first rising ``clk`` edge at which ``rst_n`` is seen
-       high, cells are taken from edge 3 and credits on ``D_out_credit`` from
-       edge 4
+     - with edge 1 the first rising ``clk`` edge at which the unit's
+       synchronizer sees ``rst_n`` high, cells are taken from edge 3 and
+       credits on ``D_out_credit`` from edge 4. A link partner, which can see
+       the release one edge earlier at its own pins, sends cells from its
+       edge 4 and credits from its edge 5.
    * - ``ring_rst_n``
      - 40 ns
      - loses any frame in flight and clears ``SCRATCH``. Cells, configuration
        and counters are kept, and no configuration write is made.
-     - with ring edge 1 the first rising ``ring_clk`` edge at which
-       ``ring_rst_n`` is seen high, ``ring_in_valid`` must be low at ring edge
-       3, and the first frame may start at ring edge 4
+     - with ring edge 1 the first rising ``ring_clk`` edge at which the
+       unit's synchronizer sees ``ring_rst_n`` high, ``ring_in_valid`` must be
+       low at ring edge 3, and the first frame may start at ring edge 4. The
+       ring controller, which can see the release one edge earlier at its own
+       pins, keeps ``ring_in_valid`` low at its ring edges 3 and 4 and starts
+       the first frame at its ring edge 5.
    * - both
      - 40 ns
      - both of the above
@@ -338,7 +343,8 @@ the same cycles, so that a link partner is never reset apart from the unit it
 talks to. A unit sends nothing before a cell has passed its pipeline, but a
 line card on the mesh edge may send from the first cycle allowed. The array
 should therefore release ``rst_n`` from a flop on ``clk`` and deliver it so
-that every unit and line-card port sees it at the same edge.
+that it reaches the pins of every unit and line card in the same ``clk``
+cycle.
 
 Credits and configuration
 -------------------------

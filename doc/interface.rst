@@ -164,8 +164,9 @@ Ordering
 
 Cells from one input to one output leave in the order in which they arrived.
 Cells from different inputs that are granted in the same cycle are queued in
-round-robin order, starting from the input after the one that was first in the
-previous cycle with a grant. No other order between inputs is promised.
+round-robin order in the cyclic order east, west, north, south, starting from
+the input after the one that was first in the previous cycle with a grant. No
+other order between inputs is promised.
 
 Latency
 -------
@@ -209,19 +210,24 @@ edge after ``rst_n`` falls. During a ring reset ``ring_in_valid`` is ignored,
 and ``ring_out_valid`` is low from the second rising ``ring_clk`` edge after
 ``ring_rst_n`` falls.
 
-Take edge 1 as the first rising edge of ``clk`` at which ``rst_n`` is seen
-high. Cells are taken from edge 3 on, and credits on ``D_out_credit`` from
-edge 4 on, because the partitions register the synchronized reset once more.
-The link partners are reset by the same ``rst_n``, so neither side sends
-earlier. Note that ``NODE_POSITION`` and ``ROUTE_MODE`` are back at their reset
-values after a core reset, so the fabric must hold traffic until the ring has
-written them again.
+Take edge 1 as the first rising edge of ``clk`` at which the unit's
+synchronizer sees ``rst_n`` high. Cells are taken from edge 3 on, and credits
+on ``D_out_credit`` from edge 4 on, because the partitions register the
+synchronized reset once more. A link partner sees the release at its own pins,
+which can be one ``clk`` edge before the unit's synchronizer sees it. So a
+partner sends cells from its edge 4 and credits from its edge 5. Note that
+``NODE_POSITION`` and ``ROUTE_MODE`` are back at their reset values after a
+core reset, so the fabric must hold traffic until the ring has written them
+again.
 
-Take ring edge 1 as the first rising edge of ``ring_clk`` at which
-``ring_rst_n`` is seen high. ``ring_in_valid`` must be low at ring edge 3, and
-the first frame may start at ring edge 4. A frame that was cut by a ring
-reset loses only itself, because a node takes a header only after it has seen
-an idle cycle since its reset.
+Take ring edge 1 as the first rising edge of ``ring_clk`` at which the unit's
+synchronizer sees ``ring_rst_n`` high. Words at ring edges 1 and 2 are ignored.
+``ring_in_valid`` must be low at ring edge 3, and the first frame may start at
+ring edge 4. The ring controller sees the release at its own pins, which can be
+one ``ring_clk`` edge earlier, so it keeps ``ring_in_valid`` low at its ring
+edges 3 and 4 and starts the first frame at its ring edge 5. A frame that was
+cut by a ring reset loses only itself, because a node takes a header only after
+it has seen an idle cycle since its reset.
 
 Where requests meet
 -------------------
@@ -245,7 +251,9 @@ Where requests meet
    * - write and read on one bank
      - cannot occur: the write pick leaves out the bank chosen for reading in
        the same cycle
-   * - credit pulse and send in one cycle
+   * - credit pulse and send in one cycle (the credit sampled at
+       ``D_out_credit`` three ``clk`` edges before the cell is on
+       ``D_out_cell``; at the partition, ``link_credit`` and ``link_cell``)
      - both count: the outstanding count is unchanged, unless it was zero, in
        which case the credit is an excess credit and the count becomes one
    * - ring write against traffic
@@ -278,7 +286,10 @@ which never requests.
      - clocks
    * - ``rst_n``
      - in
-     - core reset, synchronized to ``clk``; registered once inside
+     - core reset, synchronized to ``clk``; registered once inside. With
+       edge 1 the first ``clk`` edge at which ``rst_n`` is seen high, the
+       partition grants requests and takes ``link_credit`` from edge 2, and
+       grants nothing before.
    * - ``ring_rst_n``
      - in
      - ring reset, synchronized to ``ring_clk``; registered once inside

@@ -75,10 +75,13 @@ unchanged, when any of these holds:
 * the address is not implemented in that node,
 * the reserved bits are not zero,
 * a read-only register is written,
-* a ``clk``-domain register is accessed while the core is in reset, or before
-  the first counter copy after a reset of either domain has completed. That
-  copy is complete for every node once the header is sampled at ``ring_in`` at
-  the sixth ``ring_clk`` edge after the reset ends, or later.
+* a ``clk``-domain register is accessed while the core is in reset, which
+  holds for a header sampled at ``ring_in`` from the second ``ring_clk`` edge
+  after ``rst_n`` falls (one sampled at the first edge may still be served,
+  with the value from before the reset), or before the first counter copy
+  after a reset of either domain has completed. That copy is complete for
+  every node once the header is sampled at ``ring_in`` at the sixth
+  ``ring_clk`` edge after the reset ends, or later.
 
 Every word is forwarded one ``ring_clk`` later whatever it holds. A node
 restarts its word count at every idle cycle, and after its own reset it takes
@@ -120,6 +123,15 @@ still return the old value.
        ``ring_clk`` periods after the write's third word
    * - ``NODE_ID`` and ``SCRATCH``
      - read and written in the frame's own slot
+
+Each bound is given at the top's ``ring_in``. A partition sees each word 1 to
+4 ``ring_clk`` edges later, so at the partition's own ``ring_in`` a write takes
+effect within 4 ``ring_clk`` periods of its third word, a read returns a value
+held between 13 periods before and 2 periods after its header, a
+``clk``-domain access is refused from the third ring edge after
+``core_rst_ring_n`` falls, and the first copy after a reset is complete for a
+header at the fifth ring edge at which both ``ring_rst_n`` and
+``core_rst_ring_n`` are seen high, or later.
 
 Top node (hop count 0)
 ----------------------
